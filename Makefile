@@ -26,7 +26,7 @@ export THREADS CHAN_WIDTH PDK_ROOT FLOW_HOME RULES NETLIST SDC
 export PNR_DIR := $(PNR)
 export TMPDIR := /tmp
 
-.PHONY: synth rules floorplan pdn place cts route eco final gds views ci-place check-floorplan clean-pnr FORCE
+.PHONY: synth rules floorplan pdn place cts route eco final gds views ci-place check-floorplan check-floorplan-bad clean-pnr FORCE
 
 synth: $(SYNTH_OUT)/fdmd.v
 rules: $(RULES)
@@ -44,6 +44,22 @@ ci-place: place check-floorplan
 check-floorplan: $(PNR)/3_place.odb
 	FLOORPLAN_ODB=$(PNR)/1_floorplan.odb PLACED_ODB=$(PNR)/3_place.odb \
 		$(OPENROAD) tests/flow/check_floorplan.tcl 2>&1 | tee $(PNR)/logs/check_floorplan.log
+	$(MAKE) check-floorplan-bad
+
+# The check must fail on a turned SRAM and on an outline that is not the frozen one.
+check-floorplan-bad: $(PNR)/3_place.odb
+	mkdir -p $(BUILD)/checks/floorplan_bad
+	PLACED_ODB=$(PNR)/3_place.odb BAD_ODB=$(BUILD)/checks/floorplan_bad/rotated.odb \
+		$(OPENROAD) tests/flow/rotate_macro.tcl > $(BUILD)/checks/floorplan_bad/rotated.log 2>&1
+	! FLOORPLAN_ODB=$(PNR)/1_floorplan.odb PLACED_ODB=$(BUILD)/checks/floorplan_bad/rotated.odb \
+		$(OPENROAD) tests/flow/check_floorplan.tcl > $(BUILD)/checks/floorplan_bad/rotated_check.log 2>&1
+	grep -q "^FAIL macro_orientation" $(BUILD)/checks/floorplan_bad/rotated_check.log
+	FLOORPLAN_ODB=$(PNR)/1_floorplan.odb BAD_ODB=$(BUILD)/checks/floorplan_bad/outline.odb \
+		$(OPENROAD) tests/flow/bad_outline.tcl > $(BUILD)/checks/floorplan_bad/outline.log 2>&1
+	! FLOORPLAN_ODB=$(BUILD)/checks/floorplan_bad/outline.odb PLACED_ODB=$(PNR)/3_place.odb \
+		$(OPENROAD) tests/flow/check_floorplan.tcl > $(BUILD)/checks/floorplan_bad/outline_check.log 2>&1
+	grep -q "^FAIL frozen_outline" $(BUILD)/checks/floorplan_bad/outline_check.log
+	@echo "check-floorplan: fails on both bad inputs, as it must"
 
 clean-pnr:
 	rm -rf $(PNR)/*.odb $(PNR)/*.def $(PNR)/*.v $(PNR)/*.spef $(PNR)/*.gds $(PNR)/*.guide $(PNR)/logs \
@@ -75,13 +91,13 @@ STAGE := flow/stage_procs.tcl flow/corners.tcl
 $(DIGEST)/cts: flow/cts.tcl $(STAGE) $(FLOW) $(RULES) $(SDC) $(PNR)/3_place.odb FORCE
 	@$(call digest,THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME))
 
-$(DIGEST)/route: flow/route.tcl $(STAGE) $(FLOW) $(RULES) $(SDC) $(PNR)/4_cts.odb FORCE
+$(DIGEST)/route: flow/route.tcl flow/route_trunks.tcl flow/route_detail.tcl flow/route_procs.tcl $(STAGE) $(FLOW) $(RULES) $(SDC) $(PNR)/4_cts.odb FORCE
 	@$(call digest,THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME))
 
-$(DIGEST)/eco: flow/eco.tcl $(STAGE) $(FLOW) $(RULES) $(SDC) $(PNR)/5_route.odb FORCE
+$(DIGEST)/eco: flow/eco.tcl flow/eco_skew.tcl flow/route_trunks.tcl flow/route_detail.tcl flow/route_procs.tcl $(STAGE) $(FLOW) $(RULES) $(SDC) $(PNR)/5_route.odb FORCE
 	@$(call digest,THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME))
 
-$(DIGEST)/final: flow/finish.tcl flow/final_sta.tcl flow/picture.py $(STAGE) $(FLOW) $(RULES) \
+$(DIGEST)/final: flow/finish.tcl flow/final_sta.tcl flow/route_procs.tcl flow/picture.py $(STAGE) $(FLOW) $(RULES) \
 		constraints/fdmd_func.sdc constraints/fdmd_shift.sdc $(PNR)/5_eco.odb FORCE
 	@$(call digest,THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME))
 
@@ -114,12 +130,21 @@ $(PNR)/3_place.odb: $(DIGEST)/place
 $(PNR)/4_cts.odb: $(DIGEST)/cts
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(PNR)/logs/4_cts.log
 
+# Global route and repair, then the trunk nets alone, then every other net, each in its own session.
 $(PNR)/5_route.odb: $(DIGEST)/route
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(PNR)/logs/5_route.log
+	TRUNKS_IN=$(PNR)/5_1_global.odb TRUNKS_OUT=$(PNR)/5_2_trunks.odb TRUNKS_REPORT=$(PNR)/reports/5_2_trunks_drc.rpt \
+		$(OPENROAD) flow/route_trunks.tcl 2>&1 | tee -a $(PNR)/logs/5_route.log
+	DETAIL_IN=$(PNR)/5_2_trunks.odb DETAIL_OUT=$@ DETAIL_STAGE=5_2_route ANTENNA_ROUNDS=0 \
+		$(OPENROAD) flow/route_detail.tcl 2>&1 | tee -a $(PNR)/logs/5_route.log
 
 # The timing repair on the routed database, with extracted parasitics, is a stage of its own.
 $(PNR)/5_eco.odb: $(DIGEST)/eco
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR)/logs/5_eco.log
+	TRUNKS_IN=$(PNR)/5_3_eco_global.odb TRUNKS_OUT=$(PNR)/5_3_eco_trunks.odb TRUNKS_REPORT=$(PNR)/reports/5_3_eco_trunks_drc.rpt \
+		$(OPENROAD) flow/route_trunks.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
+	DETAIL_IN=$(PNR)/5_3_eco_trunks.odb DETAIL_OUT=$@ DETAIL_STAGE=5_3_eco ANTENNA_ROUNDS=3 \
+		$(OPENROAD) flow/route_detail.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
 
 # Timing is reported in one session for each mode, with both corners loaded.
 $(PNR)/6_final.odb: $(DIGEST)/final
@@ -129,18 +154,50 @@ $(PNR)/6_final.odb: $(DIGEST)/final
 	$(KLAYOUT) -zz -r flow/picture.py -rd def=$(PNR)/6_final.def -rd image=$(PNR)/reports/6_final.png \
 		2>&1 | tee -a $(PNR)/logs/6_final.log
 
-$(PNR)/6_final.def $(PNR)/6_final.v $(PNR)/6_final.spef: $(PNR)/6_final.odb
+$(PNR)/6_final.def $(PNR)/6_final.v $(PNR)/6_final.spef $(PNR)/6_final_slow.spef $(PNR)/6_final_fast.spef: $(PNR)/6_final.odb
 
 $(PNR)/6_final.gds: $(DIGEST)/gds
 	$(KLAYOUT) -zz -r flow/gds.py -rd def=$(PNR)/6_final.def -rd gds=$@ 2>&1 | tee $(PNR)/logs/6_gds.log
 
 # HAND-OFF VIEWS
-# The abstract, one timing model for each corner and the mode constraints.
-views: $(PNR)/6_final.odb
-	mkdir -p $(PNR)/views
+# The routed database and GDS, netlists, parasitics, standalone mode constraints, abstract, timing
+# models, rule-check report and power report.
+# The kit's extraction rules have a single process corner. The slow and fast SPEF files are the
+# nominal extraction with the capacitance unit of the max and min RC corners, as the final timing
+# reads them, and the typical file is the nominal one.
+# The rule check runs again when its report is older than the database. The power check runs again
+# when its copy of the database differs from the final one, because its activity was simulated on
+# that copy's netlist. Rule violations or an idle ratio over the limit fail the check but leave its
+# report, which is handed over.
+VIEWS ?= $(PNR)/views
+VIEW_SCRIPTS := flow/views.tcl flow/lef_reserved.py flow/views_lef_check.tcl flow/views_sdc.tcl \
+	flow/views_sdc_check.tcl flow/views_power.tcl
+RULE_REPORT := $(BUILD)/checks/rules/report.txt
+ACTIVITY := $(BUILD)/checks/power
+
+views: export VIEWS_DIR = $(VIEWS)
+views: $(PNR)/6_final.odb $(PNR)/6_final.gds $(PNR)/6_final.spef $(PNR)/6_final_slow.spef $(PNR)/6_final_fast.spef $(VIEW_SCRIPTS) $(FLOW) $(RULES) \
+		constraints/fdmd_func.sdc constraints/fdmd_shift.sdc
+	mkdir -p $(VIEWS) $(PNR)/logs
+	cp $(PNR)/6_final.odb $(VIEWS)/fdmd.odb
+	cp $(PNR)/6_final.gds $(VIEWS)/fdmd.gds
+	cp $(PNR)/6_final.spef $(VIEWS)/fdmd_typ.spef
+	for corner in slow fast; do cp $(PNR)/6_final_$$corner.spef $(VIEWS)/fdmd_$$corner.spef; done
 	CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(PNR)/logs/6_views_slow.log
 	CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(PNR)/logs/6_views_fast.log
-	cp constraints/fdmd_func.sdc constraints/fdmd_shift.sdc $(PNR)/views/
+	VIEWS_LEF=$(VIEWS)/fdmd.lef $(OPENROAD) flow/views_lef_check.tcl 2>&1 | tee $(PNR)/logs/6_views_lef.log
+	MODE=func $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(PNR)/logs/6_views_sdc_func.log
+	MODE=func $(OPENROAD) flow/views_sdc_check.tcl 2>&1 | tee -a $(PNR)/logs/6_views_sdc_func.log
+	MODE=shift $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(PNR)/logs/6_views_sdc_shift.log
+	MODE=shift $(OPENROAD) flow/views_sdc_check.tcl 2>&1 | tee -a $(PNR)/logs/6_views_sdc_shift.log
+	rm $(VIEWS)/fdmd_func.slack $(VIEWS)/fdmd_shift.slack
+	[ $(RULE_REPORT) -nt $(PNR)/6_final.odb ] || $(MAKE) check-rules || grep -q '^check-rules: FAIL' $(RULE_REPORT)
+	grep -q '^check-rules: \(PASS\|FAIL\) .* on .*$(PNR)/6_final.odb' $(RULE_REPORT)
+	cp $(RULE_REPORT) $(VIEWS)/fdmd_rules.rpt
+	cmp -s $(PNR)/6_final.odb $(ACTIVITY)/design.odb || $(MAKE) check-power || \
+		grep -q '^check-power: FAIL idle' $(BUILD)/checks/check-power.log
+	CORNER=typ POWER_ACTIVITY=$(ACTIVITY) $(OPENROAD) flow/views_power.tcl 2>&1 | tee $(PNR)/logs/6_views_power_typ.log
+	CORNER=slow POWER_ACTIVITY=$(ACTIVITY) $(OPENROAD) flow/views_power.tcl 2>&1 | tee $(PNR)/logs/6_views_power_slow.log
 
 # CONTINUOUS INTEGRATION
 # The bench, its mutants and line and branch coverage, the flow through placement, the early sign-off of the placed
@@ -156,12 +213,15 @@ ci-early: $(PNR)/3_place.odb
 	signoff run signoff/fdmd.toml --early $(PNR)/3_place.odb --out $(BUILD)/signoff/ci-early
 
 # SIGN-OFF
-# The whole build to GDS, then every check of the sign-off command and the project's own checks.
+# The whole build to GDS, then every check of the sign-off command, the project's own checks and the
+# hand-off views. Each of the three runs whatever the others give, and any failure fails the target.
 .PHONY: signoff
 
 signoff: gds
-	signoff run signoff/fdmd.toml --record --out $(BUILD)/signoff/fdmd
-	$(MAKE) checks
+	signoff run signoff/fdmd.toml --record --out $(BUILD)/signoff/fdmd; verdict=$$?; \
+		$(MAKE) -k checks; checks=$$?; \
+		$(MAKE) views; views=$$?; \
+		exit $$(( verdict || checks || views ))
 
 # PROJECT CHECKS
 # Rule check, skew, idle power ratio, scan shift and four-state checks, which signoff does not make.

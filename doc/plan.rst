@@ -400,7 +400,7 @@ Physical plan
 
 The plan follows the architecture's floorplan. The outline is a 1.6:1 rectangle sized for a starting utilization of 52%, counted as the standard cells of the floorplanned netlist (scan flops included) plus the ten macros over the core area, without padding. The macros cover 1.244 mm^2. The outline is fixed at RTL freeze.
 
-The RTL is frozen as of the RTL of commit f367369 (``CHAN_WIDTH`` 14), which the first routed database and the sign-off runs in ``runs/`` were built from. No run called for a later RTL change: functional timing closed at both corners after the ECO stage, and the bench reaches 100% of lines and 99.3% of branches. With it the outline is fixed at a core of 2600.64 by 1625.40 um (4.227 mm2) and a die of 2631.36 by 1655.64 um (4.357 mm2). A later RTL change goes in as an ECO.
+The RTL is frozen as of the RTL of commit f367369 (``CHAN_WIDTH`` 14), which the first routed database and the sign-off runs in ``runs/`` were built from. No run called for a later RTL change: functional timing closed at both corners after the ECO stage, and the bench reaches 100% of lines and 99.3% of branches. With it the outline is fixed at a core of 2600.64 by 1625.40 um (4.227 mm2) and a die of 2631.36 by 1655.64 um (4.357 mm2). These figures stand in the flow's settings, the floorplan only reports the utilization that the netlist reaches in them, and the floorplan check fails when the outline differs from them or the utilization exceeds 52%. A later RTL change goes in as an ECO.
 
 The SRAMs are never rotated by 90 degrees, since their supply pins run upright on Metal4 and must be crossed by horizontal Metal5 straps, and all their signal pins lie on one long edge on Metal2. Every macro faces its pins into a logic channel.
 
@@ -436,6 +436,13 @@ Clock tree
 The five root gates sit in the top row under the clock pins. Each drives its unit's trunk through a strong buffer beside it, and further buffers restore the delay that the strong buffer saves, so the balance between the gates' subtrees holds. The tree builder then builds the subtrees in clusters of at most eight sinks, the kit's fanout limit. Its wire estimate knows nothing of the SRAMs, and Metal4, the only upright trunk layer, is blocked over them. The tile address, enable and read registers of rows 0 and 1 sit in CH0 under the stacks, and a branch that the builder joins to them straight across a stack is routed round it, up to four times its estimated length. After the tree is built we therefore drive every clock load that its driver can reach only across a stack from a buffer in the gap between the T_A and T_B columns, at the height of the loads, so that the estimate follows the route. The buffers in the gap make those branches late, and branches that arrive early are then delayed at their input by short chains of buffers until the registers fit inside 0.40 ns at the slow corner.
 
 Each SRAM clock is taken from higher up its branch, so that it leads the mean register arrival by up to 0.30 ns but stays within 0.45 ns of the latest register. The lead pays part of the SRAMs' input hold time. The ``ctl_clk`` tree, with a few hundred registers against thousands, gets a chain of buffers at its root that brings its mean arrival to that of ``core_clk``, and the chain is trimmed again after legalization.
+
+Trunk routing
+-------------
+
+Cell pins are on Metal1 and the clock ports on Metal2, so a trunk must pass through Metal2 and Metal3 at each of its pins. The rule check allows exactly that: a shape of a trunk net below Metal4 counts as pin access when it lies within 0.5 um of one of the net's pins. The allowance covers one via stack from the pin up to Metal4, with its landing pads and the minimum-area patch that the router adds to a pad (0.144 um2 on Metal2 and Metal3, which is 0.72 um of minimum-width wire centred on the via). Any other trunk shape below Metal4 is a violation.
+
+The global router keeps the trunk nets on Metal4 and Metal5 only where those layers have room. Near the root cluster and in the channels it assigns some trunk segments to Metal3, and the detailed router, which treats guides as a preference, then also takes short jogs on Metal2 and Metal3 wherever they are cheaper than a via stack. Between neighbouring cells in the root cluster a whole trunk net fits below Metal4 that way. The routing stage therefore routes the trunk nets first and alone, with Metal4 and Metal5 as the only routing layers, and every other net afterwards around them. A trunk cell whose pin lies within 1.0 um of an upright Metal4 supply link cannot be reached by a plain via stack, so such cells are moved along their row before detailed routing, by the fewest sites that clear each pin. The trunk cells are held in place through every later legalization.
 
 The tree builder puts a double-spacing rule on its upper nets. On the two trunk layers it kept global routing from converging, and the router drops it on crowded nets anyway, so the routing stage takes it off every clock net. The measured spread is in the README and ``runs/``.
 

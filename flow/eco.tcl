@@ -2,6 +2,7 @@ source flow/settings.tcl
 source $::env(RULES)
 source flow/procs.tcl
 source flow/stage_procs.tcl
+source flow/route_procs.tcl
 set_thread_count $::env(THREADS)
 
 source flow/corners.tcl
@@ -18,9 +19,7 @@ read_sdc $::env(SDC)
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 write_spef $::env(PNR_DIR)/5_eco_before.spef
-foreach corner [dict keys $flow(corners)] {
-  read_spef -corner $corner $::env(PNR_DIR)/5_eco_before.spef
-}
+read_corner_parasitics $::env(PNR_DIR)/5_eco_before.spef
 report_stage 5_3_eco_before
 
 # LATE CLOCK BRANCHES
@@ -121,6 +120,8 @@ dict for {name delay} $removals {
   puts [format "eco: %s taken out of a late clock branch, %.3f ns" $name $delay]
 }
 
+source flow/eco_skew.tcl
+
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
 sta::worst_slack_cmd min
@@ -128,13 +129,26 @@ set hold_failures [sta::endpoint_violation_count min]
 set_case_analysis 0 $scan_enable
 sta::worst_slack_cmd max
 set setup_failures [sta::endpoint_violation_count max]
-puts "eco: $setup_failures setup and $hold_failures hold endpoints fail with extracted parasitics"
-if {$setup_failures == 0 && $hold_failures == 0 && [dict size $removals] == 0} {
-  write_db $::env(PNR_DIR)/5_eco.odb
-  exit
+report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_electrical_before.rpt
+set fh [open $reports/5_3_eco_electrical_before.rpt]
+set electrical [regexp -all -line {VIOLATED} [read $fh]]
+close $fh
+puts "eco: $setup_failures setup and $hold_failures hold endpoints and $electrical slew or capacitance pins fail with extracted parasitics"
+
+# TRUNKS
+# The trunk cells are held in place through every legalization below, so that the repair leaves the
+# tree as it was built.
+set trunk_nets {}
+dict for {net kind} [clock_tree_nets $block] {
+  if {$kind eq "trunk"} {
+    lappend trunk_nets $net
+  }
 }
+set trunk_cells [trunk_cells $trunk_nets]
 
 # REPAIR
+set flow(eco_slew_margin) 15              ;# percent
+set flow(eco_cap_margin) 15
 set_routing_layers -signal [join $flow(signal_layers) -] -clock [join $rule(clock_trunk_layers) -]
 dict for {layer adjustment} $flow(layer_adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -142,28 +156,40 @@ dict for {layer adjustment} $flow(layer_adjustments) {
 remove_fillers
 global_route -start_incremental
 
-# Slew and capacitance are repaired on the global routes, since the extracted parasitics know no new
-# net. Setup and hold are then repaired on the extracted parasitics again.
+# Every net that exists keeps its extracted parasitics, and a net that the repair makes or changes
+# gets its global route's estimate. Slew and capacitance are repaired with a margin, since an
+# estimate read short by up to a third on the long nets over the SRAMs.
 estimate_parasitics -global_routing
-repair_design
-foreach corner [dict keys $flow(corners)] {
-  read_spef -corner $corner $::env(PNR_DIR)/5_eco_before.spef
-}
+read_corner_parasitics $::env(PNR_DIR)/5_eco_before.spef
+repair_design -slew_margin $flow(eco_slew_margin) -cap_margin $flow(eco_cap_margin)
 repair_timing -setup -setup_margin $flow(setup_margin)
 unset_case_analysis $scan_enable
 repair_timing -hold -hold_margin $flow(hold_margin)
 set_case_analysis 0 $scan_enable
+hold_trunk_cells $trunk_cells 1
 set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) -right $rule(padding_sites)
 detailed_placement
+hold_trunk_cells $trunk_cells 0
 
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+hold_trunk_cells $trunk_cells 1
 repair_antennas $flow(antenna_diode) -iterations 5 -ratio_margin $flow(antenna_margin)
+hold_trunk_cells $trunk_cells 0
 check_antennas -report_file $reports/5_3_eco_antenna.rpt
 
 # The diodes are legalized without the padding, so the cells beside them are placed again with it.
+hold_trunk_cells $trunk_cells 1
 set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) -right $rule(padding_sites)
 detailed_placement
+hold_trunk_cells $trunk_cells 0
 check_placement -verbose
+
+# TRUNK PINS
+# The repair's cells can push a trunk cell back beside a Metal4 supply link.
+global_route -start_incremental
+set link_clearance 1.0                    ;# um from a trunk pin to a Metal4 supply link
+clear_trunk_pins $block $trunk_nets $link_clearance
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion_trunks.rpt
 
 # detailed_route cannot read back some wires of the first detailed route, at SRAM tie-offs and
 # ports (DRT-1010, unsupported non-orthogonal wire), so every signal wire is removed and the block is
@@ -220,57 +246,4 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $lengthened port pins lengthened to the minimum area"
 
-# DETAILED ROUTE
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
-set markers 0
-if {[file exists $reports/5_3_eco_drc.rpt]} {
-  set fh [open $reports/5_3_eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $fh]]
-  close $fh
-}
-puts "eco: $markers routing violations"
-if {$markers} {
-  write_db $::env(PNR_DIR)/5_eco_failed.odb
-  error "eco: $markers routing violations, see $reports/5_3_eco_drc.rpt"
-}
-
-
-# ANTENNAS
-# The checker reads the detailed wires, which can break a rule that the global route kept. Diodes go
-# where they do, and the block is routed again, for up to three rounds.
-for {set round 0} {$round < 3} {incr round} {
-  check_antennas -report_file $reports/5_3_eco_antenna_$round.rpt
-  set fh [open $reports/5_3_eco_antenna_$round.rpt]
-  set broken [regexp -all -line {^Net:} [read $fh]]
-  close $fh
-  puts "eco: antenna round $round, $broken nets break a rule"
-  if {$broken == 0} {
-    break
-  }
-  repair_antennas $flow(antenna_diode) -iterations 1 -ratio_margin $flow(antenna_margin)
-  set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) -right $rule(padding_sites)
-  detailed_placement
-  check_placement -verbose
-  detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
-}
-if {$broken} {
-  puts "eco: $broken nets still break an antenna rule, see $reports/5_3_eco_antenna_$round.rpt"
-}
-set markers 0
-if {[file exists $reports/5_3_eco_drc.rpt]} {
-  set fh [open $reports/5_3_eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $fh]]
-  close $fh
-}
-if {$markers} {
-  write_db $::env(PNR_DIR)/5_eco_failed.odb
-  error "eco: $markers routing violations after the antenna repair, see $reports/5_3_eco_drc.rpt"
-}
-write_db $::env(PNR_DIR)/5_eco_routed.odb
-
-# FILL
-filler_placement $flow(fill_cells)
-global_connect
-check_placement -verbose
-check_supplies $block
-write_db $::env(PNR_DIR)/5_eco.odb
+write_db $::env(PNR_DIR)/5_3_eco_global.odb

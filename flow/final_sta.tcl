@@ -2,13 +2,12 @@ source flow/settings.tcl
 source $::env(RULES)
 source flow/procs.tcl
 source flow/stage_procs.tcl
+source flow/route_procs.tcl
 set_thread_count $::env(THREADS)
 
 source flow/corners.tcl
 read_db $::env(PNR_DIR)/6_final.odb
-foreach corner [dict keys $flow(corners)] {
-  read_spef -corner $corner $::env(PNR_DIR)/6_final.spef
-}
+read_corner_parasitics $::env(PNR_DIR)/6_final.spef
 set mode $::env(MODE)
 set ::clock_tree_built 1
 read_sdc constraints/fdmd_$mode.sdc

@@ -40,6 +40,8 @@ set scan_flops [llength [scan_flop_insts $block]]
 puts "floorplan: $swapped flops replaced, $scan_flops scan flops"
 
 # OUTLINE
+# The core was sized once, at RTL freeze, and is fixed since. Only the utilization that the netlist
+# reaches in it is reported.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -58,10 +60,11 @@ foreach lib [$db getLibs] {
 }
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set core_target [expr {($cell_area + $macro_area) / $flow(utilization)}]
-set rows [expr {round(sqrt($core_target / $flow(aspect_ratio)) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {round($core_height * $flow(aspect_ratio) / $site_width) * $site_width}]
+set core_width $flow(core_width)
+set core_height $flow(core_height)
+if {[dbu $core_width] % [dbu $site_width] || [dbu $core_height] % [dbu $row_height]} {
+  error "floorplan: core $core_width x $core_height um is not a whole number of sites and rows"
+}
 set core_x0 $flow(margin_x)
 set core_y0 $flow(margin_y)
 set core_x1 [expr {$core_x0 + $core_width}]

@@ -8,6 +8,7 @@ parser.add_argument("--layer", required=True)
 parser.add_argument("--offset", type=float, required=True)     # first reserved track, um
 parser.add_argument("--period", type=float, required=True)     # between reserved tracks, um
 parser.add_argument("--half-band", type=float, required=True)  # cut on each side of a track, um
+parser.add_argument("--rule-width", type=float, required=True) # DESIGNRULEWIDTH of the cut obstruction, um
 args = parser.parse_args()
 
 with open(args.source) as source:
@@ -47,7 +48,11 @@ def carve(low, high):
 
 
 # OBSTRUCTIONS
-# Only RECT geometry is rewritten, so any other statement on the reserved layer stops the run.
+# Only RECT geometry is rewritten, so any other statement on the reserved layer stops the run. The
+# pieces between the bands are up to a micron wide, and a router that took their own width would
+# apply the kit's wide-metal spacing to them and find the tracks blocked. DESIGNRULEWIDTH makes it
+# take the minimum width. That is safe, because every real shape under the obstruction keeps the
+# spacing of its own width from a minimum-width wire on a reserved track.
 output = []
 in_obs = False
 layer = None
@@ -62,6 +67,12 @@ for line in lines:
         in_obs = False
     elif in_obs and words[:1] == ["LAYER"]:
         layer = words[1]
+        if layer == args.layer:
+            if words[2:] != [";"]:
+                raise SystemExit("lef_reserved: unexpected %s statement: %s" % (args.layer, line.strip()))
+            output.append("%sLAYER %s DESIGNRULEWIDTH %s ;" % (line[:len(line) - len(line.lstrip())], layer,
+                                                             microns(round(args.rule_width * units))))
+            continue
     elif in_obs and layer == args.layer and words:
         match = re.fullmatch(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*", line)
         if not match:
@@ -79,5 +90,5 @@ if rects_read == 0:
 
 with open(args.target, "w") as target:
     target.write("\n".join(output))
-print("lef_reserved: %d %s obstructions cut into %d, %g um kept open on each side of every reserved track"
-      % (rects_read, args.layer, rects_written, half_band / units))
+print("lef_reserved: %d %s obstructions cut into %d, %g um kept open on each side of every reserved track,"
+      " design rule width %g um" % (rects_read, args.layer, rects_written, half_band / units, args.rule_width))

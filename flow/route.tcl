@@ -2,6 +2,7 @@ source flow/settings.tcl
 source $::env(RULES)
 source flow/procs.tcl
 source flow/stage_procs.tcl
+source flow/route_procs.tcl
 set_thread_count $::env(THREADS)
 
 source flow/corners.tcl
@@ -33,6 +34,7 @@ dict for {net kind} $tree {
   }
 }
 puts "route: [llength $trunk_nets] trunk nets of [dict size $tree] clock nets on [join $rule(clock_trunk_layers) { and }]"
+set trunk_cells [trunk_cells $trunk_nets]
 
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/5_1_congestion.rpt -congestion_iterations 100 -verbose
@@ -41,16 +43,33 @@ estimate_parasitics -global_routing
 report_stage 5_1_global_before_repair
 
 # REPAIR AT GLOBAL ROUTE
-# As after the tree, scan_en is freed for hold repair only.
+# Slew and capacitance first, since a weak buffer on the reset tree is what most limits the
+# recovery paths here. As after the tree, scan_en is freed for hold repair only.
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $flow(setup_margin)
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
 repair_timing -hold -hold_margin $flow(hold_margin)
 set_case_analysis 0 $scan_enable
+# The trunk cells stay where they are, so that the repair leaves the tree as it was built.
+hold_trunk_cells $trunk_cells 1
 set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) -right $rule(padding_sites)
 detailed_placement
+hold_trunk_cells $trunk_cells 0
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+
+# TRUNK PINS
+# Trunk cells beside a Metal4 supply link are moved once the repair has settled the placement.
+# Setup is repaired again for what the moves cost.
+global_route -start_incremental
+set link_clearance 1.0                    ;# um from a trunk pin to a Metal4 supply link
+clear_trunk_pins $block $trunk_nets $link_clearance
+repair_timing -setup -setup_margin $flow(setup_margin)
+hold_trunk_cells $trunk_cells 1
+detailed_placement
+hold_trunk_cells $trunk_cells 0
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_trunks.rpt
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap input_pins fanout} \
   -digits 3 > $reports/5_1_global_timing.rpt
@@ -65,34 +84,10 @@ if {$worst < -$flow(global_setup_limit)} {
 }
 
 # ANTENNAS
+hold_trunk_cells $trunk_cells 1
 repair_antennas $flow(antenna_diode) -iterations 5 -ratio_margin $flow(antenna_margin)
+hold_trunk_cells $trunk_cells 0
 check_antennas -report_file $reports/5_1_antenna.rpt
 global_connect
 check_placement -verbose
 write_db $::env(PNR_DIR)/5_1_global.odb
-
-# DETAILED ROUTE
-detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
-set markers 0
-if {[file exists $reports/5_2_route_drc.rpt]} {
-  set fh [open $reports/5_2_route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $fh]]
-  close $fh
-}
-puts "route: $markers routing violations"
-if {$markers} {
-  write_db $::env(PNR_DIR)/5_2_route_failed.odb
-  error "route: $markers routing violations, see $reports/5_2_route_drc.rpt"
-}
-
-# FILL
-filler_placement $flow(fill_cells)
-global_connect
-check_placement -verbose
-check_supplies $block
-
-# REPORTS
-set violations [reserved_track_violations $block]
-puts "route: [llength $violations] grid shapes on reserved Metal5 tracks"
-report_trunk_layers $trunk_nets $reports/5_route_trunks.rpt
-write_db $::env(PNR_DIR)/5_route.odb

@@ -10,8 +10,10 @@ set flow(sram_masters) {
 set flow(corner) slow_1p08V_125C
 
 # FLOORPLAN
-set flow(utilization) 0.52
+set flow(utilization) 0.52                ;# most allowed at the frozen outline
 set flow(aspect_ratio) 1.6                ;# core width to height
+set flow(core_width) 2600.64              ;# fixed at RTL freeze, 5418 sites
+set flow(core_height) 1625.40             ;# 430 rows
 set flow(margin_x) 15.36                  ;# 32 sites
 set flow(margin_y) 15.12                  ;# 4 rows, 9 periods of the reserved Metal5 pattern
 set flow(track_pitch_x) 0.48
@@ -82,4 +84,5 @@ set flow(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set flow(global_setup_limit) 0.3           ;# ns of setup still open at global route
 set flow(antenna_diode) sg13g2_antennanp
 set flow(antenna_margin) 10
+set flow(spef_c_scale) {slow 1.12 fast 0.88}   ;# max and min RC about the nominal extraction
 set flow(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,5 +1,6 @@
 # Walks the clock network from the clock ports through buffers, inverters and clock gates. A net
 # that reaches a register or SRAM clock pin is a leaf net, every other net of the tree is a trunk.
+# An antenna diode loads a net but does not make it a leaf.
 proc clock_tree_nets {block} {
   global flow
   set kinds [dict create]
@@ -19,6 +20,9 @@ proc clock_tree_nets {block} {
       }
       set inst [$iterm getInst]
       set master [$inst getMaster]
+      if {[$master getType] eq "CORE_ANTENNACELL"} {
+        continue
+      }
       if {[$master getName] eq $flow(clock_gate_master) && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend queue [[$inst findITerm GCLK] getNet]
       } elseif {[single_stage $master]} {

@@ -8,8 +8,8 @@ set corner $::env(CORNER)
 set flow(corners) [dict filter $flow(corners) key $corner]
 source flow/corners.tcl
 read_db $::env(PNR_DIR)/6_final.odb
-read_spef -corner $corner $::env(PNR_DIR)/6_final.spef
-set out $::env(PNR_DIR)/views
+read_spef -corner $corner $::env(PNR_DIR)/6_final_$corner.spef
+set out $::env(VIEWS_DIR)
 
 # FUNCTIONAL CONSTRAINTS
 # write_timing_model counts the clock port's driving cell into every arc, so the model is written without set_driving_cell.
@@ -26,9 +26,13 @@ file delete $stripped_path
 # TIMING MODEL
 write_timing_model -library_name $flow(top)_$corner -cell_name $flow(top) $out/$flow(top)_$corner.lib
 
-# ABSTRACT
-# The abstract does not depend on the corner, so the slow session alone writes it.
+# ABSTRACT AND NETLISTS
+# They do not depend on the corner, so the slow session alone writes them.
 if {$corner eq "slow"} {
+  # The netlist for LVS keeps the fill cells and the supply connections of every instance.
+  write_verilog -remove_cells $flow(fill_cells) $out/$flow(top).v
+  write_verilog -include_pwr_gnd $out/$flow(top)_pwr.v
+
   # The reserved-track obstructions are deleted in this session only, because write_abstract_lef
   # would merge them with our own Metal5 into one obstruction over the whole block.
   set block [ord::get_db_block]
@@ -56,9 +60,12 @@ if {$corner eq "slow"} {
   # The bloated obstructions still merge our Metal5 shapes across the reserved tracks. A band of half
   # a minimum-width wire plus its spacing is cut out around every track. This removes no real metal,
   # because every Metal5 shape keeps at least that spacing from a minimum-width wire on the track.
+  # The pieces left are read at the minimum width (DESIGNRULEWIDTH), so the band is enough for a
+  # router that applies the spacing of each obstruction's width.
   set spacing [um [$m5 getSpacing [dbu $rule(reserved_wire_width)] [$die dx]]]
   exec python3 flow/lef_reserved.py $raw_path $out/$flow(top).lef --layer $rule(reserved_layer) \
     --offset $rule(reserved_offset) --period [expr {$rule(reserved_pitch) * $rule(reserved_every)}] \
-    --half-band [expr {$rule(reserved_wire_width) / 2 + $spacing}] >@ stdout 2>@ stderr
+    --half-band [expr {$rule(reserved_wire_width) / 2 + $spacing}] --rule-width $rule(reserved_wire_width) \
+    >@ stdout 2>@ stderr
   file delete $raw_path
 }

@@ -79,3 +79,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_line"
 max = 256
+
+[[goal]]
+figure = "die_area_um2"
+max = 4357000

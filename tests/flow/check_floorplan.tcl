@@ -40,8 +40,17 @@ set die [$block getDieArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
-result utilization [expr {abs($start_utilization - $flow(utilization)) <= 0.0025}] \
-  [format "%.2f%% at the floorplan, target %.0f%%" [expr {100 * $start_utilization}] [expr {100 * $flow(utilization)}]]
+# The outline is the one fixed at RTL freeze, and the netlist must fit it at the starting utilization.
+set frozen [list [dbu $flow(margin_x)] [dbu $flow(margin_y)] [dbu [expr {$flow(margin_x) + $flow(core_width)}]] \
+  [dbu [expr {$flow(margin_y) + $flow(core_height)}]]]
+set frozen_die [list 0 0 [expr {[lindex $frozen 2] + [dbu $flow(margin_x)]}] [expr {[lindex $frozen 3] + [dbu $flow(margin_y)]}]]
+set outline [list [$floorplan_core xMin] [$floorplan_core yMin] [$floorplan_core xMax] [$floorplan_core yMax]]
+set outline_die [list [$floorplan_die xMin] [$floorplan_die yMin] [$floorplan_die xMax] [$floorplan_die yMax]]
+result frozen_outline [expr {$outline eq $frozen && $outline_die eq $frozen_die}] \
+  [format "core %.2f x %.2f um, die %.2f x %.2f um, frozen core %.2f x %.2f um" [um [$floorplan_core dx]] [um [$floorplan_core dy]] \
+    [um [$floorplan_die dx]] [um [$floorplan_die dy]] $flow(core_width) $flow(core_height)]
+result utilization [expr {$start_utilization <= $flow(utilization)}] \
+  [format "%.2f%% at the floorplan, at most %.0f%%" [expr {100 * $start_utilization}] [expr {100 * $flow(utilization)}]]
 result aspect_ratio [expr {abs($core_width / $core_height - $flow(aspect_ratio)) <= 0.005}] \
   [format "core %.2f x %.2f um, %.4f:1" $core_width $core_height [expr {$core_width / $core_height}]]
 set same_outline [expr {[$core xMin] == [$floorplan_core xMin] && [$core yMin] == [$floorplan_core yMin] &&

@@ -5,12 +5,11 @@ status=0
 mkdir -p build/checks/rules build/checks/skew build/checks/xprop_bad
 
 # RULES
-if [ -f build/pnr/6_final.odb ]; then
-  rules_source=build/pnr/6_final.odb
-else
-  rules_source=build/pnr/3_place.odb
-fi
-if SOURCE_ODB=$rules_source openroad -no_init -exit -threads 1 tests/signoff/rules_bad_inputs.tcl \
+rules_source=build/pnr/6_final.odb
+if [ ! -f $rules_source ]; then
+  echo "check-rules: FAIL no bad inputs, since there is no routed database $rules_source"
+  status=1
+elif SOURCE_ODB=$rules_source openroad -no_init -exit -threads 1 tests/signoff/rules_bad_inputs.tcl \
      > build/checks/rules/bad_inputs.log 2>&1; then
   for case in track padding trunk; do
     RULES_ODB=build/checks/rules/bad_$case.odb \

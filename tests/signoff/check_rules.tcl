@@ -18,16 +18,9 @@ proc verdict {ok text} {
 }
 
 # INPUTS
-# The routed database is judged once it exists. Until then the placed one is, and the line says so.
-set final_odb build/pnr/6_final.odb
-set placed_odb build/pnr/3_place.odb
-if {[info exists ::env(RULES_ODB)]} {
-  set odb $::env(RULES_ODB)
-} elseif {[file exists $final_odb]} {
-  set odb $final_odb
-} else {
-  set odb $placed_odb
-}
+# The routed database is judged. Another database may be named for a bad input, and it must be
+# routed too.
+set odb [expr {[info exists ::env(RULES_ODB)] ? $::env(RULES_ODB) : "build/pnr/6_final.odb"}]
 set rules_file [expr {[info exists ::env(RULES)] ? $::env(RULES) : "build/rules/rules.tcl"}]
 foreach file [list $odb $rules_file design.json] {
   if {![file exists $file]} {
@@ -75,6 +68,9 @@ foreach net [$block getNets] {
 }
 set routed [expr {$routed_nets > $signal_nets / 2}]
 note "$routed_nets of $signal_nets signal nets carry routed wires"
+if {!$routed} {
+  verdict 0 "$odb is not routed, and the rules are judged on the routed database"
+}
 
 # ROUTER PATCHES
 # The wire iterator skips the RECT patches of a routed net, so they are read back from a DEF.
@@ -285,18 +281,11 @@ foreach patch $patches {
   }
 }
 note "clock trunks: $access_shapes pin access shapes below the trunk layers, within [um $access_margin] um of their pins"
-if {[array size trunk_length] == 0} {
-  note "clock trunks: no trunk wire in this database, since it is not routed"
-} else {
-  foreach layer [lsort [array names trunk_length]] {
-    note [format "clock trunks on %-10s %12.1f um" $layer $trunk_length($layer)]
-  }
+foreach layer [lsort [array names trunk_length]] {
+  note [format "clock trunks on %-10s %12.1f um" $layer $trunk_length($layer)]
 }
-# In a routed database every trunk net must carry wire.
-if {$routed} {
-  foreach name $unrouted_trunks {
-    lappend trunk_violations "trunk $name has no routed wire"
-  }
+foreach name $unrouted_trunks {
+  lappend trunk_violations "trunk $name has no routed wire"
 }
 note "clock trunk violations: [llength $trunk_violations]"
 
@@ -331,6 +320,7 @@ foreach inst [$block getInsts] {
 }
 
 set padding_violations {}
+set padding_lines {}
 set tightest ""
 foreach y [array names rows] {
   set cells [lsort -integer -index 0 $rows($y)]
@@ -361,6 +351,8 @@ foreach y [array names rows] {
     }
     set left_gap [expr {$x0 - [lindex $left_edge $i]}]
     set right_gap [expr {[lindex $next_start $i] - $x1}]
+    lappend padding_lines [format "padding %s (%s) at (%.3f %.3f): left %.3f um, right %.3f um" [plain_name [$inst getName]] \
+      [[$inst getMaster] getName] [um $x0] [um $y] [um [expr {min($left_gap, 1000000)}]] [um [expr {min($right_gap, 1000000)}]]]
     foreach side {left right} gap [list $left_gap $right_gap] {
       if {$gap < $margin} {
         lappend padding_violations [format "%s (%s) at (%.3f %.3f): %.3f um to the next cell on its %s, padding %.3f um" \
@@ -530,6 +522,10 @@ if {$reservations < $expected_tracks} {
 note "reserved tracks: $reservations reserved, $checked Metal5 shapes checked, [llength $track_violations] violations"
 
 # VERDICT
+# Every listed cell's free space to its neighbours goes into the report, and 1000 um stands for a row end.
+foreach line [lsort $padding_lines] {
+  puts $report $line
+}
 set violations [concat $trunk_violations $padding_violations $track_violations]
 foreach violation $violations {
   puts $report "VIOLATION $violation"
@@ -537,10 +533,6 @@ foreach violation $violations {
 foreach violation [lrange $violations 0 19] {
   puts "VIOLATION $violation"
 }
-set stage [expr {$routed ? "routed" : "placed, not routed"}]
-if {[array size trunk_length] == 0} {
-  append stage ", no clock trunk wire to judge yet"
-}
 set total [llength $violations]
-verdict [expr {$total == 0}] [format "%d violations (trunk %d, padding %d, reserved tracks %d) on %s (%s)" \
-  $total [llength $trunk_violations] [llength $padding_violations] [llength $track_violations] $odb $stage]
+verdict [expr {$total == 0}] [format "%d violations (trunk %d, padding %d, reserved tracks %d) on routed %s" \
+  $total [llength $trunk_violations] [llength $padding_violations] [llength $track_violations] $odb]

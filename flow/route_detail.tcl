@@ -1,0 +1,76 @@
+source flow/settings.tcl
+source $::env(RULES)
+source flow/procs.tcl
+source flow/stage_procs.tcl
+source flow/route_procs.tcl
+set_thread_count $::env(THREADS)
+
+source flow/corners.tcl
+read_db $::env(DETAIL_IN)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set block [ord::get_db_block]
+set reports $::env(PNR_DIR)/reports
+set stage $::env(DETAIL_STAGE)
+set out [file rootname $::env(DETAIL_OUT)]
+set_routing_layers -signal [join $flow(signal_layers) -] -clock [join $rule(clock_trunk_layers) -]
+dict for {layer adjustment} $flow(layer_adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set trunk_nets {}
+dict for {net kind} [clock_tree_nets $block] {
+  if {$kind eq "trunk"} {
+    lappend trunk_nets $net
+  }
+}
+set trunk_cells [trunk_cells $trunk_nets]
+
+# DETAILED ROUTE
+# Every net but the trunks, which the session before routed alone.
+detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
+set markers [drc_markers $reports/${stage}_drc.rpt]
+puts "route: $markers routing violations"
+if {$markers} {
+  write_db ${out}_failed.odb
+  error "route: $markers routing violations, see $reports/${stage}_drc.rpt"
+}
+
+# ANTENNAS
+# The checker reads the detailed wires, which can break a rule that the global route kept. Diodes go
+# where they do, and the block is routed again, for up to the given number of rounds.
+set broken 0
+for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
+  check_antennas -report_file $reports/${stage}_antenna_$round.rpt
+  set fh [open $reports/${stage}_antenna_$round.rpt]
+  set broken [regexp -all -line {^Net:} [read $fh]]
+  close $fh
+  puts "route: antenna round $round, $broken nets break a rule"
+  if {$broken == 0} {
+    break
+  }
+  hold_trunk_cells $trunk_cells 1
+  repair_antennas $flow(antenna_diode) -iterations 1 -ratio_margin $flow(antenna_margin)
+  set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) -right $rule(padding_sites)
+  detailed_placement
+  hold_trunk_cells $trunk_cells 0
+  check_placement -verbose
+  detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
+  set markers [drc_markers $reports/${stage}_drc.rpt]
+  if {$markers} {
+    write_db ${out}_failed.odb
+    error "route: $markers routing violations after antenna round $round, see $reports/${stage}_drc.rpt"
+  }
+}
+if {$broken} {
+  puts "route: $broken nets still break an antenna rule, see $reports/${stage}_antenna_$round.rpt"
+}
+report_trunk_layers $trunk_nets $reports/${stage}_trunks.rpt
+write_db ${out}_routed.odb
+
+# FILL
+filler_placement $flow(fill_cells)
+global_connect
+check_placement -verbose
+check_supplies $block
+set violations [reserved_track_violations $block]
+puts "route: [llength $violations] grid shapes on reserved Metal5 tracks"
+write_db $::env(DETAIL_OUT)

@@ -1,0 +1,184 @@
+# Every cell on a trunk net, apart from antenna diodes.
+proc trunk_cells {trunk_nets} {
+  set cells [dict create]
+  foreach net $trunk_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL" && ![[$inst getMaster] isBlock]} {
+        dict set cells $inst 1
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+
+# Holds the trunk cells in place, or frees them again, around a legalization.
+proc hold_trunk_cells {cells hold} {
+  foreach inst $cells {
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+      $inst setPlacementStatus [expr {$hold ? "FIRM" : "PLACED"}]
+    }
+  }
+}
+
+# TRUNK PINS
+# A trunk leaves each of its pins by a plain via stack up to Metal4, so every pin needs a piece as
+# long as the clearance, or all of it if shorter, that lies at least the clearance from any
+# upright Metal4 supply link. A trunk cell without one is moved along its row by the fewest sites
+# that give every pin one, and the cells around it are legalized.
+proc clear_trunk_pins {block trunk_nets clearance} {
+  global rule flow
+  set m4 [[[ord::get_db] getTech] findLayer [lindex $rule(clock_trunk_layers) 0]]
+  set links {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $m4 && [$box getDY] > [$box getDX]} {
+          lappend links [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  set links [lsort -integer -index 0 $links]
+  set reach [dbu $clearance]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+
+  set trunk [dict create]
+  foreach net $trunk_nets {
+    dict set trunk $net 1
+  }
+  set moved 0
+  set cells [trunk_cells $trunk_nets]
+  foreach inst $cells {
+    set spans {}
+    foreach iterm [$inst getITerms] {
+      if {[dict exists $trunk [$iterm getNet]]} {
+        set box [$iterm getBBox]
+        lappend spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      }
+    }
+    set best ""
+    for {set step 0} {abs($step) <= 40} {set step [expr {$step > 0 ? -$step : 1 - $step}]} {
+      set shift [expr {$step * $site}]
+      set clear 1
+      foreach span $spans {
+        lassign $span x0 x1 y0 y1
+        set blocked {}
+        foreach link $links {
+          lassign $link l0 l1 b0 b1
+          if {$x0 + $shift < $l1 + $reach && $x1 + $shift > $l0 - $reach && $y0 < $b1 + $reach && $y1 > $b0 - $reach} {
+            lappend blocked [list [expr {$l0 - $reach - $shift}] [expr {$l1 + $reach - $shift}]]
+          }
+        }
+        if {[clear_length $x0 $x1 $blocked] < min($x1 - $x0, $reach)} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set best $shift
+        break
+      }
+    }
+    if {$best eq ""} {
+      puts "route: [$inst getName] has no clear position within 40 sites"
+    } elseif {$best != 0} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $best}] $y
+      incr moved
+    }
+  }
+  puts "route: $moved of [llength $cells] trunk cells moved clear of the Metal4 supply links"
+  hold_trunk_cells $cells 1
+  set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) -right $rule(padding_sites)
+  detailed_placement
+  hold_trunk_cells $cells 0
+  return $moved
+}
+
+# Longest piece of the span x0 to x1 that no blocked interval covers.
+proc clear_length {x0 x1 blocked} {
+  set longest 0
+  set from $x0
+  foreach interval [lsort -integer -index 0 $blocked] {
+    lassign $interval b0 b1
+    if {$b0 > $from} {
+      set longest [expr {max($longest, min($b0, $x1) - $from)}]
+    }
+    set from [expr {max($from, $b1)}]
+  }
+  return [expr {max($longest, $x1 - $from)}]
+}
+
+# TRUNKS ALONE
+# The trunk nets are routed alone and on the trunk layers only, so that the router can leave a pin
+# only by a via stack. For this the other nets are made special, which the router leaves alone, and
+# their guides are set aside, since the router rejects guides of a net that it does not route. Both
+# are restored afterwards. The router keeps the nets that it has read once, so every other net is
+# routed in a session of its own.
+proc route_trunks {block trunk_nets drc_file iterations} {
+  global flow rule
+  set trunk [dict create]
+  foreach net $trunk_nets {
+    dict set trunk $net 1
+  }
+  set held {}
+  set guides {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $trunk $net]} {
+      continue
+    }
+    $net setSpecial
+    lappend held $net
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+      odb::dbGuide_destroy $guide
+    }
+  }
+  set trunk_layers [join $rule(clock_trunk_layers) -]
+  set_routing_layers -signal $trunk_layers -clock $trunk_layers
+  detailed_route -output_drc $drc_file -verbose 1 -droute_end_iter $iterations
+
+  foreach net $held {
+    $net clearSpecial
+  }
+  foreach item $guides {
+    lassign $item net layer via_layer x0 y0 x1 y1 congested jumper to_term
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $to_term
+  }
+  set_routing_layers -signal [join $flow(signal_layers) -] -clock $trunk_layers
+  return [drc_markers $drc_file]
+}
+
+proc drc_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set fh [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $fh]]
+  close $fh
+  return $count
+}
+
+# PARASITICS BY CORNER
+# The kit's extraction rules have one nominal corner. The slow corner reads the extraction with
+# more capacitance and the fast corner with less, as for max and min RC, by the capacitance unit.
+proc read_corner_parasitics {spef} {
+  global flow
+  if {[catch {exec grep -c {^\*C_UNIT 1 PF$} $spef}]} {
+    error "read_corner_parasitics: $spef does not give its capacitance in units of 1 pF"
+  }
+  foreach corner [dict keys $flow(corners)] {
+    set scale [dict get $flow(spef_c_scale) $corner]
+    set copy [file rootname $spef]_$corner.spef
+    exec sed "s/^\\*C_UNIT 1 PF$/*C_UNIT $scale PF/" $spef > $copy
+    read_spef -corner $corner $copy
+  }
+}

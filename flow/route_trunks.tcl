@@ -1,0 +1,39 @@
+source flow/settings.tcl
+source $::env(RULES)
+source flow/procs.tcl
+source flow/stage_procs.tcl
+source flow/route_procs.tcl
+set_thread_count $::env(THREADS)
+
+read_db $::env(TRUNKS_IN)
+set block [ord::get_db_block]
+
+# TRUNK ROUTE
+set trunk_nets {}
+dict for {net kind} [clock_tree_nets $block] {
+  if {$kind eq "trunk"} {
+    lappend trunk_nets $net
+  }
+}
+# The trunk pass stops after a few rounds, and the full route mends what it leaves.
+set trunk_iterations 10
+set markers [route_trunks $block $trunk_nets $::env(TRUNKS_REPORT) $trunk_iterations]
+puts "route: [llength $trunk_nets] trunk nets routed alone with $markers violations"
+
+# A trunk net that the pass leaves with a violation, mostly a via stack too close to a rail on
+# Metal1, loses its wire and is routed with every other net, where the router may step aside on
+# Metal2 or Metal3 to mend it.
+set fh [open $::env(TRUNKS_REPORT)]
+set report [read $fh]
+close $fh
+set unrouted {}
+foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && $net in $trunk_nets && [$net getWire] ne "NULL" && $name ni $unrouted} {
+    odb::dbWire_destroy [$net getWire]
+    lappend unrouted $name
+  }
+}
+puts "route: [llength $unrouted] trunk nets left to the full route: [join $unrouted { }]"
+report_trunk_layers $trunk_nets [file rootname $::env(TRUNKS_REPORT)]_layers.rpt
+write_db $::env(TRUNKS_OUT)
