@@ -22,10 +22,11 @@ proc hold_trunk_cells {cells hold} {
 }
 
 # TRUNK PINS
-# A trunk leaves each of its pins by a plain via stack up to Metal4, so every pin needs a piece as
-# long as the clearance, or all of it if shorter, that lies at least the clearance from any
-# upright Metal4 supply link. A trunk cell without one is moved along its row by the fewest sites
-# that give every pin one, and the cells around it are legalized.
+# A trunk leaves each of its pins by a plain via stack up to Metal4, and the router may place that
+# stack anywhere on the pin. So every trunk pin must lie at least the clearance from any upright
+# Metal4 supply link and the via stack that joins the link to the Metal1 rail below. A trunk cell
+# whose pin does not is moved along its row by the fewest sites that clear every pin, and the cells
+# around it are legalized.
 proc clear_trunk_pins {block trunk_nets clearance} {
   global rule flow
   set m4 [[[ord::get_db] getTech] findLayer [lindex $rule(clock_trunk_layers) 0]]
@@ -73,7 +74,7 @@ proc clear_trunk_pins {block trunk_nets clearance} {
             lappend blocked [list [expr {$l0 - $reach - $shift}] [expr {$l1 + $reach - $shift}]]
           }
         }
-        if {[clear_length $x0 $x1 $blocked] < min($x1 - $x0, $reach)} {
+        if {[clear_length $x0 $x1 $blocked] < $x1 - $x0} {
           set clear 0
           break
         }
