@@ -39,6 +39,40 @@ Ports
 Hand-off views
 --------------
 
-``make views`` writes the views of the final database into ``build/pnr/views``. The abstract (``fdmd.lef``) has its supply pins on TopMetal1 and its Metal5 obstruction cut open along every reserved track, by half a minimum-width wire plus the kit's spacing, so the chip can route its test and sensor buses over the block. The cut is exact for a router that treats obstructions at minimum width, as OpenROAD does. A router that uses the width of each obstruction piece (up to 1.06 um) would need 0.24 um rather than 0.21 um of spacing and would still see the tracks as blocked.
+``make views`` writes the hand-off set into ``build/pnr/views`` from the final database, and ``make signoff`` builds it after the sign-off run and the project's checks. Nothing of it is committed.
 
-There is one Liberty model for each corner (``fdmd_slow.lib``, ``fdmd_fast.lib``), each written in a session of its own from the functional SDC without ``set_driving_cell``. Their arcs count from the clock ports and include the block's clock insertion delay, about 3.6 to 4.4 ns at the slow corner and 1.5 to 1.7 ns at the fast one, while the port budgets in the SDCs count from the mean register arrival. The supply pins appear in the models as plain inputs. The mode SDCs are copied beside them and source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, so a reader needs that file.
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - How it was read back
+   * - Routed database
+     - ``fdmd.odb``
+     - copy of the final database that the sign-off run judged
+   * - GDS
+     - ``fdmd.gds``
+     - merged with the kit's cell and SRAM layouts by ``flow/gds.py``; the sign-off run's DRC and LVS read this file
+   * - Netlists
+     - ``fdmd.v``, ``fdmd_pwr.v``
+     - ``fdmd.v`` without fill cells is the netlist that the timing views and the standalone SDC check read; ``fdmd_pwr.v`` has the supply connections and every cell, as LVS reads it
+   * - Parasitics
+     - ``fdmd_slow.spef``, ``fdmd_typ.spef``, ``fdmd_fast.spef``
+     - the kit's extraction rules have one nominal corner, so the typical file is the nominal extraction and the slow and fast files are the same extraction with 12% more and 12% less capacitance (``*C_UNIT``), as the final timing reads them
+   * - Constraints
+     - ``fdmd_func.sdc``, ``fdmd_shift.sdc``
+     - written by ``write_sdc`` from the final database after reading the mode SDC, so every port budget is a number and the file sources nothing; a fresh session reads each one with ``fdmd.v`` and the SPEF files and must find the worst setup and hold slack of the mode SDC to 0.5 ps at both corners (``flow/views_sdc_check.tcl``)
+   * - Abstract
+     - ``fdmd.lef``
+     - supply pins on TopMetal1; the Metal5 obstruction is cut open along every reserved track and carries ``DESIGNRULEWIDTH 0.2``, so a router takes the kit's minimum-width spacing to it; ``flow/views_lef_check.tcl`` reads the technology LEF and the abstract alone and lays a minimum-width wire on every reserved track, which must keep that spacing from every Metal5 shape
+   * - Timing models
+     - ``fdmd_slow.lib``, ``fdmd_fast.lib``
+     - functional mode, one corner per session, from the functional SDC without ``set_driving_cell``
+   * - Rule-check report
+     - ``fdmd_rules.rpt``
+     - the rule check on the routed database: trunk length by layer, the free space beside every padded cell and every shape on a reserved track
+   * - Power report
+     - ``fdmd_power_typ.rpt``, ``fdmd_power_slow.rpt``
+     - idle and sustained-load power from the bench's activity on the final netlist, standard cells and SRAMs apart, with the idle ratio; SRAM figures are estimates, because the kit's SRAM models give each pin one energy per toggle
+
+The timing models count their arcs from the clock ports and include the block's clock insertion delay, while the port budgets in the SDCs count from the mean register arrival. The supply pins appear in the models as plain inputs.
