@@ -51,14 +51,32 @@ proc clear_trunk_pins {block trunk_nets clearance} {
   foreach net $trunk_nets {
     dict set trunk $net 1
   }
+  # A move may not land on another trunk cell, since both stay fixed through the legalization, nor
+  # on a macro or its halo.
   set moved 0
   set cells [trunk_cells $trunk_nets]
+  set occupied [dict create]
   foreach inst $cells {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set halo [dbu $flow(macro_halo)]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set core [$block getCoreArea]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set row [$box yMin]
     set spans {}
     foreach iterm [$inst getITerms] {
       if {[dict exists $trunk [$iterm getNet]]} {
-        set box [$iterm getBBox]
-        lappend spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        set pin [$iterm getBBox]
+        lappend spans [list [$pin xMin] [$pin xMax] [$pin yMin] [$pin yMax]]
       }
     }
     set best ""
@@ -79,6 +97,27 @@ proc clear_trunk_pins {block trunk_nets clearance} {
           break
         }
       }
+      if {$clear && $shift != 0} {
+        set left [expr {[$box xMin] + $shift}]
+        set right [expr {[$box xMax] + $shift}]
+        if {$left < [$core xMin] || $right > [$core xMax]} {
+          set clear 0
+        }
+        foreach entry [dict get $occupied $row] {
+          lassign $entry o0 o1 other
+          if {$other ne $inst && $left < $o1 && $right > $o0} {
+            set clear 0
+            break
+          }
+        }
+        foreach macro $macros {
+          lassign $macro m0 n0 m1 n1
+          if {$left < $m1 && $right > $m0 && [$box yMin] < $n1 && [$box yMax] > $n0} {
+            set clear 0
+            break
+          }
+        }
+      }
       if {$clear} {
         set best $shift
         break
@@ -89,6 +128,14 @@ proc clear_trunk_pins {block trunk_nets clearance} {
     } elseif {$best != 0} {
       lassign [$inst getLocation] x y
       $inst setLocation [expr {$x + $best}] $y
+      set entries {}
+      foreach entry [dict get $occupied $row] {
+        if {[lindex $entry 2] eq $inst} {
+          set entry [list [expr {[$box xMin] + $best}] [expr {[$box xMax] + $best}] $inst]
+        }
+        lappend entries $entry
+      }
+      dict set occupied $row $entries
       incr moved
     }
   }

@@ -126,4 +126,34 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      - 0
      - 1,145,860
      - ``route.rst``, ``signoff.csv``
+   * - trunk-exp1
+     - e6c27c8 (trial of route-eco2's global database)
+     - detailed route, trunk nets alone on Metal2 to Metal5
+     -
+     -
+     -
+     -
+     - 1,739 trunk rule violations
+     -
+     - ``trunks.rst``
+   * - trunk-exp2
+     - e6c27c8 (trial)
+     - detailed route, trunk nets alone on Metal4 and Metal5
+     -
+     -
+     -
+     -
+     - 77 router markers at supply links
+     -
+     - ``trunks.rst``
+   * - eco-skew
+     - trial of ``flow/eco_skew.tcl`` on route-eco2's routed database
+     - ECO to detailed route
+     - -0.161 (flow's scaled extraction)
+     -
+     - -0.044 fast (flow's scaled extraction)
+     - 0
+     - 0 (router)
+     -
+     - ``skew.rst``
 
