@@ -23,10 +23,11 @@ proc hold_trunk_cells {cells hold} {
 
 # TRUNK PINS
 # A trunk leaves each of its pins by a plain via stack up to Metal4, and the router may place that
-# stack anywhere on the pin. So every trunk pin must lie at least the clearance from any upright
-# Metal4 supply link and the via stack that joins the link to the Metal1 rail below. A trunk cell
-# whose pin does not is moved along its row by the fewest sites that clear every pin, and the cells
-# around it are legalized.
+# stack anywhere on the pin. So every pin of a trunk cell must lie at least the clearance from any
+# upright Metal4 supply link and the via stack that joins the link to the Metal1 rail below, the
+# output of a leaf buffer too, since a moved cell brings all its pins. A trunk cell whose pin does not
+# is moved along its row by the fewest sites that clear every pin, and the cells around it are
+# legalized.
 proc clear_trunk_pins {block trunk_nets clearance} {
   global rule flow
   set m4 [[[ord::get_db] getTech] findLayer [lindex $rule(clock_trunk_layers) 0]]
@@ -74,7 +75,7 @@ proc clear_trunk_pins {block trunk_nets clearance} {
     set row [$box yMin]
     set spans {}
     foreach iterm [$inst getITerms] {
-      if {[dict exists $trunk [$iterm getNet]]} {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
         set pin [$iterm getBBox]
         lappend spans [list [$pin xMin] [$pin xMax] [$pin yMin] [$pin yMax]]
       }
