@@ -156,3 +156,38 @@ Found while writing the specification and by the bench
      - low
      - The interface requires each reset to be held for at least two ``ctl_clk`` cycles.
      - Stated in the interface. Not tested, since a shorter pulse is outside it.
+
+Closure
+-------
+
+These faults were found in the routed database and its sign-off, and are fixed in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The global router holds trunk nets to Metal4 and Metal5 only where those layers have room, and the detailed router takes short jogs below them. The first routed database had 1,959 trunk shapes on Metal2 and Metal3.
+     - high
+     - Trunk nets routed alone on Metal4 and Metal5 before every other net, and trunk cells moved clear of the Metal4 supply links.
+     - Rule check on the routed database, ``runs/trunks.rst``
+   * - C2
+     - The tile address and capture registers in CH0 are clocked through the tile gap and arrived 0.600 ns after the earliest register at the slow corner, on the target.
+     - medium
+     - Single-load repeaters taken out of late branches in the ECO.
+     - Skew check, ``runs/skew.rst``
+   * - C3
+     - The flow timed both corners at nominal capacitance, while sign-off reads the slow corner with 12% more and the fast corner with 12% less, so the ECO's repairs fell short of sign-off's figures.
+     - medium
+     - The ECO and the final timing read the extraction scaled by corner.
+     - Final timing against sign-off's, ``runs/runs.rst``
+   * - C4
+     - Slew at tile SRAM data inputs and capacitance at a few long nets exceeded their limits after the ECO, whose repair read global-route estimates.
+     - medium
+     - Slew and capacitance repaired on the extracted parasitics with a 15% margin, and at global route.
+     - Sign-off ``electrical``

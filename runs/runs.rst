@@ -156,4 +156,14 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      - 0 (router)
      -
      - ``skew.rst``
+   * - route-trunks
+     - 1270d08 (route stage on the clock-tree database of c066f90)
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 0 (router); 17 trunk nets with wire off Metal4 and Metal5
+     -
+     - ``trunks.rst``
 

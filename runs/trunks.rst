@@ -51,3 +51,10 @@ Results
      - 0 / 0
      - 77 router markers at supply links
      - trunks alone, Metal4 and Metal5
+   * - route-trunks
+     - 0 trunk nets with wire off the trunk layers after the trunk pass; 18.9 / 51.4 after the full route
+     - 17 trunk nets with wire off the trunk layers (the two port nets, four nets that the trunk pass left with a marker, and a few that the full route stepped aside on)
+     - route stage of the flow on the clock-tree database of c066f90, 0 router markers
+
+What is left: the two nets from the Metal2 clock ports to the root cluster cannot join the trunk pass, and 105 trunk cells in the packed root cluster and channels find no place within 40 sites clear of a supply link. Clock port pins on Metal4 and room for the root cluster between the links are the next steps.
+
