@@ -8,6 +8,25 @@ set_thread_count $::env(THREADS)
 read_db $::env(TRUNKS_IN)
 set block [ord::get_db_block]
 
+# PIN ACCESS
+# A database from an earlier detailed route holds its pin access, and the router then crashes while
+# it writes access points back for the nets that it did not route (in updateDbAccessPoints). The old
+# pin access is cleared, so that the router computes it again as for the first route.
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index [expr {[llength [$mpin getPinAccess]] - 1}]} {$index >= 0} {incr index -1} {
+          $mpin clearPinAccess $index
+        }
+      }
+    }
+  }
+}
+foreach iterm [$block getITerms] {
+  $iterm clearPrefAccessPoints
+}
+
 # TRUNK ROUTE
 set trunk_nets {}
 dict for {net kind} [clock_tree_nets $block] {

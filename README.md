@@ -38,9 +38,9 @@ The build needs the installed `signoff` command, which is the project's sign-off
 | `make ci` | The test command: lock, design, bench, mutant and coverage checks; synthesis and the flow through placement with the floorplan check; the early sign-off of the placed database. `.ci/run` calls it. |
 | `make synth` | Synthesis to `build/synth/fdmd.v` (`CHAN_WIDTH` 14 by default) |
 | `make place` | Floorplan, power grid, scan replacement, placement and scan stitching to `build/pnr/3_place.odb` |
-| `make cts`, `make route`, `make eco` | Clock tree to `build/pnr/4_cts.odb`; global and detailed routing, which stops when setup at global route is worse than -0.3 ns; the ECO stage on the routed database (late clock branches, slew, setup, hold, antennas, port pins) |
-| `make gds`, `make views` | The final database, DEF, netlist and SPEF, the GDS, and the hand-off views (abstract LEF with the reserved Metal5 tracks open, one Liberty model per corner, the mode SDCs) |
-| `make signoff` | The whole build to GDS, the full sign-off run with `--record` and the project's checks (about an hour at 8 threads after the three-hour build) |
+| `make cts`, `make route`, `make eco` | Clock tree to `build/pnr/4_cts.odb`; global route and repair (stops when setup at global route is worse than -0.3 ns), then the trunk nets alone on Metal4 and Metal5, then every other net; the ECO stage on the routed database (late clock branches, slew and capacitance, setup, hold, antennas, port pins) with the same two-pass detailed route |
+| `make gds`, `make views` | The final database, DEF, netlist and SPEF, the GDS, and the hand-off set in `build/pnr/views` (database, GDS, netlists, SPEF per corner, standalone mode SDCs, abstract LEF with the reserved Metal5 tracks open, Liberty per corner, rule-check and power reports; `doc/integration.rst`) |
+| `make signoff` | The whole build to GDS, the full sign-off run with `--record`, the project's checks and the hand-off views; every part runs and any failure fails the target (about three and a half hours at 8 threads) |
 | `make checks` | The project's own checks: manufacturability rules, skew, idle power ratio, scan shift, four-state simulation (`tests/signoff/README.rst`) |
 | `python3 model/gen_cases.py` | Regenerates the bench cases in `tests/cases/` from the reference model |
 
