@@ -8,7 +8,15 @@ The picture is the final database of the flow at commit c066f90 (`make gds`, run
 
 ## Status
 
-The design is **not signed off**. The flow now runs from RTL to GDS, and the full sign-off run on the routed database (`make signoff`, run signoff-2 below) passes timing in both modes at every corner, LVS, IR drop, routing, antennas, equivalence, crossings and gate simulation. That run failed `constrained` on the shift-mode reset bound and `antenna` and `drc` only on pending rows that no longer applied; the shift SDC was corrected after it and `constrained`, `sdc`, `exceptions` and `slack` pass on the same database in a partial run (sdc-fix). Open are a few slew and capacitance violations and the rule check's clock trunk layers, and the skew sits exactly at its target. Every open item stands in `signoff/pending` with its figure. The RTL is frozen as of commit f367369, and with it the outline. Figures below come from commit c066f90 unless a run says otherwise.
+The design is **not signed off**. The table's figures come from the sign-off run at commit c066f90 (signoff-2 and checks-2) unless a row names another run. Since then the flow has changed as the open classes asked:
+
+- The clock trunk nets are routed first and alone, on Metal4 and Metal5 only, with trunk cells moved clear of the Metal4 supply links, and every other net afterwards (`runs/trunks.rst`). On the route stage's database the rule check fell from 1,959 to 19 trunk violations (trial route-trunks).
+- The ECO repairs slew and capacitance on the extracted parasitics with a 15% margin, and it and the final timing read the slow and fast corners with 12% more and 12% less capacitance, as the timing sign-off does.
+- Short single-load repeaters are taken out of the late branches in channel CH0, which brought the slow-corner skew from 0.600 to 0.495 ns in a trial (`runs/skew.rst`).
+- The outline is fixed in the flow's settings at its RTL-freeze figures, and the floorplan check fails on any other outline or over 52%.
+- `make views` writes the full hand-off set, and `make signoff` builds it after the checks.
+
+A `make signoff` from a clean checkout of commit 038d0e3 is in progress to confirm these figures at sign-off; until it ends, the rows below are the last complete run's. Every open item stands in `signoff/pending` with its figure. The RTL is frozen as of commit f367369, and with it the outline.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -18,10 +26,10 @@ The design is **not signed off**. The flow now runs from RTL to GDS, and the ful
 | Setup, 8.51 ns, `func` | slack >= 0 | +0.083 ns slow, +1.608 ns typical, +2.464 ns fast | signoff-2 |
 | Hold, `func` | slack >= 0 | +0.128 ns slow, +0.058 ns typical, +0.008 ns fast | signoff-2 |
 | Setup and hold, `shift` (20 MHz) | slack >= 0 | setup +20.66 / +26.33 ns, hold +0.218 / +0.022 ns (slow / fast) | signoff-2 |
-| Core-domain skew | 0.6 ns | 0.600 ns slow (at the target to the picosecond, with no margin), 0.253 ns fast (own check on the sign-off parasitics) | checks-2 |
+| Core-domain skew | 0.6 ns | 0.600 ns slow, 0.253 ns fast (checks-2); 0.495 ns slow, 0.210 ns fast on a trial ECO with the late-branch step (own check on its extraction scaled as sign-off scales it) | checks-2, eco-skew |
 | Idle power | at most 15% of load | 4.3% (3.10 of 72.74 mW, standard cells at the typical corner on the sign-off parasitics; 2.76 mW of the idle figure is clock) | checks-2 |
 | IR drop | 3% per rail | 0.44% VDD, 0.45% VSS (static, fed at the TopMetal1 pins) | signoff-2 |
-| Manufacturability rules | zero violations on the routed database | 1,959 trunk wire shapes on Metal2 and Metal3 away from their pins; padding and reserved tracks clean | checks-2 |
+| Manufacturability rules | zero violations on the routed database | 1,959 trunk wire shapes on Metal2 and Metal3 away from their pins (checks-2); 19 on the route stage's database of the new flow (route-trunks, final database not yet judged); padding and reserved tracks clean | checks-2, route-trunks |
 | Electrical | no slew, capacitance or fanout violation | 3 slew pins (worst 0.708 ns against 0.595 ns) and 12 capacitance pins (worst 392 fF against 300 fF) at the slow corner | signoff-2 |
 | Outline | 1.6:1 at 52% | core 2600.64 x 1625.40 um, die 2631.36 x 1655.64 um, 51.93% at the floorplan | place-w14 |
 
