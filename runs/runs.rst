@@ -166,4 +166,14 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      - 0 (router); 17 trunk nets with wire off Metal4 and Metal5
      -
      - ``trunks.rst``
+   * - signoff-3
+     - 038d0e3 (``make signoff`` from a clean checkout)
+     - sign-off
+     - -0.670
+     - -3.01
+     - -0.022 fast
+     - 0
+     - 0 (router and DRC)
+     - 1,147,648
+     - ``closure.rst``, ``signoff.csv``
 

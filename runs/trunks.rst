@@ -56,5 +56,10 @@ Results
      - 17 trunk nets with wire off the trunk layers (the two port nets, four nets that the trunk pass left with a marker, and a few that the full route stepped aside on)
      - route stage of the flow on the clock-tree database of c066f90, 0 router markers
 
-What is left: the two nets from the Metal2 clock ports to the root cluster cannot join the trunk pass, and 105 trunk cells in the packed root cluster and channels find no place within 40 sites clear of a supply link. Clock port pins on Metal4 and room for the root cluster between the links are the next steps.
+   * - signoff-3
+     - 61 / 109 (against 67.8 mm on Metal4 and 103.9 mm on Metal5)
+     - 40
+     - final database of the clean run at 038d0e3 (``runs/closure.rst``); 6 of them on ``clknet_1_0_0_ctl_clk_regs``, 5 on the two port nets
+
+What is left: the two nets from the Metal2 clock ports to the root cluster cannot join the trunk pass, about a hundred trunk cells in the packed root cluster and channels find no place within 40 sites clear of a supply link, and the ECO's antenna rounds after the full route route a few trunk nets again (24 trunk nets had wire off the trunk layers after the route stage, 28 after the ECO). Clock port pins on Metal4, room for the root cluster between the links and trunk nets held through the antenna rounds are the next steps.
 

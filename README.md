@@ -4,34 +4,34 @@
 
 ![Routed layout](runs/final.png)
 
-The picture is the final database of the flow at commit c066f90 (`make gds`, run route-eco2 in `runs/runs.rst`): the ten SRAMs in their four rows, the channels between them, the filled rows, and the TopMetal1 straps of the grid in red.
+The picture is the final database of run signoff-3 (`make signoff` from a clean checkout of commit 038d0e3): the ten SRAMs in their four rows, the channels between them, the filled rows, and the TopMetal1 straps of the grid in red.
 
 ## Status
 
-The design is **not signed off**. The table's figures come from the sign-off run at commit c066f90 (signoff-2 and checks-2) unless a row names another run. Since then the flow has changed as the open classes asked:
+The design is **not signed off**. The figures below come from one `make signoff` at 8 threads from a clean checkout of commit 038d0e3 with an empty `build/` (run signoff-3, `runs/closure.rst`, `runs/signoff.csv`), which ended in SIGNOFF FAIL: 27 checks passed, `slack` failed and `electrical` is open. Since the sign-off run at commit c066f90 (signoff-2) the flow has changed as the open classes asked:
 
-- The clock trunk nets are routed first and alone, on Metal4 and Metal5 only, with trunk cells moved clear of the Metal4 supply links, and every other net afterwards (`runs/trunks.rst`). On the route stage's database the rule check fell from 1,959 to 19 trunk violations (trial route-trunks).
-- The ECO repairs slew and capacitance on the extracted parasitics with a 15% margin, and it and the final timing read the slow and fast corners with 12% more and 12% less capacitance, as the timing sign-off does.
-- Short single-load repeaters are taken out of the late branches in channel CH0, which brought the slow-corner skew from 0.600 to 0.495 ns in a trial (`runs/skew.rst`).
-- The outline is fixed in the flow's settings at its RTL-freeze figures, and the floorplan check fails on any other outline or over 52%.
-- `make views` writes the full hand-off set, and `make signoff` builds it after the checks.
+- The clock trunk nets are routed first and alone, on Metal4 and Metal5 only, with trunk cells moved clear of the Metal4 supply links, and every other net afterwards (`runs/trunks.rst`). The rule check fell from 1,959 trunk violations to 40.
+- Short single-load repeaters are taken out of the late branches in channel CH0 (`runs/skew.rst`). The slow-corner skew fell from 0.600 to 0.532 ns, inside the 0.55 ns aim.
+- The ECO repairs slew and capacitance on the extracted parasitics with a 15% margin, and it and the final timing read the slow and fast corners with 12% more and 12% less capacitance, as the timing sign-off does. Slew and capacitance misses fell from 15 pins to 7 at the slow corner.
+- The outline is fixed in the flow's settings at its RTL-freeze figures, and the floorplan check fails on any other outline or over 52%. `make views` writes the full hand-off set, and `make signoff` builds it after the checks.
 
-A `make signoff` from a clean checkout of commit 038d0e3 is in progress to confirm these figures at sign-off; until it ends, the rows below are the last complete run's. Every open item stands in `signoff/pending` with its figure. The RTL is frozen as of commit f367369, and with it the outline.
+Setup at the slow corner is now missed: the ECO's hold repair, reading the fast corner's smaller capacitance, put a delay cell on `tile_tready` that costs 1.06 ns on its path to a clock-gate enable. Every open item stands in `signoff/pending` with its figure and cause. The RTL is frozen as of commit f367369, and with it the outline.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | `cycles_per_line` at most 256 | 256 | bench `test=workload` |
-| Bench, coverage, mutants | every run passes, 90%, 85% and 70% | 11 of 11 runs; 100% of lines, 99.3% of branches; 27 of 30 and 18 of 20 mutants (survivors in `runs/mutants.rst`) | signoff-2 |
-| Size | about 32,000 cells planned | 49,471 cells without buffers and ties; the specification's planned size is corrected to 49,500 | synthesis at `CHAN_WIDTH` 14 (`runs/synth-abc.rst`) |
-| Setup, 8.51 ns, `func` | slack >= 0 | +0.083 ns slow, +1.608 ns typical, +2.464 ns fast | signoff-2 |
-| Hold, `func` | slack >= 0 | +0.128 ns slow, +0.058 ns typical, +0.008 ns fast | signoff-2 |
-| Setup and hold, `shift` (20 MHz) | slack >= 0 | setup +20.66 / +26.33 ns, hold +0.218 / +0.022 ns (slow / fast) | signoff-2 |
-| Core-domain skew | 0.6 ns | 0.600 ns slow, 0.253 ns fast (checks-2); 0.495 ns slow, 0.210 ns fast on a trial ECO with the late-branch step (own check on its extraction scaled as sign-off scales it) | checks-2, eco-skew |
-| Idle power | at most 15% of load | 4.3% (3.10 of 72.74 mW, standard cells at the typical corner on the sign-off parasitics; 2.76 mW of the idle figure is clock) | checks-2 |
-| IR drop | 3% per rail | 0.44% VDD, 0.45% VSS (static, fed at the TopMetal1 pins) | signoff-2 |
-| Manufacturability rules | zero violations on the routed database | 1,959 trunk wire shapes on Metal2 and Metal3 away from their pins (checks-2); 19 on the route stage's database of the new flow (route-trunks, final database not yet judged); padding and reserved tracks clean | checks-2, route-trunks |
-| Electrical | no slew, capacitance or fanout violation | 3 slew pins (worst 0.708 ns against 0.595 ns) and 12 capacitance pins (worst 392 fF against 300 fF) at the slow corner | signoff-2 |
-| Outline | 1.6:1 at 52% | core 2600.64 x 1625.40 um, die 2631.36 x 1655.64 um, 51.93% at the floorplan | place-w14 |
+| Throughput | `cycles_per_line` at most 256 | 256 | signoff-3 (bench `test=workload`) |
+| Bench, coverage, mutants | every run passes, 90%, 85% and 70% | 15 of 15 items; 100% of lines, 99.3% of branches; 90% of mutants and of control mutants (survivors in `runs/mutants.rst`) | signoff-3 |
+| Size | about 32,000 cells planned | 49,471 cells without buffers and ties; the specification's planned size is corrected to 49,500 | signoff-3 |
+| Setup, 8.51 ns, `func` | slack >= 0 | **-0.670 ns slow** (9 endpoints, `tile_tready` to a clock-gate enable), +1.157 ns typical, +2.173 ns fast | signoff-3 |
+| Hold, `func` | slack >= 0 | +0.041 ns slow, +0.018 ns typical, **-0.022 ns fast** (2 endpoints, tile SRAM data inputs) | signoff-3 |
+| Setup and hold, `shift` (20 MHz) | slack >= 0 | setup +1.568 / +6.173 ns, hold +0.276 / +0.073 ns (slow / fast) | signoff-3 |
+| Core-domain skew | 0.6 ns (0.55 ns aimed at) | 0.532 ns slow, 0.242 ns fast; arrivals 3.980 to 4.512 ns at the slow corner (own check on the sign-off parasitics) | signoff-3 |
+| Idle power | at most 15% of load | 4.3% (3.10 of 72.75 mW, standard cells at the typical corner) | signoff-3 |
+| IR drop | 3% per rail | 0.52% worst rail (static, fed at the TopMetal1 pins) | signoff-3 |
+| Manufacturability rules | zero violations on the routed database | **40** trunk wire shapes on Metal2 and Metal3 away from their pins (61 um and 109 um of trunk wire, against 67.8 mm on Metal4 and 103.9 mm on Metal5); padding and reserved tracks clean | signoff-3 |
+| Electrical | no slew, capacitance or fanout violation | **1 slew pin** (0.610 ns against 0.595 ns at a tile SRAM enable) and **6 capacitance pins** (worst 345 fF against 300 fF) at the slow corner, and a TBL data output at 83.0 fF typical and 73.5 fF fast against 64 fF | signoff-3 |
+| DRC, LVS, antennas, routing | clean | clean | signoff-3 |
+| Outline | 1.6:1 at 52%, die at most 4,357,000 um2 | core 2600.64 x 1625.40 um, die 2631.36 x 1655.64 um (4,356,585 um2), 51.93% at the floorplan | signoff-3 |
 
 Flat timing across levels is the block's own timing, since the block is one level.
 
