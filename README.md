@@ -15,7 +15,7 @@ The design is **not signed off**. The figures below come from one `make signoff`
 - The ECO repairs slew and capacitance on the extracted parasitics with a 15% margin, and it and the final timing read the slow and fast corners with 12% more and 12% less capacitance, as the timing sign-off does. Slew and capacitance misses fell from 15 pins to 7 at the slow corner.
 - The outline is fixed in the flow's settings at its RTL-freeze figures, and the floorplan check fails on any other outline or over 52%. `make views` writes the full hand-off set, and `make signoff` builds it after the checks.
 
-Setup at the slow corner is now missed: the ECO's hold repair, reading the fast corner's smaller capacitance, put a delay cell on `tile_tready` that costs 1.06 ns on its path to a clock-gate enable. Every open item stands in `signoff/pending` with its figure and cause. The RTL is frozen as of commit f367369, and with it the outline.
+The hand-off set was written by the same run, and its standalone SDCs and abstract passed their read-back checks (`doc/integration.rst`). Setup at the slow corner is now missed: the ECO's hold repair, reading the fast corner's smaller capacitance, put a delay cell on `tile_tready` that costs 1.06 ns on its path to a clock-gate enable. Every open item stands in `signoff/pending` with its figure and cause. The RTL is frozen as of commit f367369, and with it the outline.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
