@@ -1,7 +1,7 @@
 Clean sign-off run of the trunk-first flow
 ==========================================
 
-Run signoff-3 is ``make signoff THREADS=8`` from a clean checkout of commit 038d0e3 with an empty ``build/``. It took the flow from synthesis to GDS in about one hour (synthesis to the clock tree in about 13 minutes, the route stage about 15 and the ECO about 30), then the sign-off command, the project's checks and the hand-off views. Three earlier clean starts were stopped by faults of the new routing steps and fixed before this one (commits 6ab837e, 1270d08 and 038d0e3: trunk cells moved onto each other, a moved buffer's output beside a supply link's rail via stack, and a crash of the detailed router on old pin access).
+Run signoff-3 is ``make signoff THREADS=8`` from a clean checkout of commit 038d0e3 with an empty ``build/``. It took the flow from synthesis to GDS in about one hour (synthesis to the clock tree in about 13 minutes, the route stage about 15 and the ECO about 30), then the sign-off command, the project's checks and the hand-off views. Five earlier clean starts ended before sign-off. Those at e6c27c8, 0430062 and 6ab837e were stopped by hand when a trial showed a fault that the next commit fixed (a trunk pin cleared only in part, the Metal2 port nets in the trunk pass, a moved buffer's output beside a supply link's rail via stack). At d130e40 the route stage stopped because two held trunk cells had been moved onto each other (DPL-0033), and at 1270d08 the detailed router crashed in the ECO's trunk pass on the pin access of the route stage (signal 11 in ``updateDbAccessPoints``).
 
 Flow
 ----
