@@ -6,7 +6,8 @@ source flow/route_procs.tcl
 set_thread_count $::env(THREADS)
 
 source flow/corners.tcl
-read_db $::env(PNR_DIR)/5_route.odb
+set stage $::env(ECO_STAGE)
+read_db $::env(ECO_IN)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set block [ord::get_db_block]
 set reports $::env(PNR_DIR)/reports
@@ -18,9 +19,9 @@ read_sdc $::env(SDC)
 # there is repaired.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $::env(PNR_DIR)/5_eco_before.spef
-read_corner_parasitics $::env(PNR_DIR)/5_eco_before.spef
-report_stage 5_3_eco_before
+write_spef $::env(PNR_DIR)/${stage}_before.spef
+read_corner_parasitics $::env(PNR_DIR)/${stage}_before.spef
+report_stage ${stage}_before
 
 # LATE CLOCK BRANCHES
 # The buffers in the tile gap make a few branches under the tile stacks later than the tree's
@@ -129,8 +130,8 @@ set hold_failures [sta::endpoint_violation_count min]
 set_case_analysis 0 $scan_enable
 sta::worst_slack_cmd max
 set setup_failures [sta::endpoint_violation_count max]
-report_check_types -max_slew -max_capacitance -violators > $reports/5_3_eco_electrical_before.rpt
-set fh [open $reports/5_3_eco_electrical_before.rpt]
+report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical_before.rpt
+set fh [open $reports/${stage}_electrical_before.rpt]
 set electrical [regexp -all -line {VIOLATED} [read $fh]]
 close $fh
 puts "eco: $setup_failures setup and $hold_failures hold endpoints and $electrical slew or capacitance pins fail with extracted parasitics"
@@ -160,7 +161,7 @@ global_route -start_incremental
 # gets its global route's estimate. Slew and capacitance are repaired with a margin, since an
 # estimate read short by up to a third on the long nets over the SRAMs.
 estimate_parasitics -global_routing
-read_corner_parasitics $::env(PNR_DIR)/5_eco_before.spef
+read_corner_parasitics $::env(PNR_DIR)/${stage}_before.spef
 repair_design -slew_margin $flow(eco_slew_margin) -cap_margin $flow(eco_cap_margin)
 repair_timing -setup -setup_margin $flow(setup_margin)
 unset_case_analysis $scan_enable
@@ -171,11 +172,11 @@ set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) 
 detailed_placement
 hold_trunk_cells $trunk_cells 0
 
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 hold_trunk_cells $trunk_cells 1
 repair_antennas $flow(antenna_diode) -iterations 5 -ratio_margin $flow(antenna_margin)
 hold_trunk_cells $trunk_cells 0
-check_antennas -report_file $reports/5_3_eco_antenna.rpt
+check_antennas -report_file $reports/${stage}_antenna.rpt
 
 # The diodes are legalized without the padding, so the cells beside them are placed again with it.
 hold_trunk_cells $trunk_cells 1
@@ -189,11 +190,11 @@ check_placement -verbose
 global_route -start_incremental
 set link_clearance 1.0                    ;# um from a trunk pin to a Metal4 supply link
 clear_trunk_pins $block $trunk_nets $link_clearance
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion_trunks.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_trunks.rpt
 
-# detailed_route cannot read back some wires of the first detailed route, at SRAM tie-offs and
-# ports (DRT-1010, unsupported non-orthogonal wire), so every signal wire is removed and the block is
-# routed again from the guides.
+# The extraction above rewrote the wires, and detailed_route cannot read some of them back at SRAM
+# and port pins (DRT-1010, unsupported non-orthogonal wire). So every signal wire is removed and the
+# block is routed again from the guides, and the second round extracts in a session of its own.
 set removed 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -246,4 +247,4 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $lengthened port pins lengthened to the minimum area"
 
-write_db $::env(PNR_DIR)/5_3_eco_global.odb
+write_db $::env(PNR_DIR)/${stage}_global.odb

@@ -1,0 +1,174 @@
+source flow/settings.tcl
+source $::env(RULES)
+source flow/procs.tcl
+source flow/stage_procs.tcl
+source flow/route_procs.tcl
+set_thread_count $::env(THREADS)
+
+source flow/corners.tcl
+set stage $::env(ECO_STAGE)
+read_db $::env(ECO_IN)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set block [ord::get_db_block]
+set reports $::env(PNR_DIR)/reports
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# EXTRACTED TIMING
+# The second round starts from the first round's detailed route, so every net that the first round
+# made is now timed on its extracted wires.
+read_corner_parasitics $::env(PNR_DIR)/${stage}_before.spef
+report_stage ${stage}_before
+report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical_before.rpt
+
+# NET SIGNATURES
+# A net keeps its detailed wires unless one of its pins changed cell, master or position.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set signatures [$net getName] [net_signature $net]
+  }
+}
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [[$inst getMaster] getName]
+}
+
+set trunk_nets {}
+dict for {net kind} [clock_tree_nets $block] {
+  if {$kind eq "trunk"} {
+    lappend trunk_nets $net
+  }
+}
+set trunk_cells [trunk_cells $trunk_nets]
+
+# REPAIR
+# The global router counts a net with detailed wires as routed and builds no estimate from it, so a
+# new net is estimated from its placement, and every other net keeps its extracted parasitics.
+remove_fillers
+estimate_parasitics -placement
+read_corner_parasitics $::env(PNR_DIR)/${stage}_before.spef
+
+set flow(eco_slew_margin) 15              ;# percent
+set flow(eco_cap_margin) 15
+set flow(eco_routed_setup_margin) 0.05
+set flow(eco_routed_hold_margin) 0.03
+
+# SRAM INPUT SLEW
+# repair_design spaces its repeaters by the estimated wire, which reads short over the SRAMs, and a
+# net that it changes loses its extracted parasitics. So a long net into an SRAM input can keep its
+# slew over the pin's limit, and a net that the detailed route mends around the changed nets can come
+# back longer. An input within a third of its limit gets a buffer halfway along its net first, while
+# every net still has its extraction.
+set flow(sram_input_slew) 0.40            ;# ns, a third below the 0.595 ns limit of the SRAM inputs
+set flow(sram_input_buffer) sg13g2_buf_4
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+    if {[get_property $pin slew_max] <= $flow(sram_input_slew)} {
+      continue
+    }
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [sta::pin_location $driver] x0 y0
+    lassign [sta::pin_location $pin] x1 y1
+    set location [list [expr {($x0 + $x1) / 2e-6}] [expr {($y0 + $y1) / 2e-6}]]
+    insert_buffer -buffer_cell $flow(sram_input_buffer) -load_pins $pin -location $location \
+      -buffer_name sram_input_buffer_$buffered -net_name sram_input_net_$buffered
+    puts [format "eco: %s at %.3f ns gets a buffer at (%.1f %.1f)" [get_full_name $pin] [get_property $pin slew_max] {*}$location]
+    incr buffered
+  }
+}
+
+# The scan enable tree is held constant in the functional mode and toggles in the shift mode, so it is
+# repaired with the enable free.
+set scan_enable [get_ports scan_en]
+unset_case_analysis $scan_enable
+repair_design -slew_margin $flow(eco_slew_margin) -cap_margin $flow(eco_cap_margin)
+set_case_analysis 0 $scan_enable
+
+# SETUP AND HOLD
+# The hold misses left here are small, so only the shortest delay cell is used. A longer one took
+# more setup than the repair had judged on a path that also had to meet hold. Setup is checked
+# again after the hold repair.
+set flow(long_delay_cells) {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set long_delays [get_lib_cells $flow(long_delay_cells)]
+for {set pass 0} {$pass < 2} {incr pass} {
+  repair_timing -setup -setup_margin $flow(eco_routed_setup_margin)
+  set_dont_use $long_delays
+  unset_case_analysis $scan_enable
+  repair_timing -hold -hold_margin $flow(eco_routed_hold_margin) -setup_margin $flow(eco_routed_setup_margin)
+  set hold_slack [sta::worst_slack_cmd min]
+  set_case_analysis 0 $scan_enable
+  unset_dont_use $long_delays
+  set setup_slack [sta::worst_slack_cmd max]
+  puts [format "eco: pass %d, setup %.3f ns, hold %.3f ns" $pass [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}]]
+  if {$setup_slack >= $flow(eco_routed_setup_margin) * 1e-9} {
+    break
+  }
+}
+
+# Only the new and resized cells are legalized, so that the wires of every other cell stay valid.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+hold_trunk_cells $trunk_cells 1
+set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) -right $rule(padding_sites)
+detailed_placement
+hold_trunk_cells $trunk_cells 0
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+    odb::dbWire_destroy [$net getWire]
+    incr changed
+  }
+}
+set trunk_changed 0
+foreach net $trunk_nets {
+  if {[$net getWire] eq "NULL"} {
+    incr trunk_changed
+  }
+}
+puts "eco: wires of $changed changed nets removed, $trunk_changed of them trunk nets"
+
+# Only the nets without wires are routed globally, for their guides.
+set_routing_layers -signal [join $flow(signal_layers) -] -clock [join $rule(clock_trunk_layers) -]
+dict for {layer adjustment} $flow(layer_adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/${stage}_congestion.rpt
+write_db $::env(PNR_DIR)/${stage}_global.odb
