@@ -191,3 +191,8 @@ These faults were found in the routed database and its sign-off, and are fixed i
      - medium
      - Slew and capacitance repaired on the extracted parasitics with a 15% margin, and at global route.
      - Sign-off ``electrical``
+   * - C5
+     - The ECO judged every net that it made on its global route. A hold cell on ``tile_tready`` cost 1.06 ns of setup at the slow corner after routing, and an SRAM enable 410 um from its driver kept a slew over the limit.
+     - high
+     - A second ECO round repairs the first round's extraction and routes only the nets that it changes. It buffers SRAM inputs within a third of their slew limit, uses the shortest delay cell for hold, checks setup again after hold, and repairs the scan enable tree with the enable free.
+     - Sign-off ``slack`` and ``electrical``, ``runs/eco-routed.rst``

@@ -67,3 +67,17 @@ Kept wires, fourth try (kept-3). The SRAM input threshold is now 0.40 ns, a thir
      - 30
 
 The flow's own timing reads setup about 0.16 ns worse than sign-off did on signoff-3 (-0.834 against -0.670 ns). The fanout figures of the flow's report count antenna diodes, which sign-off does not. The trunk rule is not changed by the second round, since it reroutes no trunk net.
+
+Clean sign-off run signoff-4
+----------------------------
+
+``make signoff THREADS=8`` from a clean checkout of 429f2fb with an empty ``build/`` took about two hours and a half. The first ECO round reproduced signoff-3 exactly (8 setup, 43 hold and 17 electrical misses found, 227 hold buffers), and the final timing of the flow matched kept-3 (setup +0.056 ns, hold +0.003 ns). The sign-off command::
+
+    FAIL  electrical   19 of 20 items passed, 94 s
+            fail pending/*: nothing fails under the pending row fdmd:electrical: remove the row
+    FAIL  slack        39 of 40 items passed, 96 s
+            fail pending/*: nothing fails under the pending row fdmd:slack: remove the row
+    PASS  drc          3 of 3 items passed, 2390 s
+    SIGNOFF FAIL fdmd (not signed off): 27 passed; failed: slack, electrical
+
+With both rows removed, ``signoff run --only lock,slack,electrical`` on the same database passed: setup +0.216 ns slow (``tile_tready`` to ``_092766_/GATE``), hold +0.022 ns fast (``u_tile.write_data[61]_reg/Q`` to ``u_tile.u_ta2.u_macro/A_DIN[61]``), no slew, capacitance or fanout miss. The full run with the corrected pending list was not repeated. The project's checks: rules FAIL with 44 trunk violations, skew PASS 0.534 ns slow, power PASS 4.3%, scan PASS, four-state PASS.

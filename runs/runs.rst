@@ -177,3 +177,43 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      - 1,147,648
      - ``closure.rst``, ``signoff.csv``
 
+   * - kept-1
+     - working tree before 429f2fb (second ECO round on signoff-3's ECO database)
+     - ECO to detailed route
+     - -0.081 (flow's scaled extraction)
+     - -0.081
+     - +0.028 fast (flow's scaled extraction)
+     - 0
+     - 0 (router)
+     -
+     - ``eco-routed.rst``
+   * - kept-2
+     - working tree before 429f2fb (as kept-1)
+     - ECO to detailed route
+     - +0.094 (flow's scaled extraction)
+     - 0
+     - +0.027 fast (flow's scaled extraction)
+     - 0
+     - 0 (router)
+     -
+     - ``eco-routed.rst``
+   * - kept-3
+     - 429f2fb (second ECO round on signoff-3's ECO database)
+     - ECO to detailed route
+     - +0.056 (flow's scaled extraction)
+     - 0
+     - +0.003 fast (flow's scaled extraction)
+     - 0
+     - 0 (router)
+     -
+     - ``eco-routed.rst``
+   * - signoff-4
+     - 429f2fb (``make signoff`` from a clean checkout)
+     - sign-off
+     - +0.216
+     - 0
+     - +0.022 fast
+     - 0
+     - 0 (router and DRC)
+     -
+     - ``eco-routed.rst``
