@@ -8,6 +8,7 @@ Clocks
 
 - ``core_clk`` runs at 117.5 MHz. ``ctl_clk`` is ``core_clk`` divided by two in the SoC clock controller, with its rising edges on every second rising edge of ``core_clk`` at the block's ports. The block times every path between the two clocks with one core period, so the chip must deliver the two ports balanced, with their skew at the ports counted against the block's clock uncertainty.
 - There is no clock divider, multiplexer or asynchronous clock inside the block. Five root clock gates sit beside the clock pins at the middle of the north edge.
+- The two clock pins are on Metal4, 4.8 um apart at the middle of the north edge, so that the clock trunks start on their own layers. Every other signal pin is on Metal2 (north edge) or Metal3 (west and east edges).
 - In scan shift both clock ports run at 20 MHz.
 
 Resets

@@ -181,9 +181,9 @@ foreach port $north {
 }
 set_io_pin_constraint -pin_names $north_free -region [format "top:%.2f-%.2f" $gap_x0 $gap_x1]
 
-set layer_width [um [[[$db getTech] findLayer $flow(pin_layer_vertical)] getWidth]]
+set layer_width [um [[[$db getTech] findLayer $flow(clock_pin_layer)] getWidth]]
 foreach port $flow(clock_ports) offset {-2.4 2.4} {
-  place_pin -pin_name $port -layer $flow(pin_layer_vertical) -location [list [expr {$middle + $offset}] $die_y1] \
+  place_pin -pin_name $port -layer $flow(clock_pin_layer) -location [list [expr {$middle + $offset}] $die_y1] \
     -pin_size [list $layer_width [expr {2 * $layer_width}]] -force_to_die_boundary
 }
 set stack_y0 [expr {[um [[$tile_b(1) getBBox] yMin]] - $flow(macro_halo)}]

@@ -22,7 +22,6 @@ dict for {net kind} [clock_tree_nets $block] {
     lappend trunk_nets $net
   }
 }
-set trunk_cells [trunk_cells $trunk_nets]
 
 # DETAILED ROUTE
 # Every net but the trunks, which the session before routed alone.
@@ -33,44 +32,5 @@ if {$markers} {
   write_db ${out}_failed.odb
   error "route: $markers routing violations, see $reports/${stage}_drc.rpt"
 }
-
-# ANTENNAS
-# The checker reads the detailed wires, which can break a rule that the global route kept. Diodes go
-# where they do, and the block is routed again, for up to the given number of rounds.
-set broken 0
-for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
-  check_antennas -report_file $reports/${stage}_antenna_$round.rpt
-  set fh [open $reports/${stage}_antenna_$round.rpt]
-  set broken [regexp -all -line {^Net:} [read $fh]]
-  close $fh
-  puts "route: antenna round $round, $broken nets break a rule"
-  if {$broken == 0} {
-    break
-  }
-  hold_trunk_cells $trunk_cells 1
-  repair_antennas $flow(antenna_diode) -iterations 1 -ratio_margin $flow(antenna_margin)
-  set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) -right $rule(padding_sites)
-  detailed_placement
-  hold_trunk_cells $trunk_cells 0
-  check_placement -verbose
-  detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
-  set markers [drc_markers $reports/${stage}_drc.rpt]
-  if {$markers} {
-    write_db ${out}_failed.odb
-    error "route: $markers routing violations after antenna round $round, see $reports/${stage}_drc.rpt"
-  }
-}
-if {$broken} {
-  puts "route: $broken nets still break an antenna rule, see $reports/${stage}_antenna_$round.rpt"
-}
-report_trunk_layers $trunk_nets $reports/${stage}_trunks.rpt
-write_db ${out}_routed.odb
-
-# FILL
-filler_placement $flow(fill_cells)
-global_connect
-check_placement -verbose
-check_supplies $block
-set violations [reserved_track_violations $block]
-puts "route: [llength $violations] grid shapes on reserved Metal5 tracks"
-write_db $::env(DETAIL_OUT)
+report_unwired $trunk_nets "after the full route"
+write_db ${out}_full.odb

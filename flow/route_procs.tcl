@@ -22,12 +22,13 @@ proc hold_trunk_cells {cells hold} {
 }
 
 # TRUNK PINS
-# A trunk leaves each of its pins by a plain via stack up to Metal4, and the router may place that
-# stack anywhere on the pin. So every pin of a trunk cell must lie at least the clearance from any
-# upright Metal4 supply link and the via stack that joins the link to the Metal1 rail below, the
-# output of a leaf buffer too, since a moved cell brings all its pins. A trunk cell whose pin does not
-# is moved along its row by the fewest sites that clear every pin, and the cells around it are
-# legalized.
+# A trunk leaves each of its pins by a plain via stack up to Metal4. So every pin of a trunk cell
+# needs a stretch as long as the clearance, or the whole pin where it is shorter, that lies at least
+# the clearance from any upright Metal4 supply link and the via stack that joins the link to the
+# Metal1 rail below. This holds for the output of a leaf buffer too, since a moved cell brings all
+# its pins. The output of a wide buffer spans several sites and is rarely clear along its whole
+# length, so only the stretch is asked for. A trunk cell whose pin has no such stretch is moved
+# along its row by the fewest sites that clear every pin, and the cells around it are legalized.
 proc clear_trunk_pins {block trunk_nets clearance} {
   global rule flow
   set m4 [[[ord::get_db] getTech] findLayer [lindex $rule(clock_trunk_layers) 0]]
@@ -93,7 +94,7 @@ proc clear_trunk_pins {block trunk_nets clearance} {
             lappend blocked [list [expr {$l0 - $reach - $shift}] [expr {$l1 + $reach - $shift}]]
           }
         }
-        if {[clear_length $x0 $x1 $blocked] < $x1 - $x0} {
+        if {[clear_length $x0 $x1 $blocked] < min($x1 - $x0, $reach)} {
           set clear 0
           break
         }
@@ -230,4 +231,108 @@ proc read_corner_parasitics {spef} {
     exec sed "s/^\\*C_UNIT 1 PF$/*C_UNIT $scale PF/" $spef > $copy
     read_spef -corner $corner $copy
   }
+}
+
+# WIRE TYPE
+# The detailed router rips up and routes again any net near one of its markers, and a trunk net
+# that it routes again is free to step onto Metal2 or Metal3. A net whose wire is encoded as FIXED
+# it keeps as it is, so the trunk wires are encoded again with that type after their pass, and back
+# as ROUTED where a net must change. The wire is decoded and encoded again step for step, and the
+# new encoding is read back and compared.
+proc wire_steps {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set steps {}
+  while {1} {
+    set op [$decoder next]
+    switch -- $op {
+      0 { lappend steps [list path [$decoder getLayer] [$decoder getWireType]] }
+      1 { lappend steps [list junction [$decoder getJunctionValue] [$decoder getWireType]] }
+      2 { lappend steps [list short [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
+      3 { lappend steps [list vwire [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
+      4 { lappend steps [list point [$decoder getJunctionId] {*}[$decoder getPoint]] }
+      5 { lappend steps [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
+      6 { lappend steps [list via [$decoder getJunctionId] [$decoder getVia]] }
+      7 { lappend steps [list tech_via [$decoder getJunctionId] [$decoder getTechVia]] }
+      8 {
+        # The decoder hands the four offsets of a patch only by reference, so they are read from
+        # the wire's data, where they follow one another from the step's own index.
+        set id [$decoder getJunctionId]
+        lappend steps [list rect $id [$wire getData $id] [$wire getData [expr {$id + 1}]] \
+          [$wire getData [expr {$id + 2}]] [$wire getData [expr {$id + 3}]]]
+      }
+      9 { lappend steps [list iterm [$decoder getITerm]] }
+      10 { lappend steps [list bterm [$decoder getBTerm]] }
+      11 { lappend steps [list rule [$decoder getRule]] }
+      12 { break }
+      default { error "wire_steps: unknown wire step $op on [[$wire getNet] getName]" }
+    }
+  }
+  return $steps
+}
+
+# The raw steps of a wire with the wire type masked off the steps that carry one: path, short,
+# junction and virtual wire.
+proc raw_wire {wire} {
+  set raw {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    set opcode [$wire getOpcode $index]
+    if {($opcode & 0x1F) in {0 1 2 13}} {
+      set opcode [expr {$opcode & 0x1F}]
+    }
+    lappend raw $opcode [$wire getData $index]
+  }
+  return $raw
+}
+
+proc set_wire_type {net type} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return
+  }
+  set before [raw_wire $wire]
+  set steps [wire_steps $wire]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set ids [dict create]
+  foreach step $steps {
+    set args [lassign $step kind]
+    switch -- $kind {
+      path { $encoder newPath [lindex $args 0] $type }
+      junction { $encoder newPath [dict get $ids [lindex $args 0]] $type }
+      short { $encoder newPathShort [dict get $ids [lindex $args 0]] [lindex $args 1] $type }
+      vwire { $encoder newPathVirtualWire [dict get $ids [lindex $args 0]] [lindex $args 1] $type }
+      point { dict set ids [lindex $args 0] [$encoder addPoint [lindex $args 1] [lindex $args 2]] }
+      point_ext { dict set ids [lindex $args 0] [$encoder addPoint [lindex $args 1] [lindex $args 2] [lindex $args 3]] }
+      via { dict set ids [lindex $args 0] [$encoder addVia [lindex $args 1]] }
+      tech_via { dict set ids [lindex $args 0] [$encoder addTechVia [lindex $args 1]] }
+      rect { dict set ids [lindex $args 0] [$encoder addRect {*}[lrange $args 1 4]] }
+      iterm { $encoder addITerm [lindex $args 0] }
+      bterm { $encoder addBTerm [lindex $args 0] }
+      rule { error "set_wire_type: [$net getName] has a non-default rule" }
+    }
+  }
+  $encoder end
+
+  set wire [$net getWire]
+  if {[raw_wire $wire] ne $before} {
+    error "set_wire_type: the wire of [$net getName] changed when encoded as $type"
+  }
+  foreach step [wire_steps $wire] {
+    if {[lindex $step 0] in {path junction} && [lindex $step 2] ne $type
+        || [lindex $step 0] in {short vwire} && [lindex $step 3] ne $type} {
+      error "set_wire_type: the wire of [$net getName] keeps a step that is not $type"
+    }
+  }
+}
+
+proc report_unwired {nets when} {
+  set unwired {}
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      lappend unwired [$net getName]
+    }
+  }
+  puts "route: [llength $unwired] trunk nets without wire $when: [join $unwired { }]"
+  return $unwired
 }

@@ -34,18 +34,9 @@ dict for {net kind} [clock_tree_nets $block] {
     lappend trunk_nets $net
   }
 }
-# The clock ports are on Metal2, which the trunk pass cannot reach, so the two nets from the ports
-# to the root cluster go with the full route. The trunk pass stops after a few rounds, and the full
-# route mends what it leaves.
-set alone {}
-foreach net $trunk_nets {
-  if {[llength [$net getBTerms]] == 0} {
-    lappend alone $net
-  }
-}
 set trunk_iterations 10
-set markers [route_trunks $block $alone $::env(TRUNKS_REPORT) $trunk_iterations]
-puts "route: [llength $alone] of [llength $trunk_nets] trunk nets routed alone with $markers violations"
+set markers [route_trunks $block $trunk_nets $::env(TRUNKS_REPORT) $trunk_iterations]
+puts "route: [llength $trunk_nets] trunk nets routed alone with $markers violations"
 
 # A trunk net that the pass leaves with a violation, mostly a via stack too close to a rail on
 # Metal1, loses its wire and is routed with every other net, where the router may step aside on
@@ -62,5 +53,17 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
   }
 }
 puts "route: [llength $unrouted] trunk nets left to the full route: [join $unrouted { }]"
+
+# FIXED TRUNKS
+# The full route would otherwise rip up trunk wires next to its own markers and route them again
+# below Metal4.
+set fixed 0
+foreach net $trunk_nets {
+  if {[$net getWire] ne "NULL"} {
+    set_wire_type $net FIXED
+    incr fixed
+  }
+}
+puts "route: $fixed trunk wires fixed"
 report_trunk_layers $trunk_nets [file rootname $::env(TRUNKS_REPORT)]_layers.rpt
 write_db $::env(TRUNKS_OUT)

@@ -34,6 +34,7 @@ set flow(clock_ports) {core_clk ctl_clk}
 set flow(west_span) 160.0                 ;# sample and test pins, centred on mid-height
 set flow(pin_layer_horizontal) Metal3
 set flow(pin_layer_vertical) Metal2
+set flow(clock_pin_layer) Metal4         ;# a trunk layer, so that the port nets route with the trunks
 
 # POWER GRID
 set flow(rail_width) 0.44

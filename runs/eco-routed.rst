@@ -66,7 +66,7 @@ Kept wires, fourth try (kept-3). The SRAM input threshold is now 0.40 ns, a thir
      - 28
      - 30
 
-The flow's own timing reads setup about 0.16 ns worse than sign-off did on signoff-3 (-0.834 against -0.670 ns). The fanout figures of the flow's report count antenna diodes, which sign-off does not. The trunk rule is not changed by the second round, since it reroutes no trunk net.
+The flow's own timing reads setup about 0.16 ns worse than sign-off did on signoff-3 (-0.834 against -0.670 ns). The fanout figures of the flow's report count antenna diodes, which sign-off does not. The second round removes no trunk wire, but its detailed route rips up routed nets next to its markers, trunk nets among them, and two trunk nets came back with wire below Metal4 (28 to 30 in kept-3).
 
 Clean sign-off run signoff-4
 ----------------------------

@@ -199,11 +199,12 @@ while {[llength $queue]} {
 note "clock network: [dict size $seen] nets, [llength $trunk] trunk nets, $leaf_count leaf nets"
 
 # TRUNK LAYERS
-# Cell pins are on Metal1 and the clock pins on the block edge on Metal2, so a trunk reaches each of
-# its pins through a via stack. The landing shapes of that stack on the layers below the trunk layers
-# lie within access_margin of the pin, and they are counted apart as pin access. Every other shape
-# off the trunk layers is a violation.
-set access_margin [expr {round(0.5 * $dbu)}]
+# Cell pins are on Metal1, so a trunk reaches each of its cell pins through a via stack. The landing
+# shapes of that stack on the layers below the trunk layers lie within access_margin of the pin, and
+# they are counted apart as pin access. Every other shape off the trunk layers is a violation. The
+# router lays the minimum-area patch of a landing pad to one side of the via, 0.57 um from its
+# centre, and the via may sit at the edge of the pin, so the margin is 0.57 um.
+set access_margin [expr {round(0.57 * $dbu)}]
 proc access_boxes {net} {
   global access_margin
   set boxes {}

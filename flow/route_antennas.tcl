@@ -1,0 +1,92 @@
+source flow/settings.tcl
+source $::env(RULES)
+source flow/procs.tcl
+source flow/stage_procs.tcl
+source flow/route_procs.tcl
+set_thread_count $::env(THREADS)
+
+source flow/corners.tcl
+set out [file rootname $::env(DETAIL_OUT)]
+read_db ${out}_full.odb
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set block [ord::get_db_block]
+set reports $::env(PNR_DIR)/reports
+set stage $::env(DETAIL_STAGE)
+set_routing_layers -signal [join $flow(signal_layers) -] -clock [join $rule(clock_trunk_layers) -]
+dict for {layer adjustment} $flow(layer_adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set trunk_nets {}
+dict for {net kind} [clock_tree_nets $block] {
+  if {$kind eq "trunk"} {
+    lappend trunk_nets $net
+  }
+}
+set trunk_cells [trunk_cells $trunk_nets]
+
+# ROUTED TRUNKS
+# In a session that starts from routed wires the router can drop the wire of a FIXED net that it
+# meets while it mends its markers, and it never routes that net again. So the trunk wires are
+# plain routed wires in this session, and a trunk net that takes a diode is routed to it.
+foreach net $trunk_nets {
+  set_wire_type $net ROUTED
+}
+set unwired [report_unwired $trunk_nets "from the full route"]
+if {[llength $unwired]} {
+  detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
+  set markers [drc_markers $reports/${stage}_drc.rpt]
+  if {$markers} {
+    write_db ${out}_failed.odb
+    error "route: $markers routing violations after the trunk nets were routed again, see $reports/${stage}_drc.rpt"
+  }
+}
+
+# ANTENNAS
+# The checker reads the detailed wires, which can break a rule that the global route kept. Diodes go
+# where they do, and the block is routed again, for up to the given number of rounds.
+set broken 0
+for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
+  check_antennas -report_file $reports/${stage}_antenna_$round.rpt
+  set fh [open $reports/${stage}_antenna_$round.rpt]
+  set broken [regexp -all -line {^Net:} [read $fh]]
+  close $fh
+  puts "route: antenna round $round, $broken nets break a rule"
+  if {$broken == 0} {
+    break
+  }
+  hold_trunk_cells $trunk_cells 1
+  repair_antennas $flow(antenna_diode) -iterations 1 -ratio_margin $flow(antenna_margin)
+  set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) -right $rule(padding_sites)
+  detailed_placement
+  hold_trunk_cells $trunk_cells 0
+  check_placement -verbose
+  detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
+  set markers [drc_markers $reports/${stage}_drc.rpt]
+  if {$markers} {
+    write_db ${out}_failed.odb
+    error "route: $markers routing violations after antenna round $round, see $reports/${stage}_drc.rpt"
+  }
+}
+if {$broken} {
+  puts "route: $broken nets still break an antenna rule, see $reports/${stage}_antenna_$round.rpt"
+}
+if {[llength [report_unwired $trunk_nets "after the antenna rounds"]]} {
+  write_db ${out}_failed.odb
+  error "route: trunk nets without wire"
+}
+report_trunk_layers $trunk_nets $reports/${stage}_trunks.rpt
+write_db ${out}_routed.odb
+
+# FILL
+filler_placement $flow(fill_cells)
+global_connect
+check_placement -verbose
+check_supplies $block
+set violations [reserved_track_violations $block]
+puts "route: [llength $violations] grid shapes on reserved Metal5 tracks"
+
+# The trunk wires are fixed again, for the next detailed route of the ECO.
+foreach net $trunk_nets {
+  set_wire_type $net FIXED
+}
+write_db $::env(DETAIL_OUT)
