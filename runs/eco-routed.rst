@@ -81,3 +81,21 @@ Clean sign-off run signoff-4
     SIGNOFF FAIL fdmd (not signed off): 27 passed; failed: slack, electrical
 
 With both rows removed, ``signoff run --only lock,slack,electrical`` on the same database passed: setup +0.216 ns slow (``tile_tready`` to ``_092766_/GATE``), hold +0.022 ns fast (``u_tile.write_data[61]_reg/Q`` to ``u_tile.u_ta2.u_macro/A_DIN[61]``), no slew, capacitance or fanout miss. The full run with the corrected pending list was not repeated. The project's checks: rules FAIL with 44 trunk violations, skew PASS 0.534 ns slow, power PASS 4.3%, scan PASS, four-state PASS.
+
+Clean sign-off run signoff-5
+----------------------------
+
+``make signoff THREADS=8`` from a clean checkout of 374bc7f, where ``signoff/pending`` holds only the ``rules`` row. The database and every figure equal signoff-4's, and the layout picture is the same file byte for byte. The command's verdict::
+
+    SIGNOFF PASS fdmd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.21558 hold_slack_ns=0.021622 ...
+
+The project's checks then failed on the trunk rule alone, so ``make signoff`` exited with an error::
+
+    check-rules: FAIL 44 violations (trunk 44, padding 0, reserved tracks 0) on routed build/pnr/6_final.odb
+    check-skew: PASS core_clk spread slow 0.534 ns (flops alone 0.534 ns, ctl_clk 0.274 ns), fast 0.242 ns
+    check-power: PASS idle 3.1014 mW is 4.3% of sustained load 72.7468 mW (limit 15%)
+    check-scan: PASS 8 chains shift on their own clocks, lengths 977 976 977 977 977 976 978 439
+    check-xprop: PASS 2000 core edges checked after both resets, 0 with an unknown control output
+
+``runs/signoff.csv`` is the record of this run. IR drop is 0.479% on VDD and 0.523% on VSS, 49,471 cells, coverage 100% of lines and 99.3% of branches, 27 of 30 mutants and 18 of 20 control mutants caught.

@@ -217,3 +217,13 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      - 0 (router and DRC)
      -
      - ``eco-routed.rst``
+   * - signoff-5
+     - 374bc7f (``make signoff`` from a clean checkout)
+     - sign-off
+     - +0.216
+     - 0
+     - +0.022 fast
+     - 0
+     - 0 (router and DRC)
+     - 1,148,580
+     - ``eco-routed.rst``

@@ -63,3 +63,23 @@ Results
 
 What is left: the two nets from the Metal2 clock ports to the root cluster cannot join the trunk pass, about a hundred trunk cells in the packed root cluster and channels find no place within 40 sites clear of a supply link, and the ECO's antenna rounds after the full route route a few trunk nets again (24 trunk nets had wire off the trunk layers after the route stage, 28 after the ECO). Clock port pins on Metal4, room for the root cluster between the links and trunk nets held through the antenna rounds are the next steps.
 
+
+Fixed trunk wires
+-----------------
+
+The trunk pass of signoff-4's first ECO round left 3 trunk nets with a marker, yet 19 trunk nets had wire below Metal4 after the full route of that round (``5_3_eco_trunks.rpt``). The other 14 had been routed cleanly on Metal4 and Metal5 by the trunk pass. The full route rips up any routed net next to one of its markers and routes it again on every signal layer, and a trunk net that it routes again may take Metal2 and Metal3 like any other net. The second round (``5_4``) did the same to ``clknet_3_6_0__041854_``, whose wire it had not removed.
+
+The detailed router leaves a net alone when its wire is encoded as FIXED. OpenROAD has no command that changes the type of a wire, so ``flow/route_procs.tcl`` decodes each trunk wire and encodes it again step for step with the new type, then compares the raw encoding before and after with the type bits masked. That comparison was seen to fail on a bad input (the decoded steps with one patch left out). Extraction reads FIXED wires like any other (68,580 nets in the SPEF of the trial below).
+
+Trials on signoff-4's database, 6 threads:
+
+- trunk-fix1. The trunk wires of ``5_3_eco_trunks.odb`` encoded as FIXED, then the full route and three antenna rounds as in the flow. 5 trunk nets had wire below Metal4, against 19: the two port nets and the three that the trunk pass left with a marker. The rule check on it gave 21 violations, and one of them was new: ``trunk clknet_3_7_0__041756_ has no routed wire``.
+- trunk-fix2. The same run with a count of unwired trunk nets after each step. None was missing after the full route, which starts with only the trunks routed, but ``clknet_3_7_0__041756_`` and ``clknet_3_7_0__041770_`` lost their wires in the detailed route of antenna round 0, which starts from routed wires. Neither net took a diode or had a cell moved. The router keeps the nets that it read in its first call, FIXED ones included, so it never routed them again in that session.
+- trunk-fix3. The antenna rounds moved to a session of their own (``flow/route_antennas.tcl``), in which the trunk wires are plain routed wires again and any trunk net without a wire is routed first. On trunk-fix2's database the two nets were routed again, one of them below Metal4, and no trunk net was left without a wire. The trunk wires are encoded as FIXED again at the end of that session, for the full route of the second ECO round.
+
+Four trunk shapes of trunk-fix1 were minimum-area patches on Metal3 that reached 0.51 um past their pins, against the allowance of 0.5 um. The allowance took the patch as centred on its via, but the router lays it to one side, 0.57 um from the via's centre, and the via may sit at the edge of its pin (``clkbuf_0__041771_/A`` spans x 973.14 to 974.32 um, its via is at 973.20 um and its patch starts at 972.63 um). The allowance is now 0.57 um, derived in the specification (Trunk routing) from that patch. No other shape is excused by the change.
+
+Two causes of the remaining trunk nets below Metal4 were fixed in the same commit:
+
+- The clock ports are now on Metal4, so the two nets from the ports to the root cluster join the trunk pass.
+- A trunk cell was moved only to a place where each of its pins was clear of the supply links along its whole length. The output of ``sg13g2_buf_16`` spans 7.4 um and is rarely clear along all of it, so 110 trunk cells found no place within 40 sites, among them the three ``sg13g2_buf_16`` whose input pins the trunk pass left with a marker against a VSS link. A pin now needs a clear stretch of 1.0 um, or its whole length where it is shorter. On signoff-4's clock-tree database this leaves 23 cells without a place (110 before) and moves 247 cells (869 before).

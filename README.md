@@ -4,27 +4,27 @@
 
 ![Routed layout](runs/final.png)
 
-The picture is the final database of run signoff-4 (`make signoff` from a clean checkout of commit 429f2fb): the ten SRAMs in their four rows, the channels between them, the filled rows, and the TopMetal1 straps of the grid in red.
+The picture is the final database of run signoff-5 (`make signoff` from a clean checkout of commit 374bc7f): the ten SRAMs in their four rows, the channels between them, the filled rows, and the TopMetal1 straps of the grid in red.
 
 ## Status
 
-The design is **not signed off**. Run signoff-4, `make signoff` at 8 threads from a clean checkout of commit 429f2fb with an empty `build/`, ended in SIGNOFF FAIL only because `signoff/pending` still held rows for `slack` and `electrical`, which had stopped failing (the command's own words: "nothing fails under the pending row ... remove the row"). With those rows removed, `signoff run --only lock,slack,electrical` on the same database passed both (setup +0.216 ns slow, hold +0.022 ns fast). DRC, LVS, antennas, IR drop and every other check of the command passed. The project's rule check still fails with 44 trunk wire shapes on Metal2 and Metal3, the one open item in `signoff/pending`. The change that closed timing and the electrical limits is a second ECO round on the first round's extraction (`runs/eco-routed.rst`). The table below still gives the figures of run signoff-3 at 038d0e3 (`runs/closure.rst`, `runs/signoff.csv`) except where a row names signoff-4. The RTL is frozen as of commit f367369, and with it the outline.
+The design is **not signed off**. Run signoff-5, `make signoff` at 8 threads from a clean checkout of commit 374bc7f with an empty `build/`, gave SIGNOFF PASS from the sign-off command: setup, hold, electrical limits, DRC, LVS, antennas, IR drop and every other check it makes passed (`runs/eco-routed.rst`, `runs/signoff.csv`). The project's own rule check still fails with 44 clock trunk wire shapes on Metal2 and Metal3, the one open item in `signoff/pending`, so `make signoff` ends in an error and the block is not signed off. Every figure of the table is from signoff-5, whose database is identical to signoff-4's. Commit d638de9 changes the trunk routing after signoff-5 (`runs/trunks.rst`, Fixed trunk wires), and the figures below are not yet from a run of it. The RTL is frozen as of commit f367369, and with it the outline.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | `cycles_per_line` at most 256 | 256 | signoff-3 (bench `test=workload`) |
-| Bench, coverage, mutants | every run passes, 90%, 85% and 70% | 15 of 15 items; 100% of lines, 99.3% of branches; 90% of mutants and of control mutants (survivors in `runs/mutants.rst`) | signoff-3 |
-| Size | about 32,000 cells planned | 49,471 cells without buffers and ties; the specification's planned size is corrected to 49,500 | signoff-3 |
-| Setup, 8.51 ns, `func` | slack >= 0 | +0.216 ns slow, +1.690 ns typical, +2.520 ns fast | signoff-4 |
-| Hold, `func` | slack >= 0 | +0.171 ns slow, +0.095 ns typical, +0.022 ns fast | signoff-4 |
-| Setup and hold, `shift` (20 MHz) | slack >= 0 | setup +1.566 / +6.172 ns, hold +0.279 / +0.073 ns (slow / fast) | signoff-4 |
-| Core-domain skew | 0.6 ns (0.55 ns aimed at) | 0.534 ns slow, 0.242 ns fast (own check on the sign-off parasitics) | signoff-4 |
-| Idle power | at most 15% of load | 4.3% (3.10 of 72.75 mW, standard cells at the typical corner) | signoff-4 |
-| IR drop | 3% per rail | 0.52% worst rail (static, fed at the TopMetal1 pins) | signoff-3 |
-| Manufacturability rules | zero violations on the routed database | **44** trunk wire shapes on Metal2 and Metal3 away from their pins; padding and reserved tracks clean | signoff-4 |
-| Electrical | no slew, capacitance or fanout violation | none at any corner in either mode (`signoff run --only electrical` with the stale pending row removed) | signoff-4 |
-| DRC, LVS, antennas, routing | clean | clean | signoff-4 |
-| Outline | 1.6:1 at 52%, die at most 4,357,000 um2 | core 2600.64 x 1625.40 um, die 2631.36 x 1655.64 um (4,356,585 um2), 51.93% at the floorplan | signoff-3 |
+| Throughput | `cycles_per_line` at most 256 | 256 | signoff-5 (bench `test=workload`) |
+| Bench, coverage, mutants | every run passes, 90%, 85% and 70% | 15 of 15 items; 100% of lines, 99.3% of branches; 90% of mutants and of control mutants (survivors in `runs/mutants.rst`) | signoff-5 |
+| Size | about 32,000 cells planned | 49,471 cells without buffers and ties; the specification's planned size is corrected to 49,500 | signoff-5 |
+| Setup, 8.51 ns, `func` | slack >= 0 | +0.216 ns slow, +1.690 ns typical, +2.520 ns fast | signoff-5 |
+| Hold, `func` | slack >= 0 | +0.171 ns slow, +0.095 ns typical, +0.022 ns fast | signoff-5 |
+| Setup and hold, `shift` (20 MHz) | slack >= 0 | setup +1.566 / +6.172 ns, hold +0.279 / +0.073 ns (slow / fast) | signoff-5 |
+| Core-domain skew | 0.6 ns (0.55 ns aimed at) | 0.534 ns slow, 0.242 ns fast (own check on the sign-off parasitics) | signoff-5 |
+| Idle power | at most 15% of load | 4.3% (3.10 of 72.75 mW, standard cells at the typical corner) | signoff-5 |
+| IR drop | 3% per rail | 0.523% worst rail (VSS; VDD 0.479%), static, fed at the TopMetal1 pins | signoff-5 |
+| Manufacturability rules | zero violations on the routed database | **44** trunk wire shapes on Metal2 and Metal3 away from their pins; padding and reserved tracks clean | signoff-5 |
+| Electrical | no slew, capacitance or fanout violation | none at any corner in either mode | signoff-5 |
+| DRC, LVS, antennas, routing | clean | clean | signoff-5 |
+| Outline | 1.6:1 at 52%, die at most 4,357,000 um2 | core 2600.64 x 1625.40 um, die 2631.36 x 1655.64 um (4,356,585 um2), 51.93% at the floorplan | signoff-5 |
 
 Flat timing across levels is the block's own timing, since the block is one level.
 
@@ -39,7 +39,7 @@ The build needs the installed `signoff` command, which is the project's sign-off
 | `make ci` | The test command: lock, design, bench, mutant and coverage checks; synthesis and the flow through placement with the floorplan check; the early sign-off of the placed database. `.ci/run` calls it. |
 | `make synth` | Synthesis to `build/synth/fdmd.v` (`CHAN_WIDTH` 14 by default) |
 | `make place` | Floorplan, power grid, scan replacement, placement and scan stitching to `build/pnr/3_place.odb` |
-| `make cts`, `make route`, `make eco` | Clock tree to `build/pnr/4_cts.odb`; global route and repair (stops when setup at global route is worse than -0.3 ns), then the trunk nets alone on Metal4 and Metal5, then every other net; the ECO stage on the routed database in two rounds: the first (late clock branches, slew and capacitance, setup, hold, antennas, port pins) routes the block again with the same two-pass detailed route, and the second repairs what the first round's extraction shows and routes only the nets that it changed |
+| `make cts`, `make route`, `make eco` | Clock tree to `build/pnr/4_cts.odb`; global route and repair (stops when setup at global route is worse than -0.3 ns), then the trunk nets alone on Metal4 and Metal5, then every other net with the trunk wires fixed, then the antenna rounds; the ECO stage on the routed database in two rounds: the first (late clock branches, slew and capacitance, setup, hold, antennas, port pins) routes the block again with the same two-pass detailed route, and the second repairs what the first round's extraction shows and routes only the nets that it changed |
 | `make gds`, `make views` | The final database, DEF, netlist and SPEF, the GDS, and the hand-off set in `build/pnr/views` (database, GDS, netlists, SPEF per corner, standalone mode SDCs, abstract LEF with the reserved Metal5 tracks open, Liberty per corner, rule-check and power reports; `doc/integration.rst`) |
 | `make signoff` | The whole build to GDS, the full sign-off run with `--record`, the project's checks and the hand-off views; every part runs and any failure fails the target (about two hours at 8 threads) |
 | `make checks` | The project's own checks: manufacturability rules, skew, idle power ratio, scan shift, four-state simulation (`tests/signoff/README.rst`) |
