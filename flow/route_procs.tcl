@@ -71,9 +71,14 @@ proc clear_trunk_pins {block trunk_nets clearance} {
     }
   }
   set core [$block getCoreArea]
+  set row_orient [dict create]
+  foreach row [$block getRows] {
+    dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+  }
   foreach inst $cells {
     set box [$inst getBBox]
     set row [$box yMin]
+    set height [expr {[$box yMax] - [$box yMin]}]
     set spans {}
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
@@ -81,63 +86,91 @@ proc clear_trunk_pins {block trunk_nets clearance} {
         lappend spans [list [$pin xMin] [$pin xMax] [$pin yMin] [$pin yMax]]
       }
     }
+
+    # The cell's own row first, then up to three rows above and below, where a packed row of trunk
+    # cells leaves it no place. In another row a pin keeps its x span and is taken to reach over
+    # the whole height of the row.
     set best ""
-    for {set step 0} {abs($step) <= 40} {set step [expr {$step > 0 ? -$step : 1 - $step}]} {
-      set shift [expr {$step * $site}]
-      set clear 1
-      foreach span $spans {
-        lassign $span x0 x1 y0 y1
-        set blocked {}
-        foreach link $links {
-          lassign $link l0 l1 b0 b1
-          if {$x0 + $shift < $l1 + $reach && $x1 + $shift > $l0 - $reach && $y0 < $b1 + $reach && $y1 > $b0 - $reach} {
-            lappend blocked [list [expr {$l0 - $reach - $shift}] [expr {$l1 + $reach - $shift}]]
+    foreach rows_away {0 1 -1 2 -2 3 -3} {
+      set lift [expr {$rows_away * $height}]
+      set target [expr {$row + $lift}]
+      if {![dict exists $row_orient $target]} {
+        continue
+      }
+      for {set step 0} {abs($step) <= 40} {set step [expr {$step > 0 ? -$step : 1 - $step}]} {
+        set shift [expr {$step * $site}]
+        set clear 1
+        foreach span $spans {
+          lassign $span x0 x1 y0 y1
+          if {$rows_away != 0} {
+            set y0 $target
+            set y1 [expr {$target + $height}]
+          }
+          set blocked {}
+          foreach link $links {
+            lassign $link l0 l1 b0 b1
+            if {$x0 + $shift < $l1 + $reach && $x1 + $shift > $l0 - $reach && $y0 < $b1 + $reach && $y1 > $b0 - $reach} {
+              lappend blocked [list [expr {$l0 - $reach - $shift}] [expr {$l1 + $reach - $shift}]]
+            }
+          }
+          if {[clear_length $x0 $x1 $blocked] < min($x1 - $x0, $reach)} {
+            set clear 0
+            break
           }
         }
-        if {[clear_length $x0 $x1 $blocked] < min($x1 - $x0, $reach)} {
-          set clear 0
+        if {$clear && ($shift != 0 || $rows_away != 0)} {
+          set left [expr {[$box xMin] + $shift}]
+          set right [expr {[$box xMax] + $shift}]
+          if {$left < [$core xMin] || $right > [$core xMax]} {
+            set clear 0
+          }
+          if {[dict exists $occupied $target]} {
+            foreach entry [dict get $occupied $target] {
+              lassign $entry o0 o1 other
+              if {$other ne $inst && $left < $o1 && $right > $o0} {
+                set clear 0
+                break
+              }
+            }
+          }
+          foreach macro $macros {
+            lassign $macro m0 n0 m1 n1
+            if {$left < $m1 && $right > $m0 && $target < $n1 && $target + $height > $n0} {
+              set clear 0
+              break
+            }
+          }
+        }
+        if {$clear} {
+          set best [list $shift $rows_away]
           break
         }
       }
-      if {$clear && $shift != 0} {
-        set left [expr {[$box xMin] + $shift}]
-        set right [expr {[$box xMax] + $shift}]
-        if {$left < [$core xMin] || $right > [$core xMax]} {
-          set clear 0
-        }
-        foreach entry [dict get $occupied $row] {
-          lassign $entry o0 o1 other
-          if {$other ne $inst && $left < $o1 && $right > $o0} {
-            set clear 0
-            break
-          }
-        }
-        foreach macro $macros {
-          lassign $macro m0 n0 m1 n1
-          if {$left < $m1 && $right > $m0 && [$box yMin] < $n1 && [$box yMax] > $n0} {
-            set clear 0
-            break
-          }
-        }
-      }
-      if {$clear} {
-        set best $shift
+      if {$best ne ""} {
         break
       }
     }
     if {$best eq ""} {
-      puts "route: [$inst getName] has no clear position within 40 sites"
-    } elseif {$best != 0} {
+      puts "route: [$inst getName] has no clear position within 40 sites and 3 rows"
+    } elseif {$best ne {0 0}} {
+      lassign $best shift rows_away
+      set target [expr {$row + $rows_away * $height}]
       lassign [$inst getLocation] x y
-      $inst setLocation [expr {$x + $best}] $y
+      if {$rows_away != 0} {
+        $inst setOrient [dict get $row_orient $target]
+      }
+      $inst setLocation [expr {$x + $shift}] [expr {$y + $rows_away * $height}]
       set entries {}
       foreach entry [dict get $occupied $row] {
-        if {[lindex $entry 2] eq $inst} {
-          set entry [list [expr {[$box xMin] + $best}] [expr {[$box xMax] + $best}] $inst]
+        if {[lindex $entry 2] ne $inst} {
+          lappend entries $entry
         }
-        lappend entries $entry
       }
       dict set occupied $row $entries
+      dict lappend occupied $target [list [expr {[$box xMin] + $shift}] [expr {[$box xMax] + $shift}] $inst]
+      if {$rows_away != 0} {
+        puts "route: [$inst getName] moved [expr {$rows_away > 0 ? "up" : "down"}] [expr {abs($rows_away)}] rows"
+      }
       incr moved
     }
   }

@@ -83,3 +83,5 @@ Two causes of the remaining trunk nets below Metal4 were fixed in the same commi
 
 - The clock ports are now on Metal4, so the two nets from the ports to the root cluster join the trunk pass.
 - A trunk cell was moved only to a place where each of its pins was clear of the supply links along its whole length. The output of ``sg13g2_buf_16`` spans 7.4 um and is rarely clear along all of it, so 110 trunk cells found no place within 40 sites, among them the three ``sg13g2_buf_16`` whose input pins the trunk pass left with a marker against a VSS link. A pin now needs a clear stretch of 1.0 um, or its whole length where it is shorter. On signoff-4's clock-tree database this leaves 23 cells without a place (110 before) and moves 247 cells (869 before).
+
+The first clean run with these changes (signoff-6, d638de9) left the same three trunk nets with a marker after the trunk pass of its first ECO round, each at the input of an ``sg13g2_buf_16`` that abuts another trunk buffer and that had no clear place within 40 sites of its own row. The search now also looks up to three rows above and below, where the cell keeps its pins' x spans and takes the row's orientation. On signoff-4's clock-tree database this finds a place for all 23 cells that had none, 22 of them one row up or down, and moves 270 cells in all. ``check_placement`` is clean after the legalization.
