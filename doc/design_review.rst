@@ -196,3 +196,8 @@ These faults were found in the routed database and its sign-off, and are fixed i
      - high
      - A second ECO round repairs the first round's extraction and routes only the nets that it changes. It buffers SRAM inputs within a third of their slew limit, uses the shortest delay cell for hold, checks setup again after hold, and repairs the scan enable tree with the enable free.
      - Sign-off ``slack`` and ``electrical``, ``runs/eco-routed.rst``
+   * - C6
+     - After the trunk pass, the full route ripped up trunk nets next to its own markers and routed them again with Metal2 and Metal3 (14 of 19 stray trunk nets in signoff-4's first ECO round). The clock ports on Metal2 kept the two port nets out of the trunk pass, and trunk buffers packed beside each other found no place clear of the Metal4 supply links.
+     - high
+     - Trunk wires are encoded as FIXED for the full route, the antenna rounds run in a session of their own with any unwired trunk net routed first, the clock ports are on Metal4, and a trunk cell may move up to three rows to clear its pins.
+     - Rule check on the routed database, ``runs/trunks.rst``

@@ -227,3 +227,23 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      - 0 (router and DRC)
      - 1,148,580
      - ``eco-routed.rst``
+   * - signoff-6
+     - d638de9 (``make signoff`` from a clean checkout)
+     - sign-off
+     - +0.281
+     - 0
+     - -0.008 fast
+     - 0
+     - 0 (router and DRC)
+     -
+     - ``trunks.rst``
+   * - signoff-7
+     - b7d2706 (``make signoff`` from a clean checkout)
+     - sign-off
+     - +0.274
+     - 0
+     - -0.032 fast
+     - 0
+     - 0 (router and DRC)
+     - 1,147,644
+     - ``trunks.rst``

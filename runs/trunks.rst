@@ -84,4 +84,71 @@ Two causes of the remaining trunk nets below Metal4 were fixed in the same commi
 - The clock ports are now on Metal4, so the two nets from the ports to the root cluster join the trunk pass.
 - A trunk cell was moved only to a place where each of its pins was clear of the supply links along its whole length. The output of ``sg13g2_buf_16`` spans 7.4 um and is rarely clear along all of it, so 110 trunk cells found no place within 40 sites, among them the three ``sg13g2_buf_16`` whose input pins the trunk pass left with a marker against a VSS link. A pin now needs a clear stretch of 1.0 um, or its whole length where it is shorter. On signoff-4's clock-tree database this leaves 23 cells without a place (110 before) and moves 247 cells (869 before).
 
-The first clean run with these changes (signoff-6, d638de9) left the same three trunk nets with a marker after the trunk pass of its first ECO round, each at the input of an ``sg13g2_buf_16`` that abuts another trunk buffer and that had no clear place within 40 sites of its own row. The search now also looks up to three rows above and below, where the cell keeps its pins' x spans and takes the row's orientation. On signoff-4's clock-tree database this finds a place for all 23 cells that had none, 22 of them one row up or down, and moves 270 cells in all. ``check_placement`` is clean after the legalization.
+Clean run signoff-6
+-------------------
+
+``make signoff THREADS=8`` from a clean checkout of d638de9. The trunk pass of the route stage and of the first ECO round left 3 trunk nets with a marker each, and no other trunk net came out of the full routes or the antenna rounds with wire below Metal4. No trunk net lost its wire. The rule check on the final database::
+
+    clock trunks on Metal2              3.4 um
+    clock trunks on Metal3             51.7 um
+    check-rules: FAIL 10 violations (trunk 10, padding 0, reserved tracks 0) on routed build/pnr/6_final.odb
+
+All 10 shapes are on ``clknet_1_0_0_ctl_clk_regs``, ``clknet_1_1_0__041822_`` and ``clknet_2_0_0__041822_``, the three nets of the trunk pass's markers. The port nets are clean.
+
+The changed placement cost the closure that signoff-5 had. The sign-off command failed on ``slack`` (hold -0.008 ns at the fast corner, ``u_chan.address_0[7]_reg/Q`` to ``u_chan.u_chn.u_macro/B_ADDR[7]``) and ``electrical`` (``u_tile.u_tb2.u_macro/A_DOUT[9]`` 81.3 fF against 64 fF at the slow corner, with its capture flop 175 um from the pin, and ``place9083/X``, a ``sg13g2_buf_1`` driving 822 um, 303.5 fF against 300 fF). The flow's own final timing had reported the hold miss (-0.029 ns) and both capacitance pins, so the second ECO round ended with them known and unrepaired. Setup was +0.281 ns slow, IR drop 0.454% on the worst rail, and skew 0.553 ns slow, 0.260 ns fast.
+
+The same three trunk nets had their markers at the input of an ``sg13g2_buf_16`` that abuts another trunk buffer and that had no clear place within 40 sites of its own row. The search now also looks up to three rows above and below, where the cell keeps its pins' x spans and takes the row's orientation. On signoff-4's clock-tree database this finds a place for all 23 cells that had none, 22 of them one row up or down, and moves 270 cells in all. ``check_placement`` is clean after the legalization.
+
+Clean run signoff-7
+-------------------
+
+``make signoff THREADS=8`` from a clean checkout of b7d2706. The trunk pass left no marker in the route stage or in the first ECO round, no trunk net lost its wire, and no full route or antenna round put trunk wire below Metal4. The rule check on the final database::
+
+    clock trunks on Metal4          68432.1 um
+    clock trunks on Metal5         103560.2 um
+    check-rules: PASS 0 violations (trunk 0, padding 0, reserved tracks 0) on routed build/pnr/6_final.odb
+
+The sign-off command ended in SIGNOFF FAIL on ``slack`` and ``electrical``::
+
+    slack hold/func/fast_1p32V_m40C fail -0.031992 ns (at least 0), u_tile.write_data[23]_reg/Q to u_tile.u_tb0.u_macro/A_DIN[23]; 2 of 15346 endpoints miss, by 0.04479 ns in all
+    electrical capacitance/func/slow_1p08V_125C fail 2 pins over; worst u_tile.u_tb2.u_macro/A_DOUT[9] 86.5 fF (at most 64), place9083/X 301.1 fF (at most 300)
+
+Setup was +0.274 ns slow, the skew 0.555 ns slow and 0.259 ns fast, IR drop 0.512% on the worst rail, and every other check of the command passed. The flow's own final timing had shown the hold miss (-0.059 ns fast with ``scan_en`` free) and both capacitance pins. The second ECO round ended its hold repair with ``RSZ-0064 Unable to repair all hold checks within margin`` at ``A_DIN[23]``. A trial of that round on this run's first-round database with no setup margin for the hold repair (4 threads) ended the same way (-0.020 ns), so the margin is not the cause. ``A_DOUT[9]`` and ``place9083`` were over in signoff-6 too, with the same placement upstream of the trunk moves, and neither was over in signoff-5.
+
+A stray file named after a database row handle (``_a054091c28560000_p_odb__dbRow``) was left in the checkout's root during the first ECO round. It holds a global-route congestion report. Its cause was not found in this run, and the file is not part of the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Trunk violations
+     - Setup slow (ns)
+     - Hold fast (ns)
+     - Capacitance pins
+     - Skew slow (ns)
+     - Command verdict
+   * - signoff-5
+     - 374bc7f
+     - 44
+     - +0.216
+     - +0.022
+     - 0
+     - 0.534
+     - SIGNOFF PASS
+   * - signoff-6
+     - d638de9
+     - 10
+     - +0.281
+     - -0.008
+     - 2
+     - 0.553
+     - SIGNOFF FAIL (slack, electrical)
+   * - signoff-7
+     - b7d2706
+     - 0
+     - +0.274
+     - -0.032
+     - 2
+     - 0.555
+     - SIGNOFF FAIL (slack, electrical)
