@@ -27,7 +27,7 @@ Fix
 - The trunk nets are routed first, alone and on Metal4 and Metal5 only, for at most 10 rounds, in a session of their own (``flow/route_trunks.tcl``). Every other net is then routed in the next session (``flow/route_detail.tcl``), since the detailed router keeps the nets that it read in its first call and rejects the guides of nets that return. Both the route stage and the ECO do this.
 - The repair at global route now starts with ``repair_design``: after the trunk moves the recovery paths from the reset synchronizer failed by 0.393 ns at global route behind a chain of ``sg13g2_buf_1`` placement buffers with 1.2 ns slews.
 
-The pin-access allowance of the rule check, 0.5 um around each pin of a trunk net, is written in the specification (Trunk routing) with its size and reason.
+The pin-access allowance of the rule check, 0.5 um around each pin of a trunk net (0.57 um from d638de9 on, see Fixed trunk wires), is written in the specification (Trunk routing) with its size and reason.
 
 Results
 -------
