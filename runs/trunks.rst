@@ -115,7 +115,7 @@ The sign-off command ended in SIGNOFF FAIL on ``slack`` and ``electrical``::
 
 Setup was +0.274 ns slow, the skew 0.555 ns slow and 0.259 ns fast, IR drop 0.512% on the worst rail, and every other check of the command passed. The flow's own final timing had shown the hold miss (-0.059 ns fast with ``scan_en`` free) and both capacitance pins. The second ECO round ended its hold repair with ``RSZ-0064 Unable to repair all hold checks within margin`` at ``A_DIN[23]``. A trial of that round on this run's first-round database with no setup margin for the hold repair (4 threads) ended the same way (-0.020 ns), so the margin is not the cause. ``A_DOUT[9]`` and ``place9083`` were over in signoff-6 too, with the same placement upstream of the trunk moves, and neither was over in signoff-5.
 
-A stray file named after a database row handle (``_a054091c28560000_p_odb__dbRow``) was left in the checkout's root during the first ECO round. It holds a global-route congestion report. Its cause was not found in this run, and the file is not part of the build.
+A stray file named after a database row handle (``_a054091c28560000_p_odb__dbRow``) was left in the checkout's root during the first ECO round. It holds a global-route congestion report. Its net names are mangled the same way (``clknet_4_15__70ab0b169a550000_p_odb__dbRow``), while the final database has no such net, so the report's file and net names look read from freed memory after the row search of ``clear_trunk_pins`` made many row handles. This was not confirmed. The file is not part of the build. The global router writes a congestion report only where it finds congestion, and no other report of the first ECO round was written, so which of that round's two reports went astray is not known.
 
 .. list-table::
    :header-rows: 1
