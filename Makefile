@@ -143,7 +143,9 @@ $(PNR)/5_route.odb: $(DIGEST)/route
 
 # The timing repair on the routed database, with extracted parasitics, is a stage of its own. The
 # first round judges each net that it makes or changes on its global route and routes the block
-# again. The second round repairs what that route shows, and routes only the nets that it changed.
+# again. The second and third rounds each repair what the route before them shows, and route only
+# the nets that they changed. The third round exists because the second one judges its own new nets
+# on their estimate, which the route can miss by a few tens of picoseconds at an SRAM pin.
 $(PNR)/5_eco.odb: $(DIGEST)/eco
 	ECO_IN=$(PNR)/5_route.odb ECO_STAGE=5_3_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR)/logs/5_eco.log
 	TRUNKS_IN=$(PNR)/5_3_eco_global.odb TRUNKS_OUT=$(PNR)/5_3_eco_trunks.odb TRUNKS_REPORT=$(PNR)/reports/5_3_eco_trunks_drc.rpt \
@@ -154,9 +156,15 @@ $(PNR)/5_eco.odb: $(DIGEST)/eco
 		$(OPENROAD) flow/route_antennas.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
 	EXTRACT_IN=$(PNR)/5_3_eco.odb EXTRACT_OUT=$(PNR)/5_4_eco_before.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
 	ECO_IN=$(PNR)/5_3_eco.odb ECO_STAGE=5_4_eco $(OPENROAD) flow/eco_routed.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
-	DETAIL_IN=$(PNR)/5_4_eco_global.odb DETAIL_OUT=$@ DETAIL_STAGE=5_4_eco \
+	DETAIL_IN=$(PNR)/5_4_eco_global.odb DETAIL_OUT=$(PNR)/5_4_eco.odb DETAIL_STAGE=5_4_eco \
 		$(OPENROAD) flow/route_detail.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
-	DETAIL_OUT=$@ DETAIL_STAGE=5_4_eco ANTENNA_ROUNDS=3 \
+	DETAIL_OUT=$(PNR)/5_4_eco.odb DETAIL_STAGE=5_4_eco ANTENNA_ROUNDS=3 \
+		$(OPENROAD) flow/route_antennas.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
+	EXTRACT_IN=$(PNR)/5_4_eco.odb EXTRACT_OUT=$(PNR)/5_5_eco_before.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
+	ECO_IN=$(PNR)/5_4_eco.odb ECO_STAGE=5_5_eco $(OPENROAD) flow/eco_routed.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
+	DETAIL_IN=$(PNR)/5_5_eco_global.odb DETAIL_OUT=$@ DETAIL_STAGE=5_5_eco \
+		$(OPENROAD) flow/route_detail.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
+	DETAIL_OUT=$@ DETAIL_STAGE=5_5_eco ANTENNA_ROUNDS=3 \
 		$(OPENROAD) flow/route_antennas.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
 
 # Timing is reported in one session for each mode, with both corners loaded.

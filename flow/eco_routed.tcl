@@ -15,8 +15,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 # EXTRACTED TIMING
-# The second round starts from the first round's detailed route, so every net that the first round
-# made is now timed on its extracted wires.
+# The second and third rounds start from the detailed route of the round before, so every net that
+# the earlier round made is now timed on its extracted wires.
 read_corner_parasitics $::env(PNR_DIR)/${stage}_before.spef
 report_stage ${stage}_before
 report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical_before.rpt
@@ -81,7 +81,8 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
-    if {[get_property $pin slew_max] <= $flow(sram_input_slew)} {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $flow(sram_input_slew)} {
       continue
     }
     set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
@@ -93,9 +94,44 @@ foreach inst [$block getInsts] {
     set location [list [expr {($x0 + $x1) / 2e-6}] [expr {($y0 + $y1) / 2e-6}]]
     insert_buffer -buffer_cell $flow(sram_input_buffer) -load_pins $pin -location $location \
       -buffer_name sram_input_buffer_$buffered -net_name sram_input_net_$buffered
-    puts [format "eco: %s at %.3f ns gets a buffer at (%.1f %.1f)" [get_full_name $pin] [get_property $pin slew_max] {*}$location]
+    puts [format "eco: %s at %.3f ns gets a buffer at (%.1f %.1f)" [get_full_name $pin] $slew {*}$location]
     incr buffered
   }
+}
+
+# OUTPUTS NEAR THEIR CAPACITANCE LIMIT
+# repair_design sizes a net by its placement estimate, so a routed net with a detour can stay over its
+# limit (an SRAM output whose capture flop was placed far from the pin read 86 fF on its wires
+# against 64). Every output within the margin of its limit on the extracted wires is buffered here,
+# while every net still has its extraction. An SRAM output gets the buffer at its pin, and any other
+# driver gets it halfway to the middle of its loads.
+set flow(cap_buffer) sg13g2_buf_4
+set near_limit [capacitance_near_limit $flow(eco_cap_margin) 200]
+foreach driver $near_limit {
+  set net [get_nets -of_objects $driver]
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  lassign [sta::pin_location $driver] x0 y0
+  if {[get_property [get_cells -of_objects $driver] ref_name] in $flow(sram_masters)} {
+    set location [list [expr {$x0 / 1e-6}] [expr {$y0 / 1e-6}]]
+  } else {
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [sta::pin_location $load] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x1 [expr {$sum_x / [llength $loads]}]
+    set y1 [expr {$sum_y / [llength $loads]}]
+    set location [list [expr {($x0 + $x1) / 2e-6}] [expr {($y0 + $y1) / 2e-6}]]
+  }
+  insert_buffer -buffer_cell $flow(cap_buffer) -load_pins $loads -location $location \
+    -buffer_name cap_buffer_$buffered -net_name cap_net_$buffered
+  puts [format "eco: %s near its capacitance limit gets a buffer at (%.1f %.1f)" [get_full_name $driver] {*}$location]
+  incr buffered
 }
 
 # The scan enable tree is held constant in the functional mode and toggles in the shift mode, so it is
@@ -106,21 +142,56 @@ repair_design -slew_margin $flow(eco_slew_margin) -cap_margin $flow(eco_cap_marg
 set_case_analysis 0 $scan_enable
 
 # SETUP AND HOLD
-# The hold misses left here are small, so only the shortest delay cell is used. A longer one took
-# more setup than the repair had judged on a path that also had to meet hold. Setup is checked
-# again after the hold repair.
-set flow(long_delay_cells) {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set long_delays [get_lib_cells $flow(long_delay_cells)]
+# Once repair_timing -hold starts, it times the block on its own placement estimate, whatever was
+# read before. On the second round's database CHN's B_ADDR[7] read -0.034 ns on the extraction and
+# +0.097 ns after a hold repair that had changed nothing, and the setup slack moved by 0.2 ns. So
+# hold is repaired here on the extraction. Each failing endpoint gets the shortest delay cell in
+# front of its own pin, up to three deep, so that no other load of the net is delayed, and setup at
+# the pin is reported after each cell. An SRAM input keeps a larger margin, because its hold time
+# grows as its data edge sharpens (A_DIN[23] of T_B0 went from 0.355 to 0.390 ns at the fast
+# corner once a delay cell drove it) and the new net into the pin is judged on its estimate.
+set flow(hold_fix_cell) sg13g2_dlygate4sd1_1
+set flow(sram_hold_margin) 0.08
+set hold_fixes 0
 for {set pass 0} {$pass < 2} {incr pass} {
   repair_timing -setup -setup_margin $flow(eco_routed_setup_margin)
-  set_dont_use $long_delays
   unset_case_analysis $scan_enable
-  repair_timing -hold -hold_margin $flow(eco_routed_hold_margin) -setup_margin $flow(eco_routed_setup_margin)
+
+  # The path ends are read before the first cell goes in, since an edit frees them.
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set misses {}
+    foreach end [find_timing_paths -path_delay min -slack_max $flow(sram_hold_margin) \
+                   -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_property $end endpoint]
+      set slack [get_property $end slack]
+      if {[sta::Pin_is_top_level_port $pin]} {
+        continue
+      }
+      if {$slack >= $flow(eco_routed_hold_margin) &&
+          [get_property [get_cells -of_objects $pin] ref_name] ni $flow(sram_masters)} {
+        continue
+      }
+      lappend misses [list $pin $slack]
+    }
+    if {[llength $misses] == 0} {
+      break
+    }
+    foreach miss $misses {
+      lassign $miss pin before
+      lassign [sta::pin_location $pin] x y
+      set location [list [expr {$x / 1e-6}] [expr {$y / 1e-6}]]
+      insert_buffer -buffer_cell $flow(hold_fix_cell) -load_pins $pin -location $location \
+        -buffer_name hold_fix_$hold_fixes -net_name hold_fix_net_$hold_fixes
+      puts [format "eco: %s, hold %.3f ns, gets %s, now hold %.3f ns and setup %.3f ns" [get_full_name $pin] \
+        $before $flow(hold_fix_cell) [get_property $pin slack_min] [get_property $pin slack_max]]
+      incr hold_fixes
+    }
+  }
   set hold_slack [sta::worst_slack_cmd min]
   set_case_analysis 0 $scan_enable
-  unset_dont_use $long_delays
   set setup_slack [sta::worst_slack_cmd max]
-  puts [format "eco: pass %d, setup %.3f ns, hold %.3f ns" $pass [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}]]
+  puts [format "eco: pass %d, setup %.3f ns, hold %.3f ns, %d delay cells" $pass [expr {$setup_slack * 1e9}] \
+    [expr {$hold_slack * 1e9}] $hold_fixes]
   if {$setup_slack >= $flow(eco_routed_setup_margin) * 1e-9} {
     break
   }

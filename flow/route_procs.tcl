@@ -369,3 +369,44 @@ proc report_unwired {nets when} {
   puts "route: [llength $unwired] trunk nets without wire $when: [join $unwired { }]"
   return $unwired
 }
+
+# CAPACITANCE MARGIN
+# Output pins whose load is within margin percent of their limit, read from the capacitance check
+# of the worst count pins. A count that ends inside the margin is an error, as is any line that the
+# check prints and this does not read.
+proc capacitance_near_limit {margin count} {
+  set report [file tempfile report_path capacitance.rpt]
+  close $report
+  report_check_types -max_capacitance -max_count $count -digits 4 > $report_path
+  set report [open $report_path]
+  set lines [split [read $report] \n]
+  close $report
+  file delete $report_path
+  set pins {}
+  set rows 0
+  set last_near 0
+  foreach line $lines {
+    if {[regexp {^\s*$|^max capacitance$|^Pin\s+Limit\s+Cap\s+Slack$|^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin limit load]} {
+      error "capacitance_near_limit: unread line '$line'"
+    }
+    incr rows
+    set last_near [expr {$load > $limit * (1 - $margin / 100.0)}]
+    if {$last_near && [get_ports -quiet $pin] eq ""} {
+      set object [sta::find_pin $pin]
+      if {$object eq "NULL" || $object eq ""} {
+        error "capacitance_near_limit: no pin named $pin"
+      }
+      lappend pins $object
+    }
+  }
+  if {$rows == 0} {
+    error "capacitance_near_limit: the check listed no pin"
+  }
+  if {$rows == $count && $last_near} {
+    error "capacitance_near_limit: all $count pins of the check are within $margin% of their limit"
+  }
+  return $pins
+}
