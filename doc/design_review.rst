@@ -201,3 +201,8 @@ These faults were found in the routed database and its sign-off, and are fixed i
      - high
      - Trunk wires are encoded as FIXED for the full route, the antenna rounds run in a session of their own with any unwired trunk net routed first, the clock ports are on Metal4, and a trunk cell may move up to three rows to clear its pins.
      - Rule check on the routed database, ``runs/trunks.rst``
+   * - C7
+     - ``repair_timing -hold`` times the block on its own placement estimate once it starts, so the second ECO round judged hold on estimated wires. CHN's ``B_ADDR[7]`` read -0.034 ns on the extraction and +0.097 ns after a hold repair that changed nothing, and signoff-7 failed hold at ``A_DIN[23]`` of T_B0. ``repair_design`` sizes by the estimate too, and left an SRAM output at 86.5 fF against 64 fF.
+     - high
+     - The routed rounds buffer outputs within 15% of their capacitance limit on the extracted wires, and repair hold on the extraction with a delay cell in front of each failing pin (margin 0.03 ns, 0.08 ns at SRAM inputs). A third round repairs what the second round's route shows.
+     - Sign-off ``slack`` and ``electrical``, ``runs/eco-hold.rst``

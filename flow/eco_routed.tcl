@@ -104,9 +104,12 @@ foreach inst [$block getInsts] {
 # limit (an SRAM output whose capture flop was placed far from the pin read 86 fF on its wires
 # against 64). Every output within the margin of its limit on the extracted wires is buffered here,
 # while every net still has its extraction. An SRAM output gets the buffer at its pin, and any other
-# driver gets it halfway to the middle of its loads.
+# driver gets it halfway to the middle of its loads. An SRAM output is buffered from 60% of its
+# limit, because its limit is a fifth of a small buffer's and the route of a later round took TBL's
+# A_DOUT[52], which drives two flops, from under 54 fF to 64.4 fF.
 set flow(cap_buffer) sg13g2_buf_4
-set near_limit [capacitance_near_limit $flow(eco_cap_margin) 200]
+set flow(sram_cap_margin) 40              ;# percent
+set near_limit [capacitance_near_limit $flow(eco_cap_margin) $flow(sram_cap_margin) 1000]
 foreach driver $near_limit {
   set net [get_nets -of_objects $driver]
   set loads [get_pins -of_objects $net -filter "direction==input"]

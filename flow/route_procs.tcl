@@ -371,10 +371,11 @@ proc report_unwired {nets when} {
 }
 
 # CAPACITANCE MARGIN
-# Output pins whose load is within margin percent of their limit, read from the capacitance check
-# of the worst count pins. A count that ends inside the margin is an error, as is any line that the
-# check prints and this does not read.
-proc capacitance_near_limit {margin count} {
+# Output pins whose load is within margin percent of their limit, or within sram_margin percent at an
+# SRAM output, read from the capacitance check of the worst count pins. A count that ends inside
+# the margin is an error, as is any line that the check prints and this does not read.
+proc capacitance_near_limit {margin sram_margin count} {
+  global flow
   set report [file tempfile report_path capacitance.rpt]
   close $report
   report_check_types -max_capacitance -max_count $count -digits 4 > $report_path
@@ -393,12 +394,20 @@ proc capacitance_near_limit {margin count} {
       error "capacitance_near_limit: unread line '$line'"
     }
     incr rows
-    set last_near [expr {$load > $limit * (1 - $margin / 100.0)}]
-    if {$last_near && [get_ports -quiet $pin] eq ""} {
-      set object [sta::find_pin $pin]
-      if {$object eq "NULL" || $object eq ""} {
-        error "capacitance_near_limit: no pin named $pin"
-      }
+    if {[get_ports -quiet $pin] ne ""} {
+      set last_near [expr {$load > $limit * (1 - $margin / 100.0)}]
+      continue
+    }
+    set object [sta::find_pin $pin]
+    if {$object eq "NULL" || $object eq ""} {
+      error "capacitance_near_limit: no pin named $pin"
+    }
+    set pin_margin $margin
+    if {[get_property [get_cells -of_objects $object] ref_name] in $flow(sram_masters)} {
+      set pin_margin $sram_margin
+    }
+    set last_near [expr {$load > $limit * (1 - $pin_margin / 100.0)}]
+    if {$last_near} {
       lappend pins $object
     }
   }
@@ -406,7 +415,7 @@ proc capacitance_near_limit {margin count} {
     error "capacitance_near_limit: the check listed no pin"
   }
   if {$rows == $count && $last_near} {
-    error "capacitance_near_limit: all $count pins of the check are within $margin% of their limit"
+    error "capacitance_near_limit: all $count pins of the check are within their margin"
   }
   return $pins
 }
