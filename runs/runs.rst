@@ -247,3 +247,23 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      - 0 (router and DRC)
      - 1,147,644
      - ``trunks.rst``
+   * - signoff-8
+     - 5c9bfcf (``make signoff`` from a clean checkout, stopped in the sign-off phase)
+     - sign-off
+     - met (pending row of signoff-7 still listed)
+     - 0
+     - met
+     - 0
+     - 1 open net (``net9091``), 0 DRC not run
+     -
+     - ``eco-hold.rst``
+   * - signoff-9
+     - 1395510 (``make signoff`` from a clean checkout, SIGNOFF PASS)
+     - sign-off
+     - +0.270
+     - 0
+     - +0.068 fast
+     - 0
+     - 0 (router and DRC)
+     - 1,148,936
+     - ``eco-hold.rst``

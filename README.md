@@ -4,33 +4,39 @@
 
 ![Routed layout](runs/final.png)
 
-The picture is the final database of run signoff-7 (`make signoff` from a clean checkout of commit b7d2706): the ten SRAMs in their four rows, the channels between them, the filled rows, and the TopMetal1 straps of the grid in red.
+The picture is the final database of run signoff-9 (`make signoff` from a clean checkout of commit 1395510): the ten SRAMs in their four rows, the channels between them, the filled rows, and the TopMetal1 straps of the grid in red.
 
 ## Status
 
-The design is **not signed off**. Run signoff-7, `make signoff` at 8 threads from a clean checkout of commit b7d2706 with an empty `build/`, is the latest and gives every figure of the table below (`runs/trunks.rst`, `runs/signoff.csv`). The project's rule check passes in it with zero violations, since the clock trunks are now routed alone on Metal4 and Metal5 and their wires held fixed through every later route. The sign-off command ended in SIGNOFF FAIL on two items, both in `signoff/pending`: hold at the fast corner misses by 0.032 ns at one tile SRAM data input, and two pins are over their capacitance limit (a tile SRAM output at 86.5 fF against 64 fF, and a placement buffer at 301.1 fF against 300 fF). The earlier run signoff-5 at commit 374bc7f, before the trunk changes, gave SIGNOFF PASS from the command with 44 trunk shapes failing the rule check (`runs/eco-routed.rst`). No run has yet passed both. The RTL is frozen as of commit f367369, and with it the outline.
+The design is **signed off** at commit 1395510. Run signoff-9, `make signoff` at 8 threads from a clean checkout of that commit with an empty `build/`, ended in SIGNOFF PASS from the sign-off command (29 checks passed; frozen, rebuilt, levels, faults and record not applicable) with every project check passing and `signoff/pending` empty. It gives every figure of the table below (`runs/eco-hold.rst`, `runs/signoff.csv`). The two misses of signoff-7 were closed by repairing hold on the extraction in the routed ECO rounds and by buffering outputs near their capacitance limit. The RTL is frozen as of commit f367369, and with it the outline.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | `cycles_per_line` at most 256 | 256 | signoff-7 (bench `test=workload`) |
-| Bench, coverage, mutants | every run passes, 90%, 85% and 70% | 15 of 15 items; 100% of lines, 99.3% of branches; 90% of mutants and of control mutants (survivors in `runs/mutants.rst`) | signoff-7 |
-| Size | about 32,000 cells planned | 49,471 cells without buffers and ties; the specification's planned size is corrected to 49,500 | signoff-7 |
-| Setup, 8.51 ns, `func` | slack >= 0 | +0.274 ns slow, +1.724 ns typical, +2.545 ns fast | signoff-7 |
-| Hold, `func` | slack >= 0 | +0.143 ns slow, +0.039 ns typical, **-0.032 ns fast** (2 endpoints, worst `u_tile.u_tb0.u_macro/A_DIN[23]`) | signoff-7 |
-| Setup and hold, `shift` (20 MHz) | slack >= 0 | setup +1.702 / +6.212 ns, hold +0.248 / +0.068 ns (slow / fast) | signoff-7 |
-| Core-domain skew | 0.6 ns (0.55 ns aimed at) | 0.555 ns slow, 0.259 ns fast (own check on the sign-off parasitics), within the target but 5 ps over the aim | signoff-7 |
-| Idle power | at most 15% of load | 4.3% (3.10 of 72.75 mW, standard cells at the typical corner) | signoff-7 |
-| IR drop | 3% per rail | 0.512% worst rail (VSS; VDD 0.446%), static, fed at the TopMetal1 pins | signoff-7 |
-| Manufacturability rules | zero violations on the routed database | 0 (trunks, padding and reserved tracks) | signoff-7 |
-| Electrical | no slew, capacitance or fanout violation | **2 capacitance pins** at the slow corner: `u_tile.u_tb2.u_macro/A_DOUT[9]` 86.5 fF (limit 64), `place9083/X` 301.1 fF (limit 300); no slew or fanout miss | signoff-7 |
-| DRC, LVS, antennas, routing | clean | clean | signoff-7 |
-| Outline | 1.6:1 at 52%, die at most 4,357,000 um2 | core 2600.64 x 1625.40 um, die 2631.36 x 1655.64 um (4,356,585 um2), 51.93% at the floorplan | signoff-7 |
+| Throughput | `cycles_per_line` at most 256 | 256 | signoff-9 (bench `test=workload`) |
+| Bench, coverage, mutants | every run passes, 90%, 85% and 70% | 15 of 15 items; 100% of lines, 99.3% of branches; 90% of mutants and of control mutants (survivors in `runs/mutants.rst`) | signoff-9 |
+| Size | about 32,000 cells planned | 49,471 cells without buffers and ties; the specification's planned size is corrected to 49,500 | signoff-9 |
+| Setup, 8.51 ns, `func` | slack >= 0 | +0.270 ns slow, +1.722 ns typical, +2.543 ns fast | signoff-9 |
+| Hold, `func` | slack >= 0 | +0.248 ns slow, +0.134 ns typical, +0.068 ns fast | signoff-9 |
+| Setup and hold, `shift` (20 MHz) | slack >= 0 | setup +1.673 / +6.205 ns, hold +0.248 / +0.068 ns (slow / fast) | signoff-9 |
+| Core-domain skew | 0.6 ns (0.55 ns aimed at) | 0.554 ns slow, 0.259 ns fast (own check on the sign-off parasitics), within the target and 4 ps over the aim | signoff-9 |
+| Idle power | at most 15% of load | 4.3% (3.10 of 72.76 mW, standard cells at the typical corner) | signoff-9 |
+| IR drop | 3% per rail | 0.512% worst rail (VSS; VDD 0.45%), static, fed at the TopMetal1 pins | signoff-9 |
+| Manufacturability rules | zero violations on the routed database | 0 (trunks, padding and reserved tracks) | signoff-9 |
+| Electrical | no slew, capacitance or fanout violation | none | signoff-9 |
+| DRC, LVS, antennas, routing | clean | clean | signoff-9 |
+| Outline | 1.6:1 at 52%, die at most 4,357,000 um2 | core 2600.64 x 1625.40 um, die 2631.36 x 1655.64 um (4,356,585 um2), 51.93% at the floorplan | signoff-9 |
 
 Flat timing across levels is the block's own timing, since the block is one level.
 
+Open items, none of which failed in signoff-9:
+
+- The slow-corner skew is 0.554 ns, within the 0.6 ns target but not within the 0.55 ns that we aim at for margin.
+- When the legalization after an antenna repair in the second or third ECO round moves a routed cell, that cell's net can be left open. It happened once, in run signoff-8 at 5c9bfcf (`runs/eco-hold.rst`), and a fix that locked every placed cell stopped the legalizer. No cell moved in signoff-9.
+- The global router writes one congestion report of the first ECO round under a garbage name in the checkout's root (`runs/trunks.rst`, `runs/eco-hold.rst`). The file is not part of the build.
+
 ## Release
 
-Version 1.0 is not released. A release needs one `make signoff` from a clean checkout of the release commit that ends in SIGNOFF PASS with the project's checks passing, and then `signoff run signoff/fdmd.toml --release`. The latest clean run, signoff-7 at b7d2706, passes the project's checks and fails the command on the two items of `signoff/pending`: hold at the fast corner at `u_tile.u_tb0.u_macro/A_DIN[23]` (-0.032 ns) and capacitance at `u_tile.u_tb2.u_macro/A_DOUT[9]` and `place9083/X`. The hand-off views of that run are built by `make views` from committed files, and `doc/integration.rst` gives their figures.
+Version 1.0 is not released yet. Commit 1395510 is signed off by signoff-9. The release needs one more `make signoff` from a clean checkout of the release commit, which holds these records, and then `signoff run signoff/fdmd.toml --release`. Neither has been run. The hand-off views of signoff-9 were built by `make views` from committed files, and `doc/integration.rst` gives their figures.
 
 ## Tools
 
