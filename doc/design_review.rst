@@ -160,7 +160,7 @@ Found while writing the specification and by the bench
 Closure
 -------
 
-These faults were found in the routed database and its sign-off, and are fixed in the flow.
+These faults were found in the routed database and its sign-off. All but C8 and C9 are fixed in the flow, and those two are open in release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +206,13 @@ These faults were found in the routed database and its sign-off, and are fixed i
      - high
      - The routed rounds buffer outputs within 15% of their capacitance limit on the extracted wires, and repair hold on the extraction with a delay cell in front of each failing pin (margin 0.03 ns, 0.08 ns at SRAM inputs). A third round repairs what the second round's route shows.
      - Sign-off ``slack`` and ``electrical``, ``runs/eco-hold.rst``
+   * - C8
+     - The legalization after an antenna repair in the second or third ECO round can move a cell that is already routed, and the incremental detailed route does not mend its wire. In signoff-8 the diode ``ANTENNA_98`` moved two rows and left ``net9091`` open.
+     - high
+     - None yet. Locking every placed cell around that legalization stopped the legalizer (``DPL-0033``), since a new diode sat in the padding of a scan flop. The sign-off ``routing`` and ``lvs`` checks catch an open net.
+     - Sign-off ``routing`` and ``lvs``, ``runs/eco-hold.rst``. No cell moved in signoff-9 or signoff-10.
+   * - C9
+     - The antenna rounds of an ECO round mark the trunk wires as plain routed wires, so that a trunk net that takes a diode can be routed to it. Their detailed route then rips up trunk nets beside its markers and routes them again on Metal2 and Metal3. In signoff-11 two clock nets of the ``captured`` tree got 5 such shapes.
+     - medium
+     - None yet. The flow reports trunk nets with wire off Metal4 and Metal5 after the antenna rounds but does not route them again on those layers alone.
+     - Rule check on the routed database, ``runs/skew.rst``. Signoff-10 has none.

@@ -76,6 +76,6 @@ Hand-off views
      - ``fdmd_power_typ.rpt``, ``fdmd_power_slow.rpt``
      - idle and sustained-load power from the bench's activity on the final netlist, standard cells and SRAMs apart, with the idle ratio; SRAM figures are estimates, because the kit's SRAM models give each pin one energy per toggle
 
-In run signoff-9 (``make signoff`` at commit 1395510, SIGNOFF PASS) every view was written. The clock arrives at the ``core_clk`` registers and SRAMs from 3.984 to 4.538 ns after the port at the slow corner and from 1.811 to 2.069 ns at the fast corner, and at the ``ctl_clk`` registers from 4.094 to 4.369 ns and from 1.721 to 1.863 ns (sign-off parasitics). The static IR drop was 0.512% on VSS and 0.45% on VDD. The standalone SDCs reproduced the mode SDCs' worst slack in both modes, and the abstract passed its reserved-track read-back. Idle power of the standard cells was 3.10 mW against 72.76 mW under sustained load at the typical corner (4.27%), and 2.53 against 60.01 mW at the slow corner (4.22%). The SRAMs add an estimated 25.3 mW under load at the typical corner and 21.3 mW at the slow corner.
+In run signoff-10 (``make signoff`` at commit ece7527, release 1.0, SIGNOFF PASS) every view was written, and every figure below equals that of signoff-9 at commit 1395510. The clock arrives at the ``core_clk`` registers and SRAMs from 3.984 to 4.538 ns after the port at the slow corner and from 1.811 to 2.069 ns at the fast corner, and at the ``ctl_clk`` registers from 4.094 to 4.369 ns and from 1.721 to 1.863 ns (sign-off parasitics). The static IR drop was 0.512% on VSS and 0.45% on VDD. The standalone SDCs reproduced the mode SDCs' worst slack in both modes, and the abstract passed its reserved-track read-back. Idle power of the standard cells was 3.10 mW against 72.76 mW under sustained load at the typical corner (4.27%), and 2.53 against 60.01 mW at the slow corner (4.22%). The SRAMs add an estimated 25.3 mW under load at the typical corner and 21.3 mW at the slow corner.
 
 The timing models count their arcs from the clock ports and include the block's clock insertion delay, while the port budgets in the SDCs count from the mean register arrival. The supply pins appear in the models as plain inputs.

@@ -267,3 +267,23 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      - 0 (router and DRC)
      - 1,148,936
      - ``eco-hold.rst``
+   * - signoff-10
+     - ece7527 (``make signoff`` from a clean checkout, SIGNOFF PASS, then ``signoff run --release`` PASS; release 1.0)
+     - sign-off
+     - +0.270
+     - 0
+     - +0.068 fast
+     - 0
+     - 0 (router and DRC)
+     - 1,148,936
+     - ``release.rst``
+   * - signoff-11
+     - a099cc3 (``make signoff`` from a clean checkout, SIGNOFF PASS, rule check failed)
+     - sign-off
+     - +0.333
+     - 0
+     - +0.069 fast
+     - 0
+     - 0 (router and DRC), 5 trunk shapes in the rule check
+     - 1,148,822
+     - ``skew.rst``

@@ -47,3 +47,46 @@ On the routed database of route-eco2, with the step at 0.46 ns on nominal parasi
 The insertion delay is unchanged. It is set by the chains at the root (30 ``sg13g2_buf_16`` from ``delaybuf_239`` to ``delaybuf_268`` on ``core_clk`` and the drive chains of the root gates), which restore the balance between the root gates' subtrees, so shortening it means building those subtrees again in the clock tree stage. That was not tried.
 
 The trial's own timing at both corners with scaled parasitics moved from -0.143 to -0.161 ns setup (a routing change on ``u_carrier.mult_sin[12]``, whose clock arrivals are unchanged) and from -0.048 to -0.044 ns hold. The hold at ``u_tile.u_tb0.u_macro/A_ADDR[5]`` at the fast corner went from +0.077 to -0.025 ns, since ``ram_addr[3]`` now launches about 0.1 ns earlier and the ECO's hold repair still timed at nominal capacitance. Sign-off timing, the other checks and a clean build were not run on the trial.
+
+Stronger gap buffer (run signoff-11)
+------------------------------------
+
+Signoff-9 and signoff-10 read 0.554 ns at the slow corner, 4 ps over the 0.55 ns that we aim at. Only the nine ``u_tile.ram_addr[3][*]`` flops are later than 4.478 ns::
+
+    skew slow core_clk: 0.554 ns over 6851 clock pins, earliest 3.984 ns at u_chan.sample_0[8]_reg/CLK,
+      latest 4.538 ns at u_tile.ram_addr[3][0]_reg/CLK
+
+Their branch already loses ``delaybuf_158_core_clk`` to the repeater step, and its largest remaining stage is the gap buffer ``clkbuf_gap_5``, an ``sg13g2_buf_8`` that takes 0.301 ns to drive 0.125 pF of wire across CH0 to the gate ``_092773_``. Timed with the sign-off parasitics of signoff-9, the same cell as ``sg13g2_buf_16`` brings the flops from 4.538 to 4.496 ns.
+
+Commit a099cc3 let the ECO's skew step give the strongest clock buffer to every weaker buffer on a late branch whose loads are all late. On the routed database of signoff-9 it resized ``clkbuf_gap_5`` alone, and the spread in the ECO's own timing fell from 0.508 to 0.468 ns. The clean run of that commit (``make signoff THREADS=8``, 2 hours 45 minutes beside another run) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - signoff-10 (ece7527)
+     - signoff-11 (a099cc3)
+   * - Skew, slow / fast (ns)
+     - 0.554 / 0.259
+     - 0.508 / 0.250
+   * - Setup, slow, func (ns)
+     - +0.270
+     - +0.333
+   * - Hold, fast, func (ns)
+     - +0.068
+     - +0.069
+   * - Sign-off verdict
+     - SIGNOFF PASS (29 passed)
+     - SIGNOFF PASS (29 passed)
+   * - Rule check
+     - 0 violations
+     - 5 trunk violations
+
+The rule check failed on two trunk nets of the ``captured`` tree, which were clean in signoff-10::
+
+    VIOLATION trunk clknet_1_0_1__041769_ (buffer): 7.200 um on Metal3 at (2122.940 376.220) (2130.340 376.420)
+    VIOLATION trunk clknet_3_3_0__041769_ (buffer): 13.440 um on Metal3 at (2152.700 383.780) (2166.340 383.980)
+
+Both left the first ECO round's trunk pass on Metal4 and Metal5 (``route: 0 trunk nets with wire off Metal4 and Metal5``). The antenna rounds of that round mark the trunk wires as plain routed wires, so that a trunk net that takes a diode can be routed to it. Their first detailed route started from 282 markers around the new diodes in CH0, and the router ripped up the two nets beside its markers and routed them again with Metal2 and Metal3 (``route: 4 trunk nets with wire off Metal4 and Metal5``). The flow reports this but goes on. The resized buffer only changed where the diodes and markers fell. The same exposure exists in every run with antenna rounds after the trunk pass, and signoff-9 and signoff-10 had no trunk net rerouted there.
+
+Commit 319d36b reverts the step, so the released flow is that of ece7527. The skew stays at 0.554 ns, within the 0.6 ns target and 4 ps over the aim. Before the resize can return, the antenna rounds must keep the trunk nets that take no diode out of the router's reach, or route any trunk net that they leave off Metal4 and Metal5 again on those layers alone. Neither was tried.

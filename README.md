@@ -4,39 +4,44 @@
 
 ![Routed layout](runs/final.png)
 
-The picture is the final database of run signoff-9 (`make signoff` from a clean checkout of commit 1395510): the ten SRAMs in their four rows, the channels between them, the filled rows, and the TopMetal1 straps of the grid in red.
+The picture is the final database of run signoff-10 (`make signoff` from a clean checkout of commit ece7527, release 1.0): the ten SRAMs in their four rows, the channels between them, the filled rows, and the TopMetal1 straps of the grid in red.
 
 ## Status
 
-The design is **signed off** at commit 1395510. Run signoff-9, `make signoff` at 8 threads from a clean checkout of that commit with an empty `build/`, ended in SIGNOFF PASS from the sign-off command (29 checks passed; frozen, rebuilt, levels, faults and record not applicable) with every project check passing and `signoff/pending` empty. It gives every figure of the table below (`runs/eco-hold.rst`, `runs/signoff.csv`). The two misses of signoff-7 were closed by repairing hold on the extraction in the routed ECO rounds and by buffering outputs near their capacitance limit. The RTL is frozen as of commit f367369, and with it the outline.
+The design is **signed off** and released as version 1.0 at commit ece7527. Run signoff-10, `make signoff` at 8 threads from a clean checkout of that commit with an empty `build/`, ended in SIGNOFF PASS from the sign-off command (29 checks passed; frozen, rebuilt, levels, faults and record not applicable) with every project check passing and `signoff/pending` empty, and `signoff run --release` on its results then passed as well (`runs/release.rst`). Signoff-10 repeated signoff-9 of commit 1395510 exactly, since ece7527 changed only records, so the figures below are those of both runs (`runs/signoff.csv`). The RTL is frozen as of commit f367369, and with it the outline. The flow at the head of the repository is that of the release.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | `cycles_per_line` at most 256 | 256 | signoff-9 (bench `test=workload`) |
-| Bench, coverage, mutants | every run passes, 90%, 85% and 70% | 15 of 15 items; 100% of lines, 99.3% of branches; 90% of mutants and of control mutants (survivors in `runs/mutants.rst`) | signoff-9 |
-| Size | about 32,000 cells planned | 49,471 cells without buffers and ties; the specification's planned size is corrected to 49,500 | signoff-9 |
-| Setup, 8.51 ns, `func` | slack >= 0 | +0.270 ns slow, +1.722 ns typical, +2.543 ns fast | signoff-9 |
-| Hold, `func` | slack >= 0 | +0.248 ns slow, +0.134 ns typical, +0.068 ns fast | signoff-9 |
-| Setup and hold, `shift` (20 MHz) | slack >= 0 | setup +1.673 / +6.205 ns, hold +0.248 / +0.068 ns (slow / fast) | signoff-9 |
-| Core-domain skew | 0.6 ns (0.55 ns aimed at) | 0.554 ns slow, 0.259 ns fast (own check on the sign-off parasitics), within the target and 4 ps over the aim | signoff-9 |
-| Idle power | at most 15% of load | 4.3% (3.10 of 72.76 mW, standard cells at the typical corner) | signoff-9 |
-| IR drop | 3% per rail | 0.512% worst rail (VSS; VDD 0.45%), static, fed at the TopMetal1 pins | signoff-9 |
-| Manufacturability rules | zero violations on the routed database | 0 (trunks, padding and reserved tracks) | signoff-9 |
-| Electrical | no slew, capacitance or fanout violation | none | signoff-9 |
-| DRC, LVS, antennas, routing | clean | clean | signoff-9 |
-| Outline | 1.6:1 at 52%, die at most 4,357,000 um2 | core 2600.64 x 1625.40 um, die 2631.36 x 1655.64 um (4,356,585 um2), 51.93% at the floorplan | signoff-9 |
+| Throughput | `cycles_per_line` at most 256 | 256 | signoff-10 (bench `test=workload`) |
+| Bench, coverage, mutants | every run passes, 90%, 85% and 70% | 15 of 15 items; 100% of lines, 99.3% of branches; 90% of mutants and of control mutants (survivors in `runs/mutants.rst`) | signoff-10 |
+| Size | about 32,000 cells planned | 49,471 cells without buffers and ties; the specification's planned size is corrected to 49,500 | signoff-10 |
+| Setup, 8.51 ns, `func` | slack >= 0 | +0.270 ns slow, +1.722 ns typical, +2.543 ns fast | signoff-10 |
+| Hold, `func` | slack >= 0 | +0.248 ns slow, +0.134 ns typical, +0.068 ns fast | signoff-10 |
+| Setup and hold, `shift` (20 MHz) | slack >= 0 | setup +1.673 / +6.205 ns, hold +0.248 / +0.068 ns (slow / fast) | signoff-10 |
+| Core-domain skew | 0.6 ns (0.55 ns aimed at) | 0.554 ns slow, 0.259 ns fast (own check on the sign-off parasitics), within the target and 4 ps over the aim | signoff-10 |
+| Idle power | at most 15% of load | 4.3% (3.10 of 72.76 mW, standard cells at the typical corner) | signoff-10 |
+| IR drop | 3% per rail | 0.512% worst rail (VSS; VDD 0.45%), static, fed at the TopMetal1 pins | signoff-10 |
+| Manufacturability rules | zero violations on the routed database | 0 (trunks, padding and reserved tracks) | signoff-10 |
+| Electrical | no slew, capacitance or fanout violation | none | signoff-10 |
+| DRC, LVS, antennas, routing | clean | clean | signoff-10 |
+| Outline | 1.6:1 at 52%, die at most 4,357,000 um2 | core 2600.64 x 1625.40 um, die 2631.36 x 1655.64 um (4,356,585 um2), 51.93% at the floorplan | signoff-10 |
 
 Flat timing across levels is the block's own timing, since the block is one level.
 
-Open items, none of which failed in signoff-9:
+Open items, none of which failed in signoff-10:
 
-- The slow-corner skew is 0.554 ns, within the 0.6 ns target but not within the 0.55 ns that we aim at for margin.
-- When the legalization after an antenna repair in the second or third ECO round moves a routed cell, that cell's net can be left open. It happened once, in run signoff-8 at 5c9bfcf (`runs/eco-hold.rst`), and a fix that locked every placed cell stopped the legalizer. No cell moved in signoff-9.
-- The global router writes one congestion report of the first ECO round under a garbage name in the checkout's root (`runs/trunks.rst`, `runs/eco-hold.rst`). The file is not part of the build.
+- The slow-corner skew is 0.554 ns, within the 0.6 ns target but 4 ps over the 0.55 ns that we aim at for margin. Two steps of the ECO act on late branches. Taking out single-load repeaters brought it from 0.600 ns (`runs/skew.rst`). A stronger gap buffer on the latest branch gave 0.508 ns in run signoff-11 (commit a099cc3), but that run failed the rule check on the next item, so the step was reverted and is not in the release.
+- An antenna round in the ECO marks the trunk wires as plain routed wires, and its detailed route can rip up a trunk net beside one of its markers and route it again on Metal2 and Metal3. In signoff-11 this left 5 trunk shapes on two clock nets (`runs/skew.rst`). The flow reports such nets but does not route them again on Metal4 and Metal5 alone. The rule check on the routed database catches them, and signoff-10 has none.
+- When the legalization after an antenna repair in the second or third ECO round moves a routed cell, that cell's net can be left open. It happened once, in run signoff-8 at 5c9bfcf (`runs/eco-hold.rst`), and a fix that locked every placed cell stopped the legalizer. No cell moved in signoff-9 or signoff-10.
+- The global router writes one congestion report of the first ECO round under a garbage name in the checkout's root (`runs/trunks.rst`, `runs/release.rst`). The file is not part of the build.
 
 ## Release
 
-Version 1.0 is not released yet. Commit 1395510 is signed off by signoff-9. The release needs one more `make signoff` from a clean checkout of the release commit, which holds these records, and then `signoff run signoff/fdmd.toml --release`. Neither has been run. The hand-off views of signoff-9 were built by `make views` from committed files, and `doc/integration.rst` gives their figures.
+| Version | Commit | Clean run | Verdict |
+|---|---|---|---|
+| 1.0 | ece7527 (tag `v1.0`) | signoff-10, `make signoff THREADS=8` | SIGNOFF PASS (29 passed), every project check passing; `signoff run --release`: SIGNOFF PASS (30 passed) |
+
+The hand-off views of release 1.0 were built by `make views` within that run, from committed files, and `doc/integration.rst` gives their figures. The open items above are open in the release. Its figures equal those of signoff-9 at 1395510, so the release shows no difference from the earlier sign-off.
 
 ## Tools
 
