@@ -89,4 +89,15 @@ The rule check failed on two trunk nets of the ``captured`` tree, which were cle
 
 Both left the first ECO round's trunk pass on Metal4 and Metal5 (``route: 0 trunk nets with wire off Metal4 and Metal5``). The antenna rounds of that round mark the trunk wires as plain routed wires, so that a trunk net that takes a diode can be routed to it. Their first detailed route started from 282 markers around the new diodes in CH0, and the router ripped up the two nets beside its markers and routed them again with Metal2 and Metal3 (``route: 4 trunk nets with wire off Metal4 and Metal5``). The flow reports this but goes on. The resized buffer only changed where the diodes and markers fell. The same exposure exists in every run with antenna rounds after the trunk pass, and signoff-9 and signoff-10 had no trunk net rerouted there.
 
-Commit 319d36b reverts the step, so the released flow is that of ece7527. The skew stays at 0.554 ns, within the 0.6 ns target and 4 ps over the aim. Before the resize can return, the antenna rounds must keep the trunk nets that take no diode out of the router's reach, or route any trunk net that they leave off Metal4 and Metal5 again on those layers alone. Neither was tried.
+Commit 319d36b reverts the step, so the released flow is that of ece7527. The skew stays at 0.554 ns, within the 0.6 ns target and 4 ps over the aim. Before the resize can return, the antenna rounds must keep the trunk nets that take no diode out of the router's reach, or route any trunk net that they leave off Metal4 and Metal5 again on those layers alone. The second was tried once, and not committed.
+
+Trial on signoff-11's database
+------------------------------
+
+The first round's antenna rounds were run again at 8 threads on signoff-11's ``5_3_eco_full.odb`` with a step added after them: the trunk nets with wire below Metal4 lose their wires, every other trunk wire is fixed, and the two nets are routed globally and in detail with Metal4 and Metal5 as the only layers. The antenna rounds gave the same counts as in signoff-11 (20, 2 and 1 nets breaking a rule) and left the same two nets below Metal4. The detailed route ended with 0 markers and no trunk net without wire, but only one net came out clean::
+
+    trial: 2 trunk nets below Metal4: clknet_1_0_1__041769_ clknet_3_3_0__041769_
+    trial: 0 markers after the trunk nets were routed again
+    route: 1 trunk nets with wire off Metal4 and Metal5
+
+The 7.56 um left on ``clknet_1_0_1__041769_`` are two upright Metal2 wires of 3.36 and 4.20 um, each joining the input pins of two ``sg13g2_buf_16`` of the same net that stand in adjacent rows at the same x (``clkbuf_3_0_0__041769_`` and ``clkbuf_3_1_0__041769_`` at x 1931.52 um, ``clkbuf_3_2_0__041769_`` and ``clkbuf_3_3_0__041769_`` at x 2119.68 um). The router counts such a wire as pin access, whatever the routing layers. The trunk pass, which computes pin access afresh in a session of its own, had reached the same pins by via stacks. Routing the strays in such a session, or keeping stacked trunk buffers of one net out of adjacent rows, is the next thing to try.
