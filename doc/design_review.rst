@@ -214,5 +214,5 @@ These faults were found in the routed database and its sign-off. All but C8 and 
    * - C9
      - The antenna rounds of an ECO round mark the trunk wires as plain routed wires, so that a trunk net that takes a diode can be routed to it. Their detailed route then rips up trunk nets beside its markers and routes them again on Metal2 and Metal3. In signoff-11 two clock nets of the ``captured`` tree got 5 such shapes.
      - medium
-     - None yet. The flow reports trunk nets with wire off Metal4 and Metal5 after the antenna rounds but does not route them again on those layers alone. A trial that did so cleaned one of the two nets, and the router joined the stacked input pins of the other by Metal2.
+     - None yet. The flow reports trunk nets with wire off Metal4 and Metal5 after the antenna rounds but does not route them again on those layers alone. A trial that did so in the same session cleaned one of the two nets, and a second one in a session of its own, with pin access computed afresh as in the trunk pass, cleaned both.
      - Rule check on the routed database, ``runs/skew.rst``. Signoff-10 has none.

@@ -100,4 +100,13 @@ The first round's antenna rounds were run again at 8 threads on signoff-11's ``5
     trial: 0 markers after the trunk nets were routed again
     route: 1 trunk nets with wire off Metal4 and Metal5
 
-The 7.56 um left on ``clknet_1_0_1__041769_`` are two upright Metal2 wires of 3.36 and 4.20 um, each joining the input pins of two ``sg13g2_buf_16`` of the same net that stand in adjacent rows at the same x (``clkbuf_3_0_0__041769_`` and ``clkbuf_3_1_0__041769_`` at x 1931.52 um, ``clkbuf_3_2_0__041769_`` and ``clkbuf_3_3_0__041769_`` at x 2119.68 um). The router counts such a wire as pin access, whatever the routing layers. The trunk pass, which computes pin access afresh in a session of its own, had reached the same pins by via stacks. Routing the strays in such a session, or keeping stacked trunk buffers of one net out of adjacent rows, is the next thing to try.
+The 7.56 um left on ``clknet_1_0_1__041769_`` are two upright Metal2 wires of 3.36 and 4.20 um, each joining the input pins of two ``sg13g2_buf_16`` of the same net that stand in adjacent rows at the same x (``clkbuf_3_0_0__041769_`` and ``clkbuf_3_1_0__041769_`` at x 1931.52 um, ``clkbuf_3_2_0__041769_`` and ``clkbuf_3_3_0__041769_`` at x 2119.68 um). The router counts such a wire as pin access, whatever the routing layers. The trunk pass, which computes pin access afresh in a session of its own, had reached the same pins by via stacks.
+
+A second trial did the same in a session of its own, on signoff-11's ``5_3_eco_routed.odb``: the pin access read from the database was cleared as in the trunk pass, the two nets lost their wires, every other trunk wire was fixed, and the two nets were routed globally and in detail on Metal4 and Metal5 alone (8 threads, about 4 minutes). Both came out clean::
+
+    trial2: 2 trunk nets below Metal4: clknet_1_0_1__041769_ clknet_3_3_0__041769_
+    trial2: 0 markers
+    route: 0 trunk nets without wire trial2:
+    route: 0 trunk nets with wire off Metal4 and Metal5
+
+Neither trial went on to fill, the later ECO rounds or sign-off, and neither is in the flow. A stage that routes such nets again in a session of its own after every set of antenna rounds, followed by the stronger gap buffer, needs a clean run of its own.
