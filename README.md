@@ -31,7 +31,7 @@ Flat timing across levels is the block's own timing, since the block is one leve
 Open items, none of which failed in signoff-10:
 
 - The slow-corner skew is 0.554 ns, within the 0.6 ns target but 4 ps over the 0.55 ns that we aim at for margin. Two steps of the ECO act on late branches. Taking out single-load repeaters brought it from 0.600 ns (`runs/skew.rst`). A stronger gap buffer on the latest branch gave 0.508 ns in run signoff-11 (commit a099cc3), but that run failed the rule check on the next item, so the step was reverted and is not in the release.
-- An antenna round in the ECO marks the trunk wires as plain routed wires, and its detailed route can rip up a trunk net beside one of its markers and route it again on Metal2 and Metal3. In signoff-11 this left 5 trunk shapes on two clock nets (`runs/skew.rst`). The flow reports such nets but does not route them again on Metal4 and Metal5 alone. Trials on signoff-11's database did so, and in a session of their own with pin access computed afresh both nets came out clean. That stage is not in the flow yet. The rule check on the routed database catches them, and signoff-10 has none.
+- An antenna round in the ECO marks the trunk wires as plain routed wires, and its detailed route can rip up a trunk net beside one of its markers and route it again on Metal2 and Metal3. In signoff-11 this left 5 trunk shapes on two clock nets (`runs/skew.rst`). The flow reports such nets but does not route them again on Metal4 and Metal5 alone. Two trials on signoff-11's database routed them again on those layers. In the same session one of the two nets came out clean, and in a session of its own, with pin access computed afresh, both did. That stage is not in the flow yet. The rule check on the routed database catches them, and signoff-10 has none.
 - When the legalization after an antenna repair in the second or third ECO round moves a routed cell, that cell's net can be left open. It happened once, in run signoff-8 at 5c9bfcf (`runs/eco-hold.rst`), and a fix that locked every placed cell stopped the legalizer. No cell moved in signoff-9 or signoff-10.
 - The global router writes one congestion report of the first ECO round under a garbage name in the checkout's root (`runs/trunks.rst`, `runs/release.rst`). The file is not part of the build.
 
@@ -39,7 +39,7 @@ Open items, none of which failed in signoff-10:
 
 | Version | Commit | Clean run | Verdict |
 |---|---|---|---|
-| 1.0 | ece7527 (tag `v1.0`) | signoff-10, `make signoff THREADS=8` | SIGNOFF PASS (29 passed), every project check passing; `signoff run --release`: SIGNOFF PASS (30 passed) |
+| 1.0 | ece7527 | signoff-10, `make signoff THREADS=8` | SIGNOFF PASS (29 passed), every project check passing; `signoff run --release`: SIGNOFF PASS (30 passed) |
 
 The hand-off views of release 1.0 were built by `make views` within that run, from committed files, and `doc/integration.rst` gives their figures. The open items above are open in the release. Its figures equal those of signoff-9 at 1395510, so the release shows no difference from the earlier sign-off.
 
