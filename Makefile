@@ -91,10 +91,10 @@ STAGE := flow/stage_procs.tcl flow/corners.tcl
 $(DIGEST)/cts: flow/cts.tcl $(STAGE) $(FLOW) $(RULES) $(SDC) $(PNR)/3_place.odb FORCE
 	@$(call digest,THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME))
 
-$(DIGEST)/route: flow/route.tcl flow/route_trunks.tcl flow/route_detail.tcl flow/route_antennas.tcl flow/route_procs.tcl $(STAGE) $(FLOW) $(RULES) $(SDC) $(PNR)/4_cts.odb FORCE
+$(DIGEST)/route: flow/route.tcl flow/route_trunks.tcl flow/route_detail.tcl flow/route_antennas.tcl flow/route_finish.tcl flow/route_procs.tcl $(STAGE) $(FLOW) $(RULES) $(SDC) $(PNR)/4_cts.odb FORCE
 	@$(call digest,THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME))
 
-$(DIGEST)/eco: flow/eco.tcl flow/eco_skew.tcl flow/eco_routed.tcl flow/extract.tcl flow/route_trunks.tcl flow/route_detail.tcl flow/route_antennas.tcl flow/route_procs.tcl $(STAGE) $(FLOW) $(RULES) $(SDC) $(PNR)/5_route.odb FORCE
+$(DIGEST)/eco: flow/eco.tcl flow/eco_skew.tcl flow/eco_routed.tcl flow/extract.tcl flow/route_trunks.tcl flow/route_detail.tcl flow/route_antennas.tcl flow/route_finish.tcl flow/route_procs.tcl $(STAGE) $(FLOW) $(RULES) $(SDC) $(PNR)/5_route.odb FORCE
 	@$(call digest,THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME))
 
 $(DIGEST)/final: flow/finish.tcl flow/final_sta.tcl flow/route_procs.tcl flow/picture.py $(STAGE) $(FLOW) $(RULES) \
@@ -140,6 +140,7 @@ $(PNR)/5_route.odb: $(DIGEST)/route
 		$(OPENROAD) flow/route_detail.tcl 2>&1 | tee -a $(PNR)/logs/5_route.log
 	DETAIL_OUT=$@ DETAIL_STAGE=5_2_route ANTENNA_ROUNDS=0 \
 		$(OPENROAD) flow/route_antennas.tcl 2>&1 | tee -a $(PNR)/logs/5_route.log
+	DETAIL_OUT=$@ DETAIL_STAGE=5_2_route $(OPENROAD) flow/route_finish.tcl 2>&1 | tee -a $(PNR)/logs/5_route.log
 
 # The timing repair on the routed database, with extracted parasitics, is a stage of its own. The
 # first round judges each net that it makes or changes on its global route and routes the block
@@ -154,18 +155,21 @@ $(PNR)/5_eco.odb: $(DIGEST)/eco
 		$(OPENROAD) flow/route_detail.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
 	DETAIL_OUT=$(PNR)/5_3_eco.odb DETAIL_STAGE=5_3_eco ANTENNA_ROUNDS=3 \
 		$(OPENROAD) flow/route_antennas.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
+	DETAIL_OUT=$(PNR)/5_3_eco.odb DETAIL_STAGE=5_3_eco $(OPENROAD) flow/route_finish.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
 	EXTRACT_IN=$(PNR)/5_3_eco.odb EXTRACT_OUT=$(PNR)/5_4_eco_before.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
 	ECO_IN=$(PNR)/5_3_eco.odb ECO_STAGE=5_4_eco $(OPENROAD) flow/eco_routed.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
 	DETAIL_IN=$(PNR)/5_4_eco_global.odb DETAIL_OUT=$(PNR)/5_4_eco.odb DETAIL_STAGE=5_4_eco \
 		$(OPENROAD) flow/route_detail.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
 	DETAIL_OUT=$(PNR)/5_4_eco.odb DETAIL_STAGE=5_4_eco ANTENNA_ROUNDS=3 \
 		$(OPENROAD) flow/route_antennas.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
+	DETAIL_OUT=$(PNR)/5_4_eco.odb DETAIL_STAGE=5_4_eco $(OPENROAD) flow/route_finish.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
 	EXTRACT_IN=$(PNR)/5_4_eco.odb EXTRACT_OUT=$(PNR)/5_5_eco_before.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
 	ECO_IN=$(PNR)/5_4_eco.odb ECO_STAGE=5_5_eco $(OPENROAD) flow/eco_routed.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
 	DETAIL_IN=$(PNR)/5_5_eco_global.odb DETAIL_OUT=$@ DETAIL_STAGE=5_5_eco \
 		$(OPENROAD) flow/route_detail.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
 	DETAIL_OUT=$@ DETAIL_STAGE=5_5_eco ANTENNA_ROUNDS=3 \
 		$(OPENROAD) flow/route_antennas.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
+	DETAIL_OUT=$@ DETAIL_STAGE=5_5_eco $(OPENROAD) flow/route_finish.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
 
 # Timing is reported in one session for each mode, with both corners loaded.
 $(PNR)/6_final.odb: $(DIGEST)/final

@@ -76,17 +76,3 @@ if {[llength [report_unwired $trunk_nets "after the antenna rounds"]]} {
 }
 report_trunk_layers $trunk_nets $reports/${stage}_trunks.rpt
 write_db ${out}_routed.odb
-
-# FILL
-filler_placement $flow(fill_cells)
-global_connect
-check_placement -verbose
-check_supplies $block
-set violations [reserved_track_violations $block]
-puts "route: [llength $violations] grid shapes on reserved Metal5 tracks"
-
-# The trunk wires are fixed again, for the next detailed route of the ECO.
-foreach net $trunk_nets {
-  set_wire_type $net FIXED
-}
-write_db $::env(DETAIL_OUT)

@@ -54,7 +54,7 @@ The build needs the installed `signoff` command, which is the project's sign-off
 | `make ci` | The test command: lock, design, bench, mutant and coverage checks; synthesis and the flow through placement with the floorplan check; the early sign-off of the placed database. `.ci/run` calls it. |
 | `make synth` | Synthesis to `build/synth/fdmd.v` (`CHAN_WIDTH` 14 by default) |
 | `make place` | Floorplan, power grid, scan replacement, placement and scan stitching to `build/pnr/3_place.odb` |
-| `make cts`, `make route`, `make eco` | Clock tree to `build/pnr/4_cts.odb`; global route and repair (stops when setup at global route is worse than -0.3 ns), then the trunk nets alone on Metal4 and Metal5, then every other net with the trunk wires fixed, then the antenna rounds; the ECO stage on the routed database in three rounds: the first (late clock branches, slew and capacitance, setup, hold, antennas, port pins) routes the block again with the same two-pass detailed route, and the second and third each repair what the extraction of the route before them shows (outputs near their capacitance limit, setup, hold, with delay cells at the pins that hold repair leaves) and route only the nets that they changed |
+| `make cts`, `make route`, `make eco` | Clock tree to `build/pnr/4_cts.odb`; global route and repair (stops when setup at global route is worse than -0.3 ns), then the trunk nets alone on Metal4 and Metal5, then every other net with the trunk wires fixed, then the antenna rounds, then any trunk net that they left below Metal4 again on Metal4 and Metal5 alone, then fill; the ECO stage on the routed database in three rounds: the first (late clock branches, slew and capacitance, setup, hold, antennas, port pins) routes the block again with the same two-pass detailed route, and the second and third each repair what the extraction of the route before them shows (outputs near their capacitance limit, setup, hold, with delay cells at the pins that hold repair leaves) and route only the nets that they changed |
 | `make gds`, `make views` | The final database, DEF, netlist and SPEF, the GDS, and the hand-off set in `build/pnr/views` (database, GDS, netlists, SPEF per corner, standalone mode SDCs, abstract LEF with the reserved Metal5 tracks open, Liberty per corner, rule-check and power reports; `doc/integration.rst`) |
 | `make signoff` | The whole build to GDS, the full sign-off run with `--record`, the project's checks and the hand-off views; every part runs and any failure fails the target (about two hours at 8 threads) |
 | `make checks` | The project's own checks: manufacturability rules, skew, idle power ratio, scan shift, four-state simulation (`tests/signoff/README.rst`) |
