@@ -25,6 +25,8 @@ set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
 array unset ::sink_range
 sink_range [[$block findBTerm core_clk] getNet] $arrivals
 set repeaters [dict create]
+set upsizes [dict create]
+set strongest [lindex $flow(cts_buffers) end]
 dict for {pin time} $arrivals {
   if {$time <= $earliest + $late_spread} {
     continue
@@ -37,6 +39,11 @@ dict for {pin time} $arrivals {
       break
     }
     set name [$driver getName]
+    set master [[$driver getMaster] getName]
+    if {$master in $flow(cts_buffers) && $master ne $strongest && [info exists ::sink_range($name)]
+        && [lindex $::sink_range($name) 0] > $earliest + $late_spread} {
+      dict set upsizes $name 1
+    }
     set ends {}
     foreach iterm [$net getITerms] {
       lappend ends [$iterm getAvgXY]
@@ -93,4 +100,16 @@ dict for {name entry} $repeaters {
   odb::dbNet_destroy $output
   dict set removals $name $delay
   puts [format "eco: %s taken out of a late clock branch, %.3f ns over %.0f um" $name $delay $length]
+}
+
+# Every weaker buffer on a late branch whose loads are all late, up to the repeater taken out, is
+# given the strongest clock buffer. A gap buffer then drives its long wire into the channel about
+# 40 ps faster, which the repeater alone left short on the branch under the tile stacks.
+foreach name [dict keys $upsizes] {
+  if {[dict exists $repeaters $name]} {
+    continue
+  }
+  set old [[[$block findInst $name] getMaster] getName]
+  replace_cell $name $strongest
+  puts "eco: $name in a late clock branch resized from $old to $strongest"
 }
