@@ -172,7 +172,11 @@ set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) 
 detailed_placement
 hold_trunk_cells $trunk_cells 0
 
-global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+# The router keeps a pointer to the report's file name and writes the congestion of later
+# incremental routes through it, after the command's own string is freed (a file named after a
+# freed row handle in the checkout's root). So each name is held in a variable for the session.
+set congestion_report $reports/${stage}_congestion.rpt
+global_route -end_incremental -congestion_report_file $congestion_report
 hold_trunk_cells $trunk_cells 1
 repair_antennas $flow(antenna_diode) -iterations 5 -ratio_margin $flow(antenna_margin)
 hold_trunk_cells $trunk_cells 0
@@ -190,7 +194,8 @@ check_placement -verbose
 global_route -start_incremental
 set link_clearance 1.0                    ;# um from a trunk pin to a Metal4 supply link
 clear_trunk_pins $block $trunk_nets $link_clearance
-global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_trunks.rpt
+set congestion_report_trunks $reports/${stage}_congestion_trunks.rpt
+global_route -end_incremental -congestion_report_file $congestion_report_trunks
 
 # The extraction above rewrote the wires, and detailed_route cannot read some of them back at SRAM
 # and port pins (DRT-1010, unsupported non-orthogonal wire). So every signal wire is removed and the

@@ -54,12 +54,36 @@ for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
   if {$broken == 0} {
     break
   }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before $inst [list {*}[$inst getLocation] [$inst getOrient]]
+  }
   hold_trunk_cells $trunk_cells 1
   repair_antennas $flow(antenna_diode) -iterations 1 -ratio_margin $flow(antenna_margin)
   set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) -right $rule(padding_sites)
   detailed_placement
   hold_trunk_cells $trunk_cells 0
   check_placement -verbose
+
+  # The incremental route does not mend the wire of a routed cell that the legalization moved, so
+  # every net on such a cell loses its wire and is routed again. The new diodes are routed to anyway.
+  set moved 0
+  set torn {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before $inst] || [dict get $before $inst] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      lappend torn [$net getName]
+    }
+  }
+  puts "route: $moved cells moved by the legalization, [llength $torn] nets routed again: [join $torn { }]"
   detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
   set markers [drc_markers $reports/${stage}_drc.rpt]
   if {$markers} {
