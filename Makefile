@@ -94,7 +94,7 @@ $(DIGEST)/cts: flow/cts.tcl $(STAGE) $(FLOW) $(RULES) $(SDC) $(PNR)/3_place.odb 
 $(DIGEST)/route: flow/route.tcl flow/route_trunks.tcl flow/route_detail.tcl flow/route_antennas.tcl flow/route_finish.tcl flow/route_procs.tcl $(STAGE) $(FLOW) $(RULES) $(SDC) $(PNR)/4_cts.odb FORCE
 	@$(call digest,THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME))
 
-$(DIGEST)/eco: flow/eco.tcl flow/eco_skew.tcl flow/eco_routed.tcl flow/extract.tcl flow/route_trunks.tcl flow/route_detail.tcl flow/route_antennas.tcl flow/route_finish.tcl flow/route_procs.tcl $(STAGE) $(FLOW) $(RULES) $(SDC) $(PNR)/5_route.odb FORCE
+$(DIGEST)/eco: flow/eco.tcl flow/eco_skew.tcl flow/eco_routed.tcl flow/eco_electrical.tcl flow/extract.tcl flow/route_trunks.tcl flow/route_detail.tcl flow/route_antennas.tcl flow/route_finish.tcl flow/route_procs.tcl $(STAGE) $(FLOW) $(RULES) $(SDC) $(PNR)/5_route.odb FORCE
 	@$(call digest,THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME))
 
 $(DIGEST)/final: flow/finish.tcl flow/final_sta.tcl flow/route_procs.tcl flow/picture.py $(STAGE) $(FLOW) $(RULES) \
@@ -146,7 +146,9 @@ $(PNR)/5_route.odb: $(DIGEST)/route
 # first round judges each net that it makes or changes on its global route and routes the block
 # again. The second and third rounds each repair what the route before them shows, and route only
 # the nets that they changed. The third round exists because the second one judges its own new nets
-# on their estimate, which the route can miss by a few tens of picoseconds at an SRAM pin.
+# on their estimate, which the route can miss by a few tens of picoseconds at an SRAM pin. A last
+# step gives any driver that the third round's route left over a slew or capacitance limit a stronger
+# cell, judged on the extraction, and routes its two nets again.
 $(PNR)/5_eco.odb: $(DIGEST)/eco
 	ECO_IN=$(PNR)/5_route.odb ECO_STAGE=5_3_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR)/logs/5_eco.log
 	TRUNKS_IN=$(PNR)/5_3_eco_global.odb TRUNKS_OUT=$(PNR)/5_3_eco_trunks.odb TRUNKS_REPORT=$(PNR)/reports/5_3_eco_trunks_drc.rpt \
@@ -165,11 +167,18 @@ $(PNR)/5_eco.odb: $(DIGEST)/eco
 	DETAIL_OUT=$(PNR)/5_4_eco.odb DETAIL_STAGE=5_4_eco $(OPENROAD) flow/route_finish.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
 	EXTRACT_IN=$(PNR)/5_4_eco.odb EXTRACT_OUT=$(PNR)/5_5_eco_before.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
 	ECO_IN=$(PNR)/5_4_eco.odb ECO_STAGE=5_5_eco $(OPENROAD) flow/eco_routed.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
-	DETAIL_IN=$(PNR)/5_5_eco_global.odb DETAIL_OUT=$@ DETAIL_STAGE=5_5_eco \
+	DETAIL_IN=$(PNR)/5_5_eco_global.odb DETAIL_OUT=$(PNR)/5_5_eco.odb DETAIL_STAGE=5_5_eco \
 		$(OPENROAD) flow/route_detail.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
-	DETAIL_OUT=$@ DETAIL_STAGE=5_5_eco ANTENNA_ROUNDS=3 \
+	DETAIL_OUT=$(PNR)/5_5_eco.odb DETAIL_STAGE=5_5_eco ANTENNA_ROUNDS=3 \
 		$(OPENROAD) flow/route_antennas.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
-	DETAIL_OUT=$@ DETAIL_STAGE=5_5_eco $(OPENROAD) flow/route_finish.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
+	DETAIL_OUT=$(PNR)/5_5_eco.odb DETAIL_STAGE=5_5_eco $(OPENROAD) flow/route_finish.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
+	EXTRACT_IN=$(PNR)/5_5_eco.odb EXTRACT_OUT=$(PNR)/5_6_eco_before.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
+	ECO_IN=$(PNR)/5_5_eco.odb ECO_STAGE=5_6_eco $(OPENROAD) flow/eco_electrical.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
+	DETAIL_IN=$(PNR)/5_6_eco_global.odb DETAIL_OUT=$@ DETAIL_STAGE=5_6_eco \
+		$(OPENROAD) flow/route_detail.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
+	DETAIL_OUT=$@ DETAIL_STAGE=5_6_eco ANTENNA_ROUNDS=3 \
+		$(OPENROAD) flow/route_antennas.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
+	DETAIL_OUT=$@ DETAIL_STAGE=5_6_eco $(OPENROAD) flow/route_finish.tcl 2>&1 | tee -a $(PNR)/logs/5_eco.log
 
 # Timing is reported in one session for each mode, with both corners loaded.
 $(PNR)/6_final.odb: $(DIGEST)/final
