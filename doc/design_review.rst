@@ -160,7 +160,7 @@ Found while writing the specification and by the bench
 Closure
 -------
 
-These faults were found in the routed database and its sign-off. All but C8 and C9 are fixed in the flow, and those two are open in release 1.0.
+These faults were found in the routed database and its sign-off. Each is fixed in the flow. C8 and C9 are open in release 1.0, and the fixes of C8, C9 and C10 came after it.
 
 .. list-table::
    :header-rows: 1
@@ -209,10 +209,15 @@ These faults were found in the routed database and its sign-off. All but C8 and 
    * - C8
      - The legalization after an antenna repair in the second or third ECO round can move a cell that is already routed, and the incremental detailed route does not mend its wire. In signoff-8 the diode ``ANTENNA_98`` moved two rows and left ``net9091`` open.
      - high
-     - None yet. Locking every placed cell around that legalization stopped the legalizer (``DPL-0033``), since a new diode sat in the padding of a scan flop. The sign-off ``routing`` and ``lvs`` checks catch an open net.
-     - Sign-off ``routing`` and ``lvs``, ``runs/eco-hold.rst``. No cell moved in signoff-9 or signoff-10.
+     - Each antenna round records the place of every cell before its repair, and every net of a cell that the legalization moved loses its wire and is routed again. Locking every placed cell instead stopped the legalizer (``DPL-0033``), since a new diode sat in the padding of a scan flop.
+     - Sign-off ``routing`` and ``lvs``, ``runs/eco-hold.rst``. No cell moved in signoff-9 to signoff-13, so the new step has not yet acted in a run.
    * - C9
      - The antenna rounds of an ECO round mark the trunk wires as plain routed wires, so that a trunk net that takes a diode can be routed to it. Their detailed route then rips up trunk nets beside its markers and routes them again on Metal2 and Metal3. In signoff-11 two clock nets of the ``captured`` tree got 5 such shapes.
      - medium
-     - None yet. The flow reports trunk nets with wire off Metal4 and Metal5 after the antenna rounds but does not route them again on those layers alone. A trial that did so in the same session cleaned one of the two nets, and a second one in a session of its own, with pin access computed afresh as in the trunk pass, cleaned both.
-     - Rule check on the routed database, ``runs/skew.rst``. Signoff-10 has none.
+     - After every set of antenna rounds, a stage in a session of its own, with pin access computed afresh as in the trunk pass, routes any trunk net with wire below Metal4 again on Metal4 and Metal5 alone. In the same session as the antenna rounds one of the two nets kept two Metal2 wires.
+     - Rule check on the routed database, ``runs/skew.rst``. In signoff-13 the stage routed both nets of signoff-11 again, and the rule check read 0.
+   * - C10
+     - The third ECO round judges the nets that it makes on their placement estimate, and no round reads their route. In signoff-12 and signoff-13 its fanout buffer ``fanout23290`` (``sg13g2_buf_1``) of the scan enable tree drove 2,100 um of wire round the tile SRAMs, 422 fF against 300 fF, and its loads saw 2.67 ns of slew against 2.51 ns.
+     - high
+     - A last ECO step gives every driver over a slew or capacitance limit on the extraction of the third round's route the smallest stronger cell of its family that brings its net within 85% of every limit, and routes the two nets of each resized cell again. It makes no net.
+     - Sign-off ``electrical``, ``runs/eco-electrical.rst``

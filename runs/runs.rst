@@ -287,3 +287,23 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      - 0 (router and DRC), 5 trunk shapes in the rule check
      - 1,148,822
      - ``skew.rst``
+   * - signoff-12
+     - 959ddfc (``make signoff`` from a clean checkout, SIGNOFF FAIL on electrical)
+     - sign-off
+     - +0.333
+     - 0
+     - +0.069 fast
+     - 0
+     - 0 (router and DRC), rule check 0, 1 driver over its capacitance limit and 6 pins over their slew limit
+     - 1,148,874
+     - ``skew.rst``, ``eco-electrical.rst``
+   * - signoff-13
+     - 58035e0 (``make signoff`` from a clean checkout, SIGNOFF FAIL on electrical, layout identical to signoff-12)
+     - sign-off
+     - +0.333
+     - 0
+     - +0.069 fast
+     - 0
+     - 0 (router and DRC), rule check 0, 1 driver over its capacitance limit and 6 pins over their slew limit
+     - 1,148,874
+     - ``skew.rst``, ``eco-electrical.rst``

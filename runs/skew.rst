@@ -109,4 +109,52 @@ A second trial did the same in a session of its own, on signoff-11's ``5_3_eco_r
     route: 0 trunk nets without wire trial2:
     route: 0 trunk nets with wire off Metal4 and Metal5
 
-Neither trial went on to fill, the later ECO rounds or sign-off, and neither is in the flow. A stage that routes such nets again in a session of its own after every set of antenna rounds, followed by the stronger gap buffer, needs a clean run of its own.
+Neither trial went on to fill, the later ECO rounds or sign-off.
+
+Clean runs signoff-12 and signoff-13
+------------------------------------
+
+Commit 0116a0b made the second trial a flow stage (``flow/route_finish.tcl``). It runs in a session of its own after every set of antenna rounds and before fill, and does nothing where no trunk net has wire below Metal4. Commit 959ddfc put the stronger gap buffer back on top of it. Commit 58035e0 added two changes that act only in cases that did not arise in these runs (a cell moved by an antenna round's legalization, and the router's stray congestion report, see ``trunks.rst``). Signoff-12 is the clean run of 959ddfc and signoff-13 that of 58035e0, both ``make signoff THREADS=8`` from a fresh clone, side by side (2 hours 29 minutes each). Their ``6_final.def`` and ``5_eco.odb`` are byte-identical, since no cell moved in any antenna round (``route: 0 cells moved by the legalization`` in all five rounds of signoff-13).
+
+The first ECO round left the same two trunk nets below Metal4 as in signoff-11, and the new stage routed them again::
+
+    route: 4 trunk nets with wire off Metal4 and Metal5, see build/pnr/reports/5_3_eco_trunks.rpt
+    route: 2 trunk nets below Metal4: clknet_1_0_1__041769_ clknet_3_3_0__041769_
+    route: 0 routing violations after the trunk nets below the trunk layers were routed again
+    route: 0 nets break an antenna rule after the trunk nets were routed again
+    route: 0 trunk nets with wire off Metal4 and Metal5, see build/pnr/reports/5_3_eco_strays_trunks.rpt
+
+The rule check and the skew check then passed::
+
+    check-rules: PASS 0 violations (trunk 0, padding 0, reserved tracks 0) on routed build/pnr/6_final.odb
+    check-skew: PASS core_clk spread slow 0.509 ns (flops alone 0.509 ns, ctl_clk 0.278 ns), fast 0.251 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - signoff-10 (ece7527)
+     - signoff-11 (a099cc3)
+     - signoff-12 and 13 (959ddfc, 58035e0)
+   * - Skew, slow / fast (ns)
+     - 0.554 / 0.259
+     - 0.508 / 0.250
+     - 0.509 / 0.251
+   * - Setup, slow, func (ns)
+     - +0.270
+     - +0.333
+     - +0.333
+   * - Hold, fast, func (ns)
+     - +0.068
+     - +0.069
+     - +0.069
+   * - Rule check
+     - 0
+     - 5 trunk violations
+     - 0
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF FAIL (electrical)
+
+The sign-off command failed both runs on one fanout buffer of the scan enable tree that the third ECO round made, which ``eco-electrical.rst`` describes with its fix.

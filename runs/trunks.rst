@@ -117,6 +117,8 @@ Setup was +0.274 ns slow, the skew 0.555 ns slow and 0.259 ns fast, IR drop 0.51
 
 A stray file named after a database row handle (``_a054091c28560000_p_odb__dbRow``) was left in the checkout's root during the first ECO round. It holds a global-route congestion report. Its net names are mangled the same way (``clknet_4_15__70ab0b169a550000_p_odb__dbRow``), while the final database has no such net, so the report's file and net names look read from freed memory after the row search of ``clear_trunk_pins`` made many row handles. This was not confirmed. The file is not part of the build. The global router writes a congestion report only where it finds congestion, and no other report of the first ECO round was written, so which of that round's two reports went astray is not known.
 
+The global router's source keeps the report's file name as a bare pointer to the string that the command was given, so a later incremental route in the same session can write through it after the string is freed. Commit 58035e0 holds both report names of the first ECO round in Tcl variables for the whole session. In signoff-13 no file appeared in the checkout's root and the round wrote ``5_3_eco_congestion.rpt`` (12 lines, three congested edges), while signoff-12, run beside it without the change, again left a file under a garbage name. One run is all the evidence for the fix.
+
 .. list-table::
    :header-rows: 1
 
