@@ -210,7 +210,7 @@ These faults were found in the routed database and its sign-off. Each is fixed i
      - The legalization after an antenna repair in the second or third ECO round can move a cell that is already routed, and the incremental detailed route does not mend its wire. In signoff-8 the diode ``ANTENNA_98`` moved two rows and left ``net9091`` open.
      - high
      - Each antenna round records the place of every cell before its repair, and every net of a cell that the legalization moved loses its wire and is routed again. Locking every placed cell instead stopped the legalizer (``DPL-0033``), since a new diode sat in the padding of a scan flop.
-     - Sign-off ``routing`` and ``lvs``, ``runs/eco-hold.rst``. No cell moved in signoff-9 to signoff-13, so the new step has not yet acted in a run.
+     - Sign-off ``routing`` and ``lvs``, ``runs/eco-hold.rst``. No cell moved in signoff-9 to signoff-14, so the new step has not yet acted in a run.
    * - C9
      - The antenna rounds of an ECO round mark the trunk wires as plain routed wires, so that a trunk net that takes a diode can be routed to it. Their detailed route then rips up trunk nets beside its markers and routes them again on Metal2 and Metal3. In signoff-11 two clock nets of the ``captured`` tree got 5 such shapes.
      - medium
@@ -220,4 +220,4 @@ These faults were found in the routed database and its sign-off. Each is fixed i
      - The third ECO round judges the nets that it makes on their placement estimate, and no round reads their route. In signoff-12 and signoff-13 its fanout buffer ``fanout23290`` (``sg13g2_buf_1``) of the scan enable tree drove 2,100 um of wire round the tile SRAMs, 422 fF against 300 fF, and its loads saw 2.67 ns of slew against 2.51 ns.
      - high
      - A last ECO step gives every driver over a slew or capacitance limit on the extraction of the third round's route the smallest stronger cell of its family that brings its net within 85% of every limit, and routes the two nets of each resized cell again. It makes no net.
-     - Sign-off ``electrical``, ``runs/eco-electrical.rst``
+     - Sign-off ``electrical``, ``runs/eco-electrical.rst``. Signoff-14 passed it.

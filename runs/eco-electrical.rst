@@ -37,3 +37,51 @@ On signoff-13's routed database the step, run by hand at 4 threads, resized one 
     route: 0 trunk nets below Metal4:
 
 The new route of ``net23281`` came out with 358 fF of wire. On its extraction, read in a timing session of our own with the scan enable free, no pin was over a slew or capacitance limit, the slew at ``fanout23289/A`` was 1.189 ns against 2.507 ns. The sign-off command was not run on this trial database.
+
+Clean run signoff-14
+--------------------
+
+``make signoff THREADS=8`` from a fresh clone at 38f9576, with an empty ``build/``, took 2 hours 52 minutes, partly beside the end of signoff-13. Up to the third ECO round it repeated signoff-13, and the new step then acted as in the trial::
+
+    eco: fanout23290 resized from sg13g2_buf_1 to sg13g2_buf_2, 141% of its worst limit before and 71% after
+    PASS  electrical   19 of 19 items passed
+    SIGNOFF PASS fdmd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    check-rules: PASS 0 violations (trunk 0, padding 0, reserved tracks 0) on routed build/pnr/6_final.odb
+    check-skew: PASS core_clk spread slow 0.509 ns (flops alone 0.509 ns, ctl_clk 0.278 ns), fast 0.251 ns
+    check-power: PASS idle 3.1047 mW is 4.3% of sustained load 72.7515 mW (limit 15%)
+    check-scan: PASS 8 chains shift on their own clocks, lengths 977 976 977 977 977 976 978 439
+    check-xprop: PASS 2000 core edges checked after both resets, 0 with an unknown control output
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - signoff-10 (ece7527, release 1.0)
+     - signoff-13 (58035e0)
+     - signoff-14 (38f9576)
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL (electrical)
+     - SIGNOFF PASS
+   * - Setup, slow, func (ns)
+     - +0.270
+     - +0.333
+     - +0.333
+   * - Hold, fast, func (ns)
+     - +0.068
+     - +0.069
+     - +0.069
+   * - Skew, slow / fast (ns)
+     - 0.554 / 0.259
+     - 0.509 / 0.251
+     - 0.509 / 0.251
+   * - Rule check
+     - 0
+     - 0
+     - 0
+   * - Cell area (um2)
+     - 1,148,936
+     - 1,148,874
+     - 1,148,876
+
+No cell moved in any antenna round of signoff-14 either, so the step of design review C8 has still not acted in a run.

@@ -307,3 +307,13 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      - 0 (router and DRC), rule check 0, 1 driver over its capacitance limit and 6 pins over their slew limit
      - 1,148,874
      - ``skew.rst``, ``eco-electrical.rst``
+   * - signoff-14
+     - 38f9576 (``make signoff`` from a clean checkout, SIGNOFF PASS, every project check passing)
+     - sign-off
+     - +0.333
+     - 0
+     - +0.069 fast
+     - 0
+     - 0 (router and DRC), rule check 0
+     - 1,148,876
+     - ``eco-electrical.rst``

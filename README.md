@@ -4,11 +4,11 @@
 
 ![Routed layout](runs/final.png)
 
-The picture is the final database of run signoff-10 (`make signoff` from a clean checkout of commit ece7527, release 1.0): the ten SRAMs in their four rows, the channels between them, the filled rows, and the TopMetal1 straps of the grid in red.
+The picture is the final database of run signoff-14 (`make signoff` from a clean checkout of commit 38f9576): the ten SRAMs in their four rows, the channels between them, the filled rows, and the TopMetal1 straps of the grid in red.
 
 ## Status
 
-The design is **signed off** and released as version 1.0 at commit ece7527. Run signoff-10, `make signoff` at 8 threads from a clean checkout of that commit with an empty `build/`, ended in SIGNOFF PASS from the sign-off command (29 checks passed; frozen, rebuilt, levels, faults and record not applicable) with every project check passing and `signoff/pending` empty, and `signoff run --release` on its results then passed as well (`runs/release.rst`). Signoff-10 repeated signoff-9 of commit 1395510 exactly, since ece7527 changed only records, so the figures below are those of both runs (`runs/signoff.csv`). The RTL is frozen as of commit f367369, and with it the outline. The flow at the head of the repository is that of the release.
+The design is **signed off** at commit 38f9576. Run signoff-14, `make signoff` at 8 threads from a clean checkout of that commit with an empty `build/`, ended in SIGNOFF PASS (29 checks passed) with every project check passing and `signoff/pending` empty, and `signoff run --release` on its results passed as well (30 checks). Its skew is 0.509 ns slow, within the 0.55 ns aim, and setup +0.333 ns slow, hold +0.069 ns fast (`runs/eco-electrical.rst`, `runs/skew.rst`). Release 1.0 (ece7527, signoff-10) is the earlier sign-off; the table below still gives its figures where they differ from signoff-14 only as listed in `runs/eco-electrical.rst`. The RTL is frozen as of commit f367369, and with it the outline.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
