@@ -28,12 +28,11 @@ The design is **signed off** at commit 38f9576. Run signoff-14, `make signoff` a
 
 Flat timing across levels is the block's own timing, since the block is one level.
 
-Open items, none of which failed in signoff-10:
+Open items:
 
-- The slow-corner skew is 0.554 ns, within the 0.6 ns target but 4 ps over the 0.55 ns that we aim at for margin. Two steps of the ECO act on late branches. Taking out single-load repeaters brought it from 0.600 ns (`runs/skew.rst`). A stronger gap buffer on the latest branch gave 0.508 ns in run signoff-11 (commit a099cc3), but that run failed the rule check on the next item, so the step was reverted and is not in the release.
-- An antenna round in the ECO marks the trunk wires as plain routed wires, and its detailed route can rip up a trunk net beside one of its markers and route it again on Metal2 and Metal3. In signoff-11 this left 5 trunk shapes on two clock nets (`runs/skew.rst`). The flow reports such nets but does not route them again on Metal4 and Metal5 alone. Two trials on signoff-11's database routed them again on those layers. In the same session one of the two nets came out clean, and in a session of its own, with pin access computed afresh, both did. That stage is not in the flow yet. The rule check on the routed database catches them, and signoff-10 has none.
-- When the legalization after an antenna repair in the second or third ECO round moves a routed cell, that cell's net can be left open. It happened once, in run signoff-8 at 5c9bfcf (`runs/eco-hold.rst`), and a fix that locked every placed cell stopped the legalizer. No cell moved in signoff-9 or signoff-10.
-- The global router writes one congestion report of the first ECO round under a garbage name in the checkout's root (`runs/trunks.rst`, `runs/release.rst`). The file is not part of the build.
+- The table of targets above gives signoff-10's figures. Signoff-14 differs in skew (0.509 ns slow, 0.251 ns fast), setup (+0.333 ns slow, +1.757 ns typical, +2.564 ns fast), hold (+0.251 ns slow, +0.069 ns fast) and cell area (1,148,876 um2), as `runs/eco-electrical.rst` lists; the table has not yet been rewritten.
+- The step that routes again the nets of a cell moved by an antenna round's legalization (design review C8) has not acted in any run, since no cell moved.
+- The fix of the stray congestion report file rests on one run (`runs/trunks.rst`).
 
 ## Release
 
