@@ -76,6 +76,96 @@ Hand-off views
      - ``fdmd_power_typ.rpt``, ``fdmd_power_slow.rpt``
      - idle and sustained-load power from the bench's activity on the final netlist, standard cells and SRAMs apart, with the idle ratio; SRAM figures are estimates, because the kit's SRAM models give each pin one energy per toggle
 
-In run signoff-10 (``make signoff`` at commit ece7527, release 1.0, SIGNOFF PASS) every view was written, and every figure below equals that of signoff-9 at commit 1395510. The clock arrives at the ``core_clk`` registers and SRAMs from 3.984 to 4.538 ns after the port at the slow corner and from 1.811 to 2.069 ns at the fast corner, and at the ``ctl_clk`` registers from 4.094 to 4.369 ns and from 1.721 to 1.863 ns (sign-off parasitics). The static IR drop was 0.512% on VSS and 0.45% on VDD. The standalone SDCs reproduced the mode SDCs' worst slack in both modes, and the abstract passed its reserved-track read-back. Idle power of the standard cells was 3.10 mW against 72.76 mW under sustained load at the typical corner (4.27%), and 2.53 against 60.01 mW at the slow corner (4.22%). The SRAMs add an estimated 25.3 mW under load at the typical corner and 21.3 mW at the slow corner.
+Release 1.1 is the set that ``make signoff`` built in run signoff-14 at commit 38f9576 (SIGNOFF PASS), and every figure below is from that run. The set holds 15 files, with these sizes as built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Size (bytes)
+   * - ``fdmd.odb``
+     - 154,939,203
+   * - ``fdmd.gds``
+     - 76,173,846
+   * - ``fdmd.v``
+     - 8,104,741
+   * - ``fdmd_pwr.v``
+     - 19,680,040
+   * - ``fdmd_slow.spef``
+     - 62,871,762
+   * - ``fdmd_typ.spef``
+     - 62,871,759
+   * - ``fdmd_fast.spef``
+     - 62,871,762
+   * - ``fdmd_func.sdc``
+     - 129,159
+   * - ``fdmd_shift.sdc``
+     - 129,571
+   * - ``fdmd.lef``
+     - 2,662,479
+   * - ``fdmd_slow.lib``
+     - 225,425
+   * - ``fdmd_fast.lib``
+     - 225,425
+   * - ``fdmd_rules.rpt``
+     - 1,080,519
+   * - ``fdmd_power_typ.rpt``
+     - 915
+   * - ``fdmd_power_slow.rpt``
+     - 919
+
+The standalone SDCs reproduced the mode SDCs' worst setup and hold slack in both modes at both corners, and the abstract passed its reserved-track read-back.
+
+The clock arrives at the registers and SRAMs as follows, counted from the clock port on the sign-off parasitics (SPEF). The mean is the sign-off timing's mean over the clock's registers. Earliest and latest come from our skew check over every register and SRAM clock pin of the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean (ns)
+     - Earliest (ns)
+     - Latest (ns)
+   * - ``core_clk``
+     - slow
+     - 4.195
+     - 3.977
+     - 4.486
+   * - ``core_clk``
+     - fast
+     - 1.905
+     - 1.808
+     - 2.059
+   * - ``ctl_clk``
+     - slow
+     - 4.220
+     - 4.093
+     - 4.371
+   * - ``ctl_clk``
+     - fast
+     - 1.778
+     - 1.721
+     - 1.863
+
+The static IR drop was 0.512% (6.14 mV) on VSS and 0.45% (5.37 mV) on VDD. Power from the bench's activity on the final netlist was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells, idle (mW)
+     - Standard cells, load (mW)
+     - Idle ratio
+     - SRAMs, load (mW, estimate)
+   * - typical
+     - 3.10
+     - 72.75
+     - 4.27%
+     - 25.31
+   * - slow
+     - 2.53
+     - 60.00
+     - 4.22%
+     - 21.31
 
 The timing models count their arcs from the clock ports and include the block's clock insertion delay, while the port budgets in the SDCs count from the mean register arrival. The supply pins appear in the models as plain inputs.

@@ -1,10 +1,116 @@
+Releases
+========
+
+Release 1.1 (runs signoff-14 and release-2)
+-------------------------------------------
+
+Release 1.1 is the build of commit 38f9576, which signoff-14 signed off. Its RTL and constraints are those of release 1.0. The flow adds the trunk stage after every set of antenna rounds, the stronger gap buffer of the ECO skew step, the route of nets of a cell that an antenna round moves, and the electrical step after the third ECO round (``skew.rst``, ``eco-electrical.rst``).
+
+The release commit changes only documents and run records relative to 38f9576. At the release commit, ``git diff --stat 38f9576`` lists these files:
+
+- ``README.md``
+- ``doc/design_review.rst``
+- ``doc/integration.rst``
+- ``doc/plan.rst``
+- ``runs/eco-electrical.rst``
+- ``runs/final.png``
+- ``runs/release.rst``
+- ``runs/runs.rst``
+- ``runs/signoff.csv``
+- ``runs/skew.rst``
+- ``runs/trunks.rst``
+
+Of these, only ``runs/signoff.csv`` is read by the sign-off command, in the record check of a release run. It holds the 14 figures that signoff-14 recorded, and ``make signoff`` writes it again with ``--record``.
+
+Clean run signoff-14
+~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=8`` from a fresh clone at 38f9576, with an empty ``build/`` and an empty ``signoff/pending``, took 2 hours 52 minutes and ended with exit 0::
+
+    SIGNOFF PASS fdmd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    check-rules: PASS 0 violations (trunk 0, padding 0, reserved tracks 0) on routed build/pnr/6_final.odb
+    check-skew: PASS core_clk spread slow 0.509 ns (flops alone 0.509 ns, ctl_clk 0.278 ns), fast 0.251 ns (flops alone 0.251 ns, ctl_clk 0.143 ns) against 0.6 ns on build/pnr/6_final.odb
+    check-power: PASS idle 3.1047 mW is 4.3% of sustained load 72.7515 mW (limit 15%), standard cells at the typical corner, build/pnr/6_final.odb
+    check-scan: PASS 8 chains shift on their own clocks, lengths 977 976 977 977 977 976 978 439 (chain 7 on ctl_clk), 7277 of 7277 scan flops, build/pnr/6_final.odb
+    check-xprop: PASS 2000 core edges checked after both resets, 0 with an unknown control output, build/synth/fdmd.v
+
+The trunk stage routed the two trunk nets that the first ECO round's antenna rounds left below Metal4 (``clknet_1_0_1__041769_`` and ``clknet_3_3_0__041769_``) again on Metal4 and Metal5. The electrical step resized ``fanout23290`` from ``sg13g2_buf_1`` to ``sg13g2_buf_2``. No cell moved in any of the five antenna rounds. ``make views`` wrote the whole hand-off set, the standalone SDCs reproduced the mode SDCs' worst slack, and the abstract passed its reserved-track read-back. The DRC of this run included the kit's extra rules (862 rules, 0 violations).
+
+Release run release-2
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/fdmd.toml --release`` on the results of signoff-14, with its output in ``build/signoff/fdmd-release``, ended with exit 0::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS fdmd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check compared the run's figures with those that signoff-14 had recorded in ``runs/signoff.csv``, and passed. ``frozen``, ``rebuilt``, ``levels`` and ``faults`` had nothing to judge, for the same reasons as in release-1. The command's notes name what it did not cover. The DRC ran 590 rules, without the kit's extra rules and without the density check, since the release has over 10,000 cells. The SRAMs are black boxes to DRC and LVS. Equivalence was proved with ``scan_en`` and ``test_mode`` at 0, with 134 of 25,040 compare points resting on 20,000 random cycles. Five mutants survive (6, 7, 23, 90 and 99, ``mutants.rst``).
+
+Against release 1.0
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (signoff-10)
+     - Release 1.1 (signoff-14)
+   * - Verdicts, clean run / release run
+     - SIGNOFF PASS (29) / SIGNOFF PASS (30)
+     - SIGNOFF PASS (29) / SIGNOFF PASS (30)
+   * - Setup, func, slow / typical / fast (ns)
+     - +0.270 / +1.722 / +2.543
+     - +0.333 / +1.757 / +2.564
+   * - Hold, func, slow / typical / fast (ns)
+     - +0.248 / +0.134 / +0.068
+     - +0.251 / +0.137 / +0.069
+   * - Setup and hold, shift, slow / fast (ns)
+     - +1.673 / +6.205 and +0.248 / +0.068
+     - +1.783 / +6.235 and +0.251 / +0.069
+   * - Skew, core_clk, slow / fast (ns, own check)
+     - 0.554 / 0.259
+     - 0.509 / 0.251
+   * - Spread, ctl_clk, slow / fast (ns, own check)
+     - 0.275 / not recorded
+     - 0.278 / 0.143
+   * - Insertion delay, core_clk, slow and fast (ns)
+     - 3.984 to 4.538 and 1.811 to 2.069
+     - 3.977 to 4.486 and 1.808 to 2.059
+   * - Insertion delay, ctl_clk, slow and fast (ns)
+     - 4.094 to 4.369 and 1.721 to 1.863
+     - 4.093 to 4.371 and 1.721 to 1.863
+   * - Mean insertion delay, core_clk / ctl_clk, slow and fast (ns)
+     - not recorded
+     - 4.195 / 4.220 and 1.905 / 1.778
+   * - IR drop, VSS / VDD
+     - 0.512% / 0.45%
+     - 0.512% / 0.45%
+   * - Idle power, typical / slow (standard cells)
+     - 4.27% (3.10 of 72.76 mW) / 4.22% (2.53 of 60.01 mW)
+     - 4.27% (3.10 of 72.75 mW) / 4.22% (2.53 of 60.00 mW)
+   * - Standard-cell area (um2)
+     - 1,148,936
+     - 1,148,876
+   * - Rule check
+     - 0 violations
+     - 0 violations
+
+Insertion delays are on the sign-off parasitics. The ranges come from the skew check, and the mean from the sign-off timing, which release 1.0's records do not give.
+
+Since release 1.0 the skew is within the 0.55 ns aim, and a trunk net that the antenna rounds leave below Metal4 is routed again on the trunk layers. Left open at release 1.1:
+
+- The route of nets of a cell moved by an antenna round's legalization (design review C8) has never acted, since no cell has moved in any run.
+- The fix of the stray congestion report rests on signoff-13 alone (``trunks.rst``).
+- The five surviving mutants are explained in ``mutants.rst`` but not killed by a test.
+
 Release 1.0 (runs signoff-10 and release-1)
-===========================================
+-------------------------------------------
+
 
 Release 1.0 is commit ece7527. Its flow, RTL and constraints are those of 1395510, which signoff-9 signed off, and it adds only the records of that run.
 
 Clean run signoff-10
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff THREADS=8`` from a fresh clone at ece7527, with an empty ``build/`` and an empty ``signoff/pending``, took 2 hours 36 minutes, partly beside another run. It ended with exit 0::
 
@@ -18,7 +124,7 @@ Clean run signoff-10
 The run repeated signoff-9 exactly. Its ``6_final.def`` and the databases of the second and third ECO rounds equal signoff-9's byte for byte (so again no cell moved in their antenna rounds), every sign-off figure is the same, ``runs/signoff.csv`` came out unchanged, and so did the layout picture. ``make views`` wrote the whole hand-off set from this database. The global router again left a congestion report under a garbage name in the checkout's root (``_b055b348f1550000_p_odb__dbRow`` this time).
 
 Release run release-1
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/fdmd.toml --release --out build/signoff/fdmd-release`` in the same checkout, after ``make signoff``, took 22 minutes::
 
@@ -28,7 +134,7 @@ Release run release-1
 The record check compared the run's figures with ``runs/signoff.csv`` of signoff-10 and passed. Four checks had nothing to judge. ``frozen`` and ``rebuilt``, because the configuration freezes nothing and lists no committed view, ``levels``, because the block has no hardened partition, and ``faults``, because the configuration lists no planted fault. The command's notes say what it did not cover: the DRC ran without the kit's extra rules and without the density check, since the release has over 10,000 cells, the SRAMs are black boxes to DRC and LVS, and equivalence was proved with ``scan_en`` and ``test_mode`` at 0, with 134 of 25,040 compare points resting on 20,000 random cycles.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1

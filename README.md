@@ -8,39 +8,48 @@ The picture is the final database of run signoff-14 (`make signoff` from a clean
 
 ## Status
 
-The design is **signed off** at commit 38f9576. Run signoff-14, `make signoff` at 8 threads from a clean checkout of that commit with an empty `build/`, ended in SIGNOFF PASS (29 checks passed) with every project check passing and `signoff/pending` empty, and `signoff run --release` on its results passed as well (30 checks). Its skew is 0.509 ns slow, within the 0.55 ns aim, and setup +0.333 ns slow, hold +0.069 ns fast (`runs/eco-electrical.rst`, `runs/skew.rst`). Release 1.0 (ece7527, signoff-10) is the earlier sign-off; the table below still gives its figures where they differ from signoff-14 only as listed in `runs/eco-electrical.rst`. The RTL is frozen as of commit f367369, and with it the outline.
+The design is **signed off** at commit 38f9576 by run signoff-14, a `make signoff` at 8 threads from a clean checkout of that commit with an empty `build/`. It ended in SIGNOFF PASS (29 checks passed) with all five project checks passing and `signoff/pending` empty, and `signoff run --release` on its results passed as well (30 checks). Release 1.1 is the build of that commit. Every target below is met, and every figure in the table comes from signoff-14. The RTL is frozen as of commit f367369, and with it the outline. Three items are open, listed under the table.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | `cycles_per_line` at most 256 | 256 | signoff-10 (bench `test=workload`) |
-| Bench, coverage, mutants | every run passes, 90%, 85% and 70% | 15 of 15 items; 100% of lines, 99.3% of branches; 90% of mutants and of control mutants (survivors in `runs/mutants.rst`) | signoff-10 |
-| Size | about 32,000 cells planned | 49,471 cells without buffers and ties; the specification's planned size is corrected to 49,500 | signoff-10 |
-| Setup, 8.51 ns, `func` | slack >= 0 | +0.270 ns slow, +1.722 ns typical, +2.543 ns fast | signoff-10 |
-| Hold, `func` | slack >= 0 | +0.248 ns slow, +0.134 ns typical, +0.068 ns fast | signoff-10 |
-| Setup and hold, `shift` (20 MHz) | slack >= 0 | setup +1.673 / +6.205 ns, hold +0.248 / +0.068 ns (slow / fast) | signoff-10 |
-| Core-domain skew | 0.6 ns (0.55 ns aimed at) | 0.554 ns slow, 0.259 ns fast (own check on the sign-off parasitics), within the target and 4 ps over the aim | signoff-10 |
-| Idle power | at most 15% of load | 4.3% (3.10 of 72.76 mW, standard cells at the typical corner) | signoff-10 |
-| IR drop | 3% per rail | 0.512% worst rail (VSS; VDD 0.45%), static, fed at the TopMetal1 pins | signoff-10 |
-| Manufacturability rules | zero violations on the routed database | 0 (trunks, padding and reserved tracks) | signoff-10 |
-| Electrical | no slew, capacitance or fanout violation | none | signoff-10 |
-| DRC, LVS, antennas, routing | clean | clean | signoff-10 |
-| Outline | 1.6:1 at 52%, die at most 4,357,000 um2 | core 2600.64 x 1625.40 um, die 2631.36 x 1655.64 um (4,356,585 um2), 51.93% at the floorplan | signoff-10 |
+| Throughput | `cycles_per_line` at most 256 | 256 | signoff-14 (bench `test=workload`) |
+| Bench, coverage, mutants | every run passes, 90% of lines and branches, 85% of mutants and 70% of control mutants | 15 of 15 items; 100% of lines, 99.3% of branches; 90% of mutants (27 of 30) and of control mutants (18 of 20) | signoff-14 |
+| Cell count | about 32,000 cells planned | 49,471 cells without buffers and ties (the specification's planned size is corrected to 49,500); 68,644 standard cells placed, fill aside | signoff-14 |
+| Cell area | no target | 1,148,876 um2 of standard cells, fill aside (SRAMs 1,243,849 um2) | signoff-14 |
+| Setup, `func`, 8.51 ns | slack >= 0 | +0.333 ns slow, +1.757 ns typical, +2.564 ns fast | signoff-14 |
+| Hold, `func` | slack >= 0 | +0.251 ns slow, +0.137 ns typical, +0.069 ns fast | signoff-14 |
+| Setup, `shift`, 20 MHz | slack >= 0 | +1.783 ns slow, +4.667 ns typical, +6.235 ns fast | signoff-14 |
+| Hold, `shift` | slack >= 0 | +0.251 ns slow, +0.137 ns typical, +0.069 ns fast | signoff-14 |
+| Core-domain skew | 0.6 ns (0.55 ns aimed at) | `core_clk` 0.509 ns slow, 0.251 ns fast; `ctl_clk` 0.278 ns slow, 0.143 ns fast (own check on the sign-off parasitics) | signoff-14 |
+| Clock insertion delay, slow | no target | `core_clk` mean 4.195 ns, 3.977 to 4.486 ns; `ctl_clk` mean 4.220 ns, 4.093 to 4.371 ns | signoff-14 |
+| Clock insertion delay, fast | no target | `core_clk` mean 1.905 ns, 1.808 to 2.059 ns; `ctl_clk` mean 1.778 ns, 1.721 to 1.863 ns | signoff-14 |
+| IR drop | 3% per rail | VSS 0.512% (6.14 mV), VDD 0.45% (5.37 mV), static, fed at the TopMetal1 pins | signoff-14 |
+| Idle and load power, typical | idle at most 15% of load | 3.10 mW idle, 72.75 mW load, 4.27% (standard cells) | signoff-14 |
+| Idle and load power, slow | none (the limit is at the typical corner) | 2.53 mW idle, 60.00 mW load, 4.22% (standard cells) | signoff-14 |
+| Outline | 1.6:1, die at most 4,357,000 um2 | core 2600.64 x 1625.40 um (1.6000:1), die 2631.36 x 1655.64 um (4,356,585 um2) | signoff-14 |
+| Utilization | 52% at the start | 51.93% in the floorplan report (cells of the floorplanned netlist and SRAMs over the core); 56.6% in the sign-off placement figures (routed database, fill aside, with the buffers, clock tree and repair cells added after the floorplan) | signoff-14 |
+| Manufacturability rules | zero violations on the routed database | 0 (trunks 0, padding 0 of 10,254 listed cells, reserved tracks 0 of 986) | signoff-14 |
+| Electrical | no slew, capacitance or fanout violation | none, both modes at all three corners | signoff-14 |
+| DRC | clean | 0 violations over 862 rules, SRAMs as black boxes, density not checked | signoff-14 |
+| LVS | clean | clean, 231,283 instances and 69,091 nets compared, SRAMs as black boxes | signoff-14 |
+| Antennas and routing | clean | 0 nets over an antenna rule, 0 router violations, 0 of 68,774 signal nets open | signoff-14 |
 
-Flat timing across levels is the block's own timing, since the block is one level.
+The insertion delay is counted from the clock port. The mean is the sign-off timing's mean over the clock's registers, and the range is the earliest and latest register or SRAM clock pin in our skew check, both on the sign-off parasitics. Flat timing across levels is the block's own timing, since the block is one level.
 
 Open items:
 
-- The table of targets above gives signoff-10's figures. Signoff-14 differs in skew (0.509 ns slow, 0.251 ns fast), setup (+0.333 ns slow, +1.757 ns typical, +2.564 ns fast), hold (+0.251 ns slow, +0.069 ns fast) and cell area (1,148,876 um2), as `runs/eco-electrical.rst` lists; the table has not yet been rewritten.
-- The step that routes again the nets of a cell moved by an antenna round's legalization (design review C8) has not acted in any run, since no cell moved.
+- The step that routes again the nets of a cell moved by an antenna round's legalization (design review C8) has never acted, since no cell moved in any antenna round of any run, signoff-14 included.
 - The fix of the stray congestion report file rests on one run (`runs/trunks.rst`).
+- Five mutants survive (6, 7 and 23 of all mutants, 90 and 99 of the control mutants). `runs/mutants.rst` gives the reason for each, and no test was added for them.
 
 ## Release
 
-| Version | Commit | Clean run | Verdict |
+| Version | Built commit | Clean run | Verdict |
 |---|---|---|---|
+| 1.1 | 38f9576 | signoff-14, `make signoff THREADS=8` | SIGNOFF PASS (29 passed), every project check passing; `signoff run --release`: SIGNOFF PASS (30 passed) |
 | 1.0 | ece7527 | signoff-10, `make signoff THREADS=8` | SIGNOFF PASS (29 passed), every project check passing; `signoff run --release`: SIGNOFF PASS (30 passed) |
 
-The hand-off views of release 1.0 were built by `make views` within that run, from committed files, and `doc/integration.rst` gives their figures. The open items above are open in the release. Its figures equal those of signoff-9 at 1395510, so the release shows no difference from the earlier sign-off.
+Release 1.1 is the build of 38f9576. The release commit differs from 38f9576 only in documents and run records, which `runs/release.rst` lists. The release's hand-off views were built by `make views` within signoff-14, and the integration notes (Hand-off views) give their file sizes and figures. The open items above are open in release 1.1. Release 1.0 stays as recorded in `runs/release.rst`.
 
 ## Tools
 
