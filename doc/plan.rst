@@ -433,9 +433,40 @@ Signals use Metal1 to Metal5. The grid is Metal1 rails, TopMetal1 straps upright
 Clock tree
 ----------
 
-The five root gates sit in the top row under the clock pins. Each drives its unit's trunk through a strong buffer beside it, and further buffers restore the delay that the strong buffer saves, so the balance between the gates' subtrees holds. The tree builder then builds the subtrees in clusters of at most eight sinks, the kit's fanout limit. Its wire estimate knows nothing of the SRAMs, and Metal4, the only upright trunk layer, is blocked over them. The tile address, enable and read registers of rows 0 and 1 sit in CH0 under the stacks, and a branch that the builder joins to them straight across a stack is routed round it, up to four times its estimated length. After the tree is built we therefore drive every clock load that its driver can reach only across a stack from a buffer in the gap between the T_A and T_B columns, at the height of the loads, so that the estimate follows the route. The buffers in the gap make those branches late, and branches that arrive early are then delayed at their input by short chains of buffers until the registers fit inside 0.40 ns at the slow corner.
+The clock pins and the five root gates sit at the middle of the north edge. Each gate drives its unit's subtree, which spans the unit's part of the die, and the free ``core_clk`` registers (cycle counter, gate enables, crossing flops) and the ``ctl_clk`` domain hang on ungated branches of their own. The tree is built in four levels of sizing, each from its load:
 
-Each SRAM clock is taken from higher up its branch, so that it leads the mean register arrival by up to 0.30 ns but stays within 0.45 ns of the latest register. The lead pays part of the SRAMs' input hold time. The ``ctl_clk`` tree, with a few hundred registers against thousands, gets a chain of buffers at its root that brings its mean arrival to that of ``core_clk``, and the chain is trimmed again after legalization.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Load
+   * - leaf, a cluster of at most 8 sinks within 60 um
+     - ``sg13g2_buf_4``
+     - 8 clock pins of 2.7 fF and about 30 fF of leaf wire
+   * - trunk and its repeaters, one every 300 um on Metal4 and Metal5
+     - ``sg13g2_buf_8``
+     - 300 um of trunk (about 40 fF) and up to eight buffer inputs of 3.5 or 8.0 fF
+   * - root gate driver, beside each gate
+     - ``sg13g2_buf_16``
+     - the unit's first trunk, up to 1.5 mm from the gate; the gate (``sg13g2_slgcp_1``) is allowed 0.3 pF
+   * - balance chains
+     - ``sg13g2_buf_4``
+     - one buffer input, about 0.13 ns a stage at the slow corner
+
+The repeater spacing follows from the trunk layers. With 0.63 to 0.68 ohm/um and 0.09 to 0.17 fF/um, a 300 um segment has an RC delay of about 4 ps, while every repeater adds about 0.1 ns of its own at the slow corner. A trunk from the root to the far corner of the core is about 2,900 um long, so a repeater every 100 um put about 29 stages on it and every 300 um puts about 10. A tree with 400 um between repeaters was 0.08 ns shorter but left setup 0.34 ns short at global route, where the routing stage stops at 0.3 ns. The kit's fanout limit of 8 holds on every net. The tree builder gives a few subtree roots 16 loads at this spacing, and each half of such a net gets a ``sg13g2_buf_8`` of its own.
+
+Balance is reached by construction, with delay added low in the tree:
+
+- The tree builder builds every subtree for its least delay. Its own latency buffers, which pad every subtree to its estimate of the slowest gated one, are taken out.
+- Each root gate drives its trunk through its ``sg13g2_buf_16``. The subtrees are then matched to the slowest one by chains between the faster gates and their drivers, so that a chain stops with its gate.
+- Inside each clock, every highest branch whose registers all fit within 0.40 ns below the latest register, and some of which arrive earlier, is delayed at its input by a chain. Such a branch is mostly the subtree of an inferred gate, which stops it when its registers are idle.
+- Every SRAM clock pin is a cluster of its own and arrives about 1 ns early without padding. A chain in front of each early pin brings it to 0.15 ns ahead of the mean register arrival at the slow corner. The lead stays within 0.30 ns, and within 0.45 ns of the latest register, and pays part of the SRAMs' input hold time.
+- The ``ctl_clk`` tree, with 439 registers against 6,851 ``core_clk`` pins, gets a chain at its root that brings its mean arrival to that of ``core_clk`` within half a chain stage, since every crossing between the two domains is timed in one core period. The chain is trimmed again after legalization.
+
+Metal4, the only upright trunk layer, is blocked over the SRAMs, and the tree builder's wire estimate knows nothing of them. The tile address, enable and read registers of rows 0 and 1 sit in CH0 under the stacks, and a branch that the builder joins to them straight across a stack is routed round it, up to four times its estimated length. After the tree is built we therefore drive every clock load that its driver can reach only across a stack from a buffer in the gap between the T_A and T_B columns, at the height of the loads, so that the estimate follows the route. The branch balance above follows the gap buffers.
+
+Scan shift uses the same tree, with every gate opened by ``scan_en``, so shift sees the functional skew at a 50 ns period. In idle the front, tile and carrier gates are closed, and only the root cluster, the free ``core_clk`` branch, the ``ctl_clk`` tree with its root chain, and the readout and table subtrees while they are open take clock.
 
 Trunk routing
 -------------

@@ -19,46 +19,101 @@ set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) 
 # CLOCK TREE
 # Clusters of eight keep every leaf net within the kit's fanout limit of eight. The tree builder
 # counts clock gates with the SRAMs as macro sinks, so their clusters get the same local limits,
-# or their trunk nets would run across the die and around the SRAM stacks.
-clock_tree_synthesis -root_buf $flow(cts_root_buffer) -buf_list $flow(cts_buffers) \
+# or their trunk nets would run across the die and around the SRAM stacks. Its dummy loads would
+# only add clock power, since the balance below does not rely on them.
+clock_tree_synthesis -root_buf $flow(cts_tree_buffer) -buf_list $flow(cts_buffers) \
   -sink_clustering_enable -sink_clustering_size $flow(cts_cluster_size) \
-  -sink_clustering_max_diameter $flow(cts_cluster_diameter) \
+  -sink_clustering_max_diameter $flow(cts_cluster_diameter) -sink_clustering_buffer $flow(cts_leaf_buffer) \
   -macro_clustering_size $flow(cts_cluster_size) -macro_clustering_max_diameter $flow(cts_cluster_diameter) \
-  -distance_between_buffers $flow(cts_buffer_distance) -repair_clock_nets
+  -distance_between_buffers $flow(cts_buffer_distance) -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# LATENCY BUFFERS
+# The tree builder pads every subtree to its estimate of the slowest gated one, which it makes with
+# the root gates driving their trunks unaided. Those chains are taken out, and the subtrees are
+# matched again below, behind the gates.
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    lappend delay_buffers [$inst getName]
+  }
+}
+if {[llength $delay_buffers]} {
+  remove_buffers {*}$delay_buffers
+}
+puts "cts: [llength $delay_buffers] latency buffers of the tree builder taken out"
+
+# WIDE NETS
+# Above a distance of 100 um the tree builder gives some subtree roots 16 loads, twice the kit's
+# fanout limit. Each half of such a net gets a buffer of its own at its centre.
+set split 0
+dict for {net kind} [clock_tree_nets $block] {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $flow(cts_cluster_size)} {
+    continue
+  }
+  set loads [lsort -command {apply {{a b} {
+    expr {[lindex [$a getAvgXY] 1] < [lindex [$b getAvgXY] 1] ? -1 : 1}}}} $loads]
+  set half [expr {[llength $loads] / 2}]
+  foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    set sx 0
+    set sy 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found x y
+      incr sx $x
+      incr sy $y
+    }
+    buffer_loads $net $group $flow(split_buffer) clkbuf_split_$split \
+      [list [um [expr {$sx / [llength $group]}]] [um [expr {$sy / [llength $group]}]]]
+    incr split
+  }
+}
+puts "cts: $split buffers split clock nets over the fanout limit"
+detailed_placement
+estimate_parasitics -placement
+
 # ROOT GATE DRIVERS
-# A root gate is a weak cell, and its gated clock crosses half the die to the root of its subtree,
-# around the SRAMs once routed on the trunk layers. A strong buffer beside each gate drives that
-# trunk instead, and buffers after it give back the delay that the gate lost, so that the balance
-# of the tree is kept.
+# A root gate is a weak cell, and its gated clock crosses half the die to the root of its subtree.
+# A strong buffer beside each gate drives that trunk instead. The subtrees are then matched to the
+# slowest one by short chains behind the faster gates, so that the chains stop with their gate.
 set slow [lindex [dict keys $flow(corners)] 0]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set arrivals [dict get [clock_arrivals] $slow core_clk]
 set drivers {}
 foreach name $flow(root_gates) {
   set gate [$block findInst $name.u_cell]
   set gated [[$gate findITerm GCLK] getNet]
-  set sinks [tree_sinks $gated]
   lassign [$gate getLocation] x y
-  dict set drivers $name [list $gated $sinks [mean_of $arrivals $sinks] [list [um $x] [um [expr {$y - $row_height}]]] 0]
+  set location [list [um $x] [um [expr {$y - $row_height}]]]
+  insert_buffer -buffer_cell $flow(gate_driver) -net [$gated getName] -location $location -buffer_name ${name}_drive_0
+  dict set drivers $name [list $gated [tree_sinks $gated] $location 1]
+}
+estimate_parasitics -placement
+set arrivals [dict get [clock_arrivals] $slow core_clk]
+set target 0
+dict for {name driver} $drivers {
+  set target [expr {max($target, [mean_of $arrivals [lindex $driver 1]])}]
 }
 for {set round 0} {$round < 4} {incr round} {
   set changed 0
   dict for {name driver} $drivers {
-    lassign $driver gated sinks target location added
-    set count [expr {$round == 0 ? 1 : max(0, round(($target - [mean_of $arrivals $sinks]) / $flow(delay_step)))}]
+    lassign $driver gated sinks location added
+    set count [expr {max(0, int(($target - [mean_of $arrivals $sinks]) / $flow(delay_step)))}]
     for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $flow(cts_root_buffer) -net [$gated getName] -location $location \
+      insert_buffer -buffer_cell $flow(balance_buffer) -net [$gated getName] -location $location \
         -buffer_name ${name}_drive_$added
       incr added
       incr changed
     }
-    dict set drivers $name [list $gated $sinks $target $location $added]
+    dict set drivers $name [list $gated $sinks $location $added]
   }
   if {!$changed} {
     break
@@ -67,7 +122,7 @@ for {set round 0} {$round < 4} {incr round} {
   set arrivals [dict get [clock_arrivals] $slow core_clk]
 }
 dict for {name driver} $drivers {
-  lassign $driver gated sinks target location added
+  lassign $driver gated sinks location added
   puts [format "cts: %s drives its trunk through %d buffers, mean arrival %.3f ns against %.3f ns" $name $added \
     [mean_of $arrivals $sinks] $target]
 }
@@ -151,41 +206,85 @@ estimate_parasitics -placement
 puts "cts: $detours clock nets routed through the tile gap, $stranded left across a stack"
 
 # BRANCH BALANCE
-# The buffers in the gap make the branches under the stacks late. Every highest branch whose
-# registers all fit inside the skew target, and some of which arrive too early, is delayed at its
-# input by a chain of buffers.
-for {set round 0} {$round < $flow(balance_rounds)} {incr round} {
+# The subtrees are built for their least delay, and the buffers in the gap make the branches under
+# the stacks later still. In each clock, every highest branch whose registers all fit inside the
+# skew target, and some of which arrive too early, is delayed at its input by a chain of buffers.
+foreach clock $flow(clock_ports) {
+  for {set round 0} {$round < $flow(balance_rounds)} {incr round} {
+    set registers {}
+    set arrivals [dict get [clock_arrivals] $slow $clock]
+    dict for {pin time} $arrivals {
+      if {![[[pin_inst $pin] getMaster] isBlock]} {
+        lappend registers $time
+      }
+    }
+    set latest [tcl::mathfunc::max {*}$registers]
+    set earliest [tcl::mathfunc::min {*}$registers]
+    set ceiling [expr {$latest - $flow(balance_margin)}]
+    set floor [expr {$latest - $flow(balance_spread)}]
+    puts [format "cts: %s balance round %d, register spread %.3f ns" $clock $round [expr {$latest - $earliest}]]
+    array unset ::branch_range
+    register_range [[$block findBTerm $clock] getNet] $arrivals
+    set branches [early_branches [[$block findBTerm $clock] getNet] $floor $ceiling]
+    set added 0
+    foreach branch $branches {
+      lassign $branch iterm low high
+      set count [expr {min(round(($floor + $ceiling - $low - $high) / 2 / $flow(balance_step)),
+                           int(($ceiling - $high) / $flow(balance_step)))}]
+      if {$count < 1} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      for {set i 0} {$i < $count} {incr i} {
+        buffer_loads [$iterm getNet] [list $iterm] $flow(balance_buffer) clkbuf_balance_${clock}_${round}_$added \
+          [list [um $x] [um $y]]
+        incr added
+      }
+    }
+    puts "cts: [llength $branches] early branches, $added buffers added"
+    if {$added == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
+# SRAM CLOCK BALANCE
+# An SRAM clock pin is a cluster of its own, so without the latency buffers it arrives about a
+# nanosecond ahead of the registers. A chain in front of each early pin brings it to half the lead.
+for {set round 0} {$round < 3} {incr round} {
   set registers {}
+  set early [dict create]
   set arrivals [dict get [clock_arrivals] $slow core_clk]
   dict for {pin time} $arrivals {
     if {![[[pin_inst $pin] getMaster] isBlock]} {
       lappend registers $time
     }
   }
-  set latest [tcl::mathfunc::max {*}$registers]
-  set earliest [tcl::mathfunc::min {*}$registers]
-  set ceiling [expr {$latest - $flow(balance_margin)}]
-  set floor [expr {$latest - $flow(balance_spread)}]
-  puts [format "cts: balance round %d, register spread %.3f ns" $round [expr {$latest - $earliest}]]
-  array unset ::branch_range
-  register_range [[$block findBTerm core_clk] getNet] $arrivals
-  set branches [early_branches [[$block findBTerm core_clk] getNet] $floor $ceiling]
-  set added 0
-  foreach branch $branches {
-    lassign $branch iterm low high
-    set count [expr {min(round(($floor + $ceiling - $low - $high) / 2 / $flow(balance_step)),
-                         int(($ceiling - $high) / $flow(balance_step)))}]
-    if {$count < 1} {
-      continue
+  set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  set floor [expr {max($mean - $flow(sram_lead), [tcl::mathfunc::max {*}$registers] - $flow(skew_budget))}]
+  set aim [expr {max($floor, $mean - $flow(sram_lead) / 2)}]
+  dict for {pin time} $arrivals {
+    set inst [pin_inst $pin]
+    if {[[$inst getMaster] isBlock] && $time < $floor} {
+      set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+      dict lappend early [$iterm getNet] [list $iterm $time]
     }
-    lassign [$iterm getAvgXY] found x y
+  }
+  set added 0
+  dict for {net pins} $early {
+    set iterms [lmap entry $pins {lindex $entry 0}]
+    set time [tcl::mathfunc::min {*}[lmap entry $pins {lindex $entry 1}]]
+    set count [expr {max(1, round(($aim - $time) / $flow(balance_step)))}]
+    lassign [[lindex $iterms 0] getAvgXY] found x y
     for {set i 0} {$i < $count} {incr i} {
-      buffer_loads [$iterm getNet] [list $iterm] $flow(balance_buffer) clkbuf_balance_${round}_$added \
-        [list [um $x] [um $y]]
+      buffer_loads $net $iterms $flow(balance_buffer) clkbuf_sram_${round}_$added [list [um $x] [um $y]]
+      set net [[lindex $iterms 0] getNet]
       incr added
     }
   }
-  puts "cts: [llength $branches] early branches, $added buffers added"
+  puts [format "cts: SRAM balance round %d, %d early SRAM clock nets, %d buffers added, aim %.3f ns" $round [dict size $early] $added $aim]
   if {$added == 0} {
     break
   }
@@ -194,10 +293,10 @@ for {set round 0} {$round < $flow(balance_rounds)} {incr round} {
 }
 
 # SRAM CLOCK LEAD
-# The tree builder balances each SRAM clock pin to the registers through a chain of delay buffers.
-# The SRAM is tapped higher up its chain, so that its clock leads the mean register arrival by up to
-# sram_lead at the slow corner without widening the core-domain spread past skew_budget. The lead
-# pays part of the SRAM input hold time, which is up to 1.05 ns at the slow corner.
+# An SRAM whose chain leaves it later than the floor below is tapped higher up the chain, so that its
+# clock leads the mean register arrival by up to sram_lead at the slow corner without widening the
+# core-domain spread past skew_budget. The lead pays part of the SRAM input hold time, which is up to
+# 1.05 ns at the slow corner.
 set registers {}
 set sram_pins {}
 dict for {pin time} [dict get [clock_arrivals] $slow core_clk] {

@@ -61,13 +61,16 @@ set flow(corners) {
   slow {slow_1p08V_125C slow_1p08V_125C}
   fast {fast_1p32V_m40C fast_1p32V_m55C}
 }                                         ;# cell and SRAM views
-set flow(cts_buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set flow(cts_root_buffer) sg13g2_buf_16
+set flow(cts_buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set flow(cts_tree_buffer) sg13g2_buf_8    ;# trunk levels and subtree roots
+set flow(cts_leaf_buffer) sg13g2_buf_4    ;# eight clock pins and about 30 fF of wire
 set flow(cts_cluster_size) 8              ;# the kit's fanout limit
 set flow(cts_cluster_diameter) 60.0
-set flow(cts_buffer_distance) 100.0
+set flow(cts_buffer_distance) 300.0       ;# about 4 ps of trunk RC against 0.1 ns a repeater
+set flow(gate_driver) sg13g2_buf_16       ;# beside each root gate
+set flow(split_buffer) sg13g2_buf_8       ;# each half of a subtree root over the fanout limit
 set flow(balance_buffer) sg13g2_buf_4
-set flow(delay_step) 0.10                 ;# one root buffer driving another, slow corner
+set flow(delay_step) 0.13                 ;# one sg13g2_buf_4 behind a root gate, slow corner
 set flow(sram_lead) 0.30                  ;# SRAM clock ahead of the mean register arrival, slow corner
 set flow(skew_budget) 0.45                ;# core-domain spread allowed at the tree, of the 0.6 ns target
 set flow(tile_a_macros) u_tile.u_ta*

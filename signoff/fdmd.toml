@@ -69,3 +69,11 @@ reason = "the slave answers only OKAY (2'b00) and SLVERR (2'b10), so bit 0 of ea
 what = "unread_input"
 names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_awprot", "axil_arprot"]
 reason = "registers are word-aligned, so address bits 1:0 are ignored, and the protection bits are accepted and ignored as the interface states"
+
+[[goal]]
+figure = "clock_power_mw"
+max = 18.0
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 3.0
