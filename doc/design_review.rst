@@ -221,3 +221,42 @@ These faults were found in the routed database and its sign-off. Each is fixed i
      - high
      - A last ECO step gives every driver over a slew or capacitance limit on the extraction of the third round's route the smallest stronger cell of its family that brings its net within 85% of every limit, and routes the two nets of each resized cell again. It makes no net.
      - Sign-off ``electrical``, ``runs/eco-electrical.rst``. Signoff-14 passed it.
+
+Clock tree rebuild
+------------------
+
+The rebuilt clock tree (Cauca-FDMD specification, Clock tree) was reviewed by one engineer who had no part in it and worked from the requirements, the specification and the kit's Liberty and layer RC, with hand calculations and no tool run. The cases were the trunk rule, the skew target at both corners, the crossings between ``core_clk`` and ``ctl_clk``, the SRAM clock lead and its hold, scan shift on the same tree, idle power and cell sizing. The trunk rule, fanout, maximum capacitance, cross-domain setup and the idle set of clocks worked through without a fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - K1
+     - The chains are cut on the tree's placement estimate. With the kit's default clock wire (2.49 ohm/um) a 1.5 mm first trunk estimates at 0.55 ns and routes at 0.15 ns on Metal4, so subtrees matched by chains would come out about 0.5 ns apart after routing and the skew near 0.9 ns.
+     - high
+     - The tree is built, balanced and timed with the Metal4 and Metal5 RC on every clock net (``set_wire_rc -clock``), which the flow already did and the specification now states. The first ECO round takes repeaters out of branches that the extraction shows late.
+     - Trial e9 at global route: spread 0.519 ns slow against 0.455 ns on the tree database (``runs/clock-tree.rst``); sign-off run of release 1.2 for the extraction
+   * - K2
+     - With 5% OCV on an insertion of 1.93 ns the late derate alone adds 0.10 ns, so a spread of 0.52 ns becomes 0.62 ns if skew is measured with derate.
+     - low
+     - None. Skew is the spread of propagated arrivals as the skew check measures it, and OCV acts in every timing check on each path's own clock and data delays.
+     - Skew check and sign-off ``slack`` of release 1.2
+   * - K3
+     - The specification gave about 0.1 ns a repeater. The Liberty gives 0.18 to 0.21 ns for ``sg13g2_buf_8`` on 80 to 115 fF at the slow corner, so the stage count and the insertion were understated. Repeaters 1.0 mm apart with ``sg13g2_buf_16`` would cost 0.33 ns/mm against 0.62 ns/mm.
+     - medium
+     - The figure is corrected to the 0.11 to 0.14 ns a stage read off the trial trees. Longer spacing was tried: 400 um cut the mean insertion by 0.08 ns but left setup 0.34 ns short at global route, so the spacing stays at 300 um. A ``sg13g2_buf_16`` trunk level was not tried, since it is what the release 1.1 tree spent its clock power on.
+     - Trials e8, e9 and e11 (``runs/clock-tree.rst``)
+   * - K4
+     - The first trunk after a root gate runs up to 1.5 mm and reaches a slew of about 0.36 ns at its far end. Its wire delay does not scale between corners, so a subtree matched at the slow corner arrives 0.13 to 0.14 ns early at the fast one.
+     - medium
+     - None in the tree. The fast-corner spread is judged on its own against the same 0.6 ns target, and it was 0.261 ns at global route in trial e9. Clock slew is judged by sign-off ``electrical``.
+     - Trial e9 at global route, skew check and sign-off ``electrical`` of release 1.2
+   * - K5
+     - The clock tree section limited the SRAM lead to 0.30 ns and the sizes section to 0.35 ns. With 0.13 ns a chain stage, an aim of 0.15 ns lands anywhere from 0.08 to 0.22 ns, and the 0.45 ns limit to the latest register can be passed by half a stage.
+     - low
+     - One limit, 0.30 ns, in both sections, with the stage size and the resulting range stated. A lead past either limit is taken back by the SRAM lead step, which taps the pin higher up its chain.
+     - Tree reports of release 1.2 (``4_cts_summary.rpt``, SRAM pins against the mean)

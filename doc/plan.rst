@@ -454,19 +454,23 @@ The clock pins and the five root gates sit at the middle of the north edge. Each
      - ``sg13g2_buf_4``
      - one buffer input, about 0.13 ns a stage at the slow corner
 
-The repeater spacing follows from the trunk layers. With 0.63 to 0.68 ohm/um and 0.09 to 0.17 fF/um, a 300 um segment has an RC delay of about 4 ps, while every repeater adds about 0.1 ns of its own at the slow corner. A trunk from the root to the far corner of the core is about 2,900 um long, so a repeater every 100 um put about 29 stages on it and every 300 um puts about 10. A tree with 400 um between repeaters was 0.08 ns shorter but left setup 0.34 ns short at global route, where the routing stage stops at 0.3 ns. The kit's fanout limit of 8 holds on every net. The tree builder gives a few subtree roots 16 loads at this spacing, and each half of such a net gets a ``sg13g2_buf_8`` of its own.
+The repeater spacing follows from the trunk layers. With 0.63 to 0.68 ohm/um and 0.09 to 0.17 fF/um, a 300 um segment has an RC delay of about 4 ps, while every repeater adds 0.11 to 0.14 ns of its own at the slow corner in the trial trees. The tree is built, balanced and timed with the RC of Metal4 and Metal5 on every clock net, not with the kit's default clock wire (2.49 ohm/um), which would make a long trunk look four times slower than it routes. A trunk from the root to the far corner of the core is about 2,900 um long, so a repeater every 100 um put about 29 stages on it and every 300 um puts about 10. A tree with 400 um between repeaters was 0.08 ns shorter but left setup 0.34 ns short at global route, where the routing stage stops at 0.3 ns. The kit's fanout limit of 8 holds on every net. The tree builder gives a few subtree roots 16 loads at this spacing, and each half of such a net gets a ``sg13g2_buf_8`` of its own.
 
 Balance is reached by construction, with delay added low in the tree:
 
 - The tree builder builds every subtree for its least delay. Its own latency buffers, which pad every subtree to its estimate of the slowest gated one, are taken out.
 - Each root gate drives its trunk through its ``sg13g2_buf_16``. The subtrees are then matched to the slowest one by chains between the faster gates and their drivers, so that a chain stops with its gate.
 - Inside each clock, every highest branch whose registers all fit within 0.40 ns below the latest register, and some of which arrive earlier, is delayed at its input by a chain. Such a branch is mostly the subtree of an inferred gate, which stops it when its registers are idle.
-- Every SRAM clock pin is a cluster of its own and arrives about 1 ns early without padding. A chain in front of each early pin brings it to 0.15 ns ahead of the mean register arrival at the slow corner. The lead stays within 0.30 ns, and within 0.45 ns of the latest register, and pays part of the SRAMs' input hold time.
+- Every SRAM clock pin is a cluster of its own and arrives about 1 ns early without padding. A chain in front of each early pin brings it to 0.15 ns ahead of the mean register arrival at the slow corner. With 0.13 ns a stage that puts the lead between 0.08 and 0.22 ns, inside the 0.30 ns limit. A lead beyond 0.30 ns, or more than 0.45 ns below the latest register, is taken back by tapping the pin higher up its chain. The lead pays part of the SRAMs' input hold time.
 - The ``ctl_clk`` tree, with 439 registers against 6,851 ``core_clk`` pins, gets a chain at its root that brings its mean arrival to that of ``core_clk`` within half a chain stage, since every crossing between the two domains is timed in one core period. The chain is trimmed again after legalization.
 
 Metal4, the only upright trunk layer, is blocked over the SRAMs, and the tree builder's wire estimate knows nothing of them. The tile address, enable and read registers of rows 0 and 1 sit in CH0 under the stacks, and a branch that the builder joins to them straight across a stack is routed round it, up to four times its estimated length. After the tree is built we therefore drive every clock load that its driver can reach only across a stack from a buffer in the gap between the T_A and T_B columns, at the height of the loads, so that the estimate follows the route. The branch balance above follows the gap buffers.
 
-Scan shift uses the same tree, with every gate opened by ``scan_en``, so shift sees the functional skew at a 50 ns period. In idle the front, tile and carrier gates are closed, and only the root cluster, the free ``core_clk`` branch, the ``ctl_clk`` tree with its root chain, and the readout and table subtrees while they are open take clock.
+Scan shift uses the same tree, with every gate opened by ``scan_en``, so shift sees the functional skew at a 50 ns period.
+
+Skew is the spread of propagated arrivals, as our skew check measures it, and the 5% OCV of sign-off acts on each path's own clock and data delays, not on this figure. The tree is balanced on placement estimates, so the first ECO round takes short repeaters out of branches that the extraction shows late.
+
+In idle the front, tile and carrier gates are closed, and only the root cluster, the free ``core_clk`` branch, the ``ctl_clk`` tree with its root chain, and the readout and table subtrees while they are open take clock.
 
 Trunk routing
 -------------
@@ -486,7 +490,7 @@ Channels. The south and second rows leave CH0 190 um high between the tile macro
 
 Metal5 over the SRAMs. A 512x64 macro is 191.34 um high, which is 455 Metal5 tracks. One in four (114) is reserved. Each 1.0 um Metal5 strap sits between two reserved tracks and takes the three free tracks of its 1.68 um period, one period in twelve (20.16 um pitch), so about 28 more are lost. About 313 tracks remain for signals across each tile macro.
 
-Timing. Of the 8.51 ns period, 0.26 ns is uncertainty, about 0.4 ns goes to clock-to-output and 0.1 to 0.2 ns to setup of the scan flops, and the 5% late derate takes another 0.4 ns. The RTL was therefore pipelined for about 6.5 ns of logic and wire per stage. A 512x64 SRAM gives its read data 6.6 ns after its clock at the slow corner, so its data goes straight into a flop, and the plan has the SRAM clocks arrive up to 0.35 ns before the mean register arrival to give that path room.
+Timing. Of the 8.51 ns period, 0.26 ns is uncertainty, about 0.4 ns goes to clock-to-output and 0.1 to 0.2 ns to setup of the scan flops, and the 5% late derate takes another 0.4 ns. The RTL was therefore pipelined for about 6.5 ns of logic and wire per stage. A 512x64 SRAM gives its read data 6.6 ns after its clock at the slow corner, so its data goes straight into a flop, and the SRAM clocks arrive up to 0.30 ns before the mean register arrival to give that path room (Clock tree).
 
 IR drop. 3% of the 1.20 V typical supply is 36 mV on each rail, from the TopMetal1 pins to the farthest cell.
 

@@ -1,0 +1,145 @@
+Clock tree rebuild (trials e1 to e13)
+=====================================
+
+Release 1.1 spent 29.50 mW of its 72.75 mW standard-cell load power in the clock group (project power check, typical corner, workload activity) and 2.76 of its 3.10 mW idle figure. The sign-off command gave ``clock_power_mw`` 26.27 and ``clock_latency_ns`` 4.22, the mean ``ctl_clk`` arrival at the slow corner. The final netlist of signoff-14 had 2,762 ``sg13g2_buf_16`` in the tree, and each root gate drove its trunk through 5 to 11 of them in series, chosen to give back the arrival that the tree builder first gave its subtree.
+
+We rebuilt the tree on the placed database of signoff-14 and judged every trial on the tree database, before any routing. Each trial ran ``flow/cts.tcl`` at 4 threads with its settings, and then a short script of our own read the tree database with placement parasitics on the trunk layers' RC, the slow, typical and fast libraries, and signoff-14's bench activity (``workload`` and ``idle``), and reported the clock cells by size, the mean arrival and spread per clock and corner, and the clock group of ``report_power`` at the typical corner. On signoff-14's own tree database that script gave a clock group of 29.67 mW and an idle clock group of 2.75 mW, within 1% of the project power check on the final database, so the trials are compared on it. Two trials also went through global route and repair (``flow/route.tcl``).
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change from the one before
+     - buf_16 / buf_8 / buf_4
+     - Clock group, load / idle (mW)
+     - Mean arrival slow, core / ctl (ns)
+     - Register spread slow / fast (ns)
+     - Setup slow at the tree (ns)
+   * - signoff-14
+     - released tree: buf_4, buf_8, buf_16, root buffer buf_16, 100 um
+     - 2,734 / 8 / 24
+     - 29.67 / 2.75
+     - 4.021 / 3.975
+     - 0.467 / 0.303
+     - -0.162
+   * - e1
+     - tree buffers buf_2, buf_4, buf_8, root buffer still buf_16
+     - 1,286 / 1,477 / 27
+     - 22.46 / 2.48
+     - 4.206 / 4.191
+     - 0.431 / 0.260
+     - -0.165
+   * - e2
+     - a repeater every 300 um
+     - 1,420 / 714 / 22
+     - 19.83 / 2.02
+     - 3.454 / 3.447
+     - 0.466 / 0.276
+     - -0.049
+   * - e3
+     - leaf buffer buf_4
+     - 1,434 / 348 / 387
+     - 18.28 / 2.04
+     - 3.475 / 3.489
+     - 0.450 / 0.269
+     - -0.437
+   * - e4
+     - root buffer buf_8, 200 um, root gate subtrees matched to the slowest
+     - 6 / 1,949 / 441
+     - 14.52 / 1.37
+     - 3.864 / 3.925
+     - 0.420 / 0.267
+     - +0.035
+   * - e5
+     - tree builder without insertion delay
+     - 7 / 1,741 / 714
+     - 13.83 / 0.88
+     - 3.485 / 3.502
+     - 2.749 / 1.312
+     - +0.057
+   * - e6
+     - e5 without dummy loads
+     - 7 / 1,741 / 716
+     - 13.01 / 0.85
+     - 3.483 / 3.498
+     - 2.750 / 1.312
+     - +0.068
+   * - e7
+     - e4 without dummy loads, latency buffers taken out, wide nets split
+     - 6 / 1,746 / 561
+     - 12.05 / 0.67
+     - 2.981 / 3.010
+     - 0.427 / 0.246
+     - -0.331
+   * - e8
+     - 300 um
+     - 6 / 1,572 / 504
+     - 11.26 / 0.64
+     - 2.704 / 2.651
+     - 0.455 / 0.266
+     - -0.298
+   * - e9
+     - branch balance in ``ctl_clk`` too, chains in front of early SRAM clock pins
+     - 6 / 1,572 / 541
+     - 11.44 / 0.65
+     - 2.704 / 2.756
+     - 0.455 / 0.266
+     - -0.299
+   * - e10
+     - 400 um
+     - 6 / 1,576 / 542
+     - 11.39 / 0.63
+     - 2.623 / 2.644
+     - 0.463 / 0.280
+     - -0.394
+
+The sizes of the first three trials did not reach the leaves. The tree builder put its root buffer on the last level of every subtree as well (964 ``sg13g2_buf_16`` driving five or six flops each in e3), so only a root buffer of ``sg13g2_buf_8`` took them out (e4). The drop in e4 also shows the first fault of the root drivers. Matching every root gate subtree to the slowest one, rather than to the arrival that the tree builder first gave it, cut the chains behind the gates, but the tree builder had already padded every subtree to its own estimate of the slowest gated one, which it makes with the gates driving their trunks unaided. Those are the ``delaybuf_*`` chains, up to eleven in series at the root of ``core_clk`` and six behind the table gate in e4.
+
+Building without insertion delay (e5, e6) left some registers 2.7 ns early, and the branch balance could not reach them. Taking the tree builder's latency buffers out after the tree is built (e7) kept its clustering and gave the same least-delay subtrees, 209 to 240 buffers fewer, and the branch balance then brought the registers back within 0.40 ns. Without those buffers every SRAM clock pin came 0.45 to 0.98 ns ahead of the mean register arrival (e8), past the 0.30 ns lead, and the ``ctl_clk`` registers spread over 0.59 ns. The chains in front of the SRAM pins and the branch balance in ``ctl_clk`` (e9) fixed both::
+
+    cts: SRAM balance round 0, 10 early SRAM clock nets, 38 buffers added, aim 2.560 ns
+    cts: ctl_clk balance round 1, register spread 0.209 ns
+
+Above 100 um the tree builder gives 10 to 18 subtree roots 16 loads, twice the kit's fanout limit. Each half of such a net now gets a ``sg13g2_buf_8`` (20 to 36 buffers).
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup slow before / after repair (ns)
+     - Hold fast after repair (ns)
+     - Mean arrival slow, core / ctl (ns)
+     - Spread slow / fast (ns)
+     - Overflow
+   * - signoff-14
+     - -0.707 / -0.173
+     - +0.009
+     - 4.199 / 4.111
+     - 0.592 / 0.307
+     - 0
+   * - e9 (300 um)
+     - -0.725 / -0.035
+     - +0.012
+     - 2.786 / 2.843
+     - 0.519 / 0.261
+     - 0
+   * - e11 (400 um)
+     - -0.822 / -0.344
+     - not reached
+     - 2.700 / 2.730
+     - 0.550 / 0.320
+     - 0
+
+e11 is e10 with the root gate chains counted down rather than rounded, and its tree equals e10's. It stopped the routing stage, which detailed-routes only a global route within 0.3 ns of setup::
+
+    Error: route.tcl, 84 route: worst setup slack -0.344 ns at global route
+
+The worst paths of the new trees are those of release 1.1, from ``tile_tready`` to the enable of an inferred clock gate (``_092768_``, ``_092779_``). The gate takes its clock high in its subtree, 1.98 ns after the port against a mean register arrival of 2.94 ns in e9, so the shorter tree moved both together and gave the path no room. The flow therefore takes 300 um, which routed with 35 ps of setup open before the ECO rounds, against 173 ps in signoff-14. e12 ran the committed script at 400 um and reproduced e10 exactly. e13 runs it at 300 um.
+
+What was not judged here is everything after global route, the extracted figures and sign-off. The clean run of the committed flow gives them.
