@@ -462,7 +462,7 @@ Balance is reached by construction, with delay added low in the tree:
 - Each root gate drives its trunk through its ``sg13g2_buf_16``. The subtrees are then matched to the slowest one by chains between the faster gates and their drivers, so that a chain stops with its gate.
 - Inside each clock, every highest branch whose registers all fit within 0.40 ns below the latest register, and some of which arrive earlier, is delayed at its input by a chain. Such a branch is mostly the subtree of an inferred gate, which stops it when its registers are idle.
 - Every SRAM clock pin is a cluster of its own and arrives about 1 ns early without padding. A chain in front of each early pin brings it to 0.15 ns ahead of the mean register arrival at the slow corner. With 0.13 ns a stage that puts the lead between 0.08 and 0.22 ns, inside the 0.30 ns limit. A lead beyond 0.30 ns, or more than 0.45 ns below the latest register, is taken back by tapping the pin higher up its chain. The lead pays part of the SRAMs' input hold time.
-- The ``ctl_clk`` tree, with 439 registers against 6,851 ``core_clk`` pins, gets a chain at its root that brings its mean arrival to that of ``core_clk`` within half a chain stage, since every crossing between the two domains is timed in one core period. The chain is trimmed again after legalization.
+- The ``ctl_clk`` tree, with 439 registers against 6,851 ``core_clk`` pins, gets a chain at its root that brings its mean arrival to that of ``core_clk`` within half a chain stage, since every crossing between the two domains is timed in one core period. The chain is trimmed again after legalization, and once more on the extraction of the first routed ECO round, because its route through the root cluster can add more delay than the tree's estimate shows.
 
 Metal4, the only upright trunk layer, is blocked over the SRAMs, and the tree builder's wire estimate knows nothing of them. The tile address, enable and read registers of rows 0 and 1 sit in CH0 under the stacks, and a branch that the builder joins to them straight across a stack is routed round it, up to four times its estimated length. After the tree is built we therefore drive every clock load that its driver can reach only across a stack from a buffer in the gap between the T_A and T_B columns, at the height of the loads, so that the estimate follows the route. The branch balance above follows the gap buffers.
 

@@ -123,6 +123,27 @@ dict for {name delay} $removals {
 
 source flow/eco_skew.tcl
 
+# CONTROL CLOCK BALANCE
+# The ctl_clk chain at the root runs through the crowded root cluster, and its extracted delay can
+# come out well over the tree's estimate (0.17 ns in signoff-15). Buffers are taken out of the chain,
+# or added to it, until the mean register arrival of ctl_clk is within half a stage of that of
+# core_clk on the extraction, since every crossing is timed in one core period.
+set control_gap [expr {[mean_register_arrival ctl_clk $slow] - [mean_register_arrival core_clk $slow]}]
+set control_steps [expr {round($control_gap / $flow(balance_step))}]
+set control_chain [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[string match ctl_clk_balance_* [$inst getName]] ? [$inst getName] : [continue]}}]]
+if {$control_steps > 0 && [llength $control_chain] > 0} {
+  remove_buffers {*}[lrange $control_chain 0 [expr {min($control_steps, [llength $control_chain]) - 1}]]
+} elseif {$control_steps < 0 && [llength $control_chain] > 0} {
+  lassign [[$block findInst [lindex $control_chain 0]] getLocation] x y
+  for {set i 0} {$i < -$control_steps} {incr i} {
+    insert_buffer -buffer_cell $flow(balance_buffer) -net [[[$block findBTerm ctl_clk] getNet] getName] \
+      -location [list [um $x] [um $y]] -buffer_name ctl_clk_balance_eco_$i
+  }
+}
+puts [format "eco: ctl_clk %+.3f ns from core_clk on the extraction, %+d buffers in its root chain of %d" \
+  $control_gap [expr {-$control_steps}] [llength $control_chain]]
+
 set scan_enable [get_ports scan_en]
 unset_case_analysis $scan_enable
 sta::worst_slack_cmd min

@@ -317,3 +317,23 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      - 0 (router and DRC), rule check 0
      - 1,148,876
      - ``eco-electrical.rst``
+   * - clock tree e9
+     - trial of 6bfb7b1's tree on signoff-14's placed database (chains behind the root gates rounded rather than counted down, which gave the same tree)
+     - global route
+     - -0.035
+     - -0.058
+     - +0.012 fast
+     - 0 (router)
+     -
+     - 1,047,349 at the tree, against 1,138,011 for signoff-14's tree
+     - ``clock-tree.rst``
+   * - clock tree e11
+     - trial, as 6bfb7b1 with a repeater every 400 um (stopped at global route by its setup limit)
+     - global route
+     - -0.344
+     - -3.831
+     - -0.102 fast
+     - 0 (router)
+     -
+     -
+     - ``clock-tree.rst``
