@@ -468,7 +468,7 @@ Metal4, the only upright trunk layer, is blocked over the SRAMs, and the tree bu
 
 Scan shift uses the same tree, with every gate opened by ``scan_en``, so shift sees the functional skew at a 50 ns period.
 
-Skew is the spread of propagated arrivals, as our skew check measures it, and the 5% OCV of sign-off acts on each path's own clock and data delays, not on this figure. The tree is balanced on placement estimates, so the first ECO round takes short repeaters out of branches that the extraction shows late.
+Skew is the spread of propagated arrivals, as our skew check measures it, and the 5% OCV of sign-off acts on each path's own clock and data delays, not on this figure. The tree is balanced on placement estimates, so the first ECO round takes short repeaters out of branches that the extraction shows late, and then delays every clock cluster with a pin more than 0.53 ns before the latest one by the fewest buffers in front of its sinks that close the gap.
 
 In idle the front, tile and carrier gates are closed, and only the root cluster, the free ``core_clk`` branch, the ``ctl_clk`` tree with its root chain, and the readout and table subtrees while they are open take clock.
 

@@ -113,3 +113,47 @@ foreach name [dict keys $upsizes] {
   replace_cell $name $strongest
   puts "eco: $name in a late clock branch resized from $old to $strongest"
 }
+
+# EARLY LEAVES
+# The tree is balanced on placement estimates, and once routed a branch can stay late with nothing
+# short left to take out of it (the tile capture registers under the stacks, 0.2 ns past the rest in
+# signoff-15). Every leaf net with a register before a floor early_spread below the latest pin then
+# gets the fewest buffers in front of its registers that bring them up to the floor, and so does
+# every SRAM clock pin before it. Only the early clusters move, so the mean arrival rises little.
+# This is done once, since the new nets have no extracted wires until the round is routed.
+set early_spread 0.53                     ;# of the 0.6 ns target, slow corner
+set arrivals [dict get [clock_arrivals] $slow core_clk]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set ceiling [expr {$latest - $flow(balance_margin)}]
+set floor [expr {$latest - $early_spread}]
+set added 0
+set clusters 0
+dict for {net kind} [clock_tree_nets $block] {
+  if {$kind ne "leaf"} {
+    continue
+  }
+  set sinks {}
+  set times {}
+  foreach iterm [$net getITerms] {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm getIoType] eq "INPUT" && [dict exists $arrivals $pin]} {
+      lappend sinks $iterm
+      lappend times [dict get $arrivals $pin]
+    }
+  }
+  if {[llength $sinks] == 0 || [tcl::mathfunc::min {*}$times] >= $floor} {
+    continue
+  }
+  set count [expr {min(int(ceil(($floor - [tcl::mathfunc::min {*}$times]) / $flow(balance_step))),
+                       int(($ceiling - [tcl::mathfunc::max {*}$times]) / $flow(balance_step)))}]
+  lassign [[lindex $sinks 0] getAvgXY] found x y
+  for {set i 0} {$i < $count} {incr i} {
+    buffer_loads [[lindex $sinks 0] getNet] $sinks $flow(balance_buffer) clkbuf_eco_balance_$added [list [um $x] [um $y]]
+    incr added
+  }
+  if {$count > 0} {
+    incr clusters
+  }
+}
+puts [format "eco: %d buffers delay %d clock clusters earlier than %.3f ns, latest pin %.3f ns" \
+  $added $clusters $floor $latest]
