@@ -140,6 +140,28 @@ e11 is e10 with the root gate chains counted down rather than rounded, and its t
 
     Error: route.tcl, 84 route: worst setup slack -0.344 ns at global route
 
-The worst paths of the new trees are those of release 1.1, from ``tile_tready`` to the enable of an inferred clock gate (``_092768_``, ``_092779_``). The gate takes its clock high in its subtree, 1.98 ns after the port against a mean register arrival of 2.94 ns in e9, so the shorter tree moved both together and gave the path no room. The flow therefore takes 300 um, which routed with 35 ps of setup open before the ECO rounds, against 173 ps in signoff-14. e12 ran the committed script at 400 um and reproduced e10 exactly. e13 runs it at 300 um.
+The worst paths of the new trees are those of release 1.1, from ``tile_tready`` to the enable of an inferred clock gate (``_092768_``, ``_092779_``). The gate takes its clock high in its subtree, 1.98 ns after the port against a mean register arrival of 2.94 ns in e9, so the shorter tree moved both together and gave the path no room. The flow therefore takes 300 um, which routed with 35 ps of setup open before the ECO rounds, against 173 ps in signoff-14. e12 ran the committed script at 400 um and reproduced e10 exactly, and e13 ran it at 300 um and reproduced e9's tree. Its route was stopped to leave the cores to the clean run below.
 
-What was not judged here is everything after global route, the extracted figures and sign-off. The clean run of the committed flow gives them.
+Clean run signoff-15 (6bfb7b1, stopped)
+---------------------------------------
+
+``make signoff THREADS=8`` from a fresh clone of 6bfb7b1 repeated e9 through global route, with the same figures. The trunk pass routed the 700 trunk nets on Metal4 (50,409 um) and Metal5 (82,364 um) alone. On the extraction before the first ECO round the tree read::
+
+    corner   clock       pins   mean_ns   reg_min   reg_max   skew_ns
+    slow     core_clk    6851     2.830     2.448     3.213     0.765
+    slow     ctl_clk      439     2.996     2.716     3.127     0.411
+    fast     core_clk    6851     1.170     1.012     1.325     0.313
+
+Release 1.1 read a core spread of 0.764 ns at the same point, and its first ECO round took it to 0.510 ns by taking short repeaters out of late branches. Here the round took eight chain buffers out and gave 20 leaf buffers an ``sg13g2_buf_8``, and the next extraction still read 0.740 ns. The late pins are about 320 tile capture registers (``u_tile.captured[0]`` and ``[1]``) under two inferred gates in CH0, fed from the tile gap, whose subtrees each carry one split level::
+
+    late: 3.189 u_tile.captured\[1\]\[42\]_reg/CLK  clkbuf_4_14__f__041770_ < clkbuf_split_29 < clkbuf_0__041770_ < _092784_ < clkbuf_leaf_0_clk_tile < clkbuf_gap_1 < ...
+
+They came out of routing 0.17 ns later against the rest than the tree's estimate showed, with no short repeater on their path. The routed ``ctl_clk`` chain also came out 0.167 ns late against ``core_clk``, and its mean of 2.996 ns lay on the 3.0 ns goal. The run was stopped in its second ECO round, since both faults would stand to the end. Two steps were added to the first ECO round, both on its extraction:
+
+- The ``ctl_clk`` root chain is trimmed until its mean register arrival is within half a stage of ``core_clk``'s (dda2fae). On this extraction alone it takes one buffer out, for a gap of +0.033 ns. In signoff-16 it ran after the late-branch steps, read a gap of +0.208 ns and took two out::
+
+      eco: ctl_clk +0.208 ns from core_clk on the extraction, -2 buffers in its root chain of 13
+
+- Every leaf net with a pin more than 0.53 ns before the latest one gets the fewest ``sg13g2_buf_4`` in front of its sinks that bring it up to that floor (3ec334b). On this extraction it adds 410 buffers to 284 clusters, and on the placement estimate of the new nets it gives a spread of 0.530 ns with the mean register arrival 0.029 ns later. Moving whole branches to the same floor instead, as the tree stage does, raised the mean by 0.15 ns, because the front subtree as a whole fits the window and moved with its earliest leaf.
+
+Signoff-16 (dda2fae) was stopped with signoff-15 in its first ECO round, since it had the same tree and lacked the second step. What was not judged here is everything after the first ECO round, the sign-off run and the project checks, which the clean run of 3ec334b gives.

@@ -337,3 +337,23 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      -
      -
      - ``clock-tree.rst``
+   * - signoff-15
+     - 6bfb7b1 (``make signoff`` from a clean checkout, stopped in the second ECO round)
+     - first ECO round
+     - +0.145
+     - 0
+     - +0.010 fast
+     - 0
+     - core_clk spread 0.740 ns slow on the extraction, over the 0.6 ns target
+     -
+     - ``clock-tree.rst``
+   * - signoff-16
+     - dda2fae (``make signoff`` from a clean checkout, stopped in the first ECO round)
+     - first ECO round
+     - +0.103 on the extraction before the round
+     - 0
+     - -0.065 fast before the round
+     - 0
+     - core_clk spread 0.765 ns slow before the round
+     -
+     - ``clock-tree.rst``
