@@ -160,7 +160,7 @@ Found while writing the specification and by the bench
 Closure
 -------
 
-These faults were found in the routed database and its sign-off. Each is fixed in the flow. C8 and C9 are open in release 1.0, and the fixes of C8, C9 and C10 came after it.
+These faults were found in the routed database and its sign-off. Each is fixed in the flow. C8 and C9 are open in release 1.0, and the fixes of C8, C9 and C10 came after it. C11 and C12 came with the rebuilt clock tree of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +221,16 @@ These faults were found in the routed database and its sign-off. Each is fixed i
      - high
      - A last ECO step gives every driver over a slew or capacitance limit on the extraction of the third round's route the smallest stronger cell of its family that brings its net within 85% of every limit, and routes the two nets of each resized cell again. It makes no net.
      - Sign-off ``electrical``, ``runs/eco-electrical.rst``. Signoff-14 passed it.
+   * - C11
+     - The rebuilt tree's ``ctl_clk`` root chain runs through the crowded root cluster. In signoff-15 its routed mean register arrival came out 0.167 ns later than ``core_clk``'s on the first extraction (2.996 against 2.830 ns at the slow corner), on the 3.0 ns insertion delay goal, while the tree stage had matched them within 0.01 ns.
+     - high
+     - The first ECO round trims the chain on its extraction until the two means are within half a stage.
+     - Sign-off ``clock_latency_ns`` goal and ``slack``, ``runs/clock-tree.rst``
+   * - C12
+     - The rebuilt tree left about 320 tile capture registers under the stacks 0.2 ns later against the rest once routed than on the tree's estimate, with no short repeater on their path for the first ECO round to take out. Signoff-15 read a core spread of 0.740 ns after that round.
+     - high
+     - The first ECO round then delays every clock cluster with a pin more than 0.53 ns before the latest by the fewest buffers in front of its sinks that close the gap. Moving whole branches instead raised the mean arrival by 0.15 ns.
+     - Skew check, ``runs/clock-tree.rst``
 
 Clock tree rebuild
 ------------------
