@@ -183,6 +183,7 @@ global_route -start_incremental
 # estimate read short by up to a third on the long nets over the SRAMs.
 estimate_parasitics -global_routing
 read_corner_parasitics $::env(PNR_DIR)/${stage}_before.spef
+
 repair_design -slew_margin $flow(eco_slew_margin) -cap_margin $flow(eco_cap_margin)
 repair_timing -setup -setup_margin $flow(setup_margin)
 unset_case_analysis $scan_enable
@@ -210,9 +211,34 @@ detailed_placement
 hold_trunk_cells $trunk_cells 0
 check_placement -verbose
 
+# EARLY LEAVES
+# The skew step's buffers are made here, inside an incremental route of their own, since a net made
+# before the repair's estimate leaves it without routes (EST-0005 in signoff-17), and one made
+# during the repair leaves its parasitics out of step (EST-0104). Hold on their registers is
+# repaired by the routed rounds.
+global_route -start_incremental
+set added 0
+foreach leaf $early_leaves {
+  lassign $leaf sinks count
+  lassign [[lindex $sinks 0] getAvgXY] found x y
+  for {set i 0} {$i < $count} {incr i} {
+    buffer_loads [[lindex $sinks 0] getNet] $sinks $flow(balance_buffer) clkbuf_eco_balance_$added [list [um $x] [um $y]]
+    incr added
+  }
+}
+hold_trunk_cells $trunk_cells 1
+detailed_placement
+hold_trunk_cells $trunk_cells 0
+set trunk_nets {}
+dict for {net kind} [clock_tree_nets $block] {
+  if {$kind eq "trunk"} {
+    lappend trunk_nets $net
+  }
+}
+puts "eco: $added buffers in front of early clock clusters, [llength $trunk_nets] trunk nets"
+
 # TRUNK PINS
 # The repair's cells can push a trunk cell back beside a Metal4 supply link.
-global_route -start_incremental
 set link_clearance 1.0                    ;# um from a trunk pin to a Metal4 supply link
 clear_trunk_pins $block $trunk_nets $link_clearance
 set congestion_report_trunks $reports/${stage}_congestion_trunks.rpt

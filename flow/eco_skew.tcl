@@ -120,14 +120,15 @@ foreach name [dict keys $upsizes] {
 # signoff-15). Every leaf net with a register before a floor early_spread below the latest pin then
 # gets the fewest buffers in front of its registers that bring them up to the floor, and so does
 # every SRAM clock pin before it. Only the early clusters move, so the mean arrival rises little.
-# This is done once, since the new nets have no extracted wires until the round is routed.
+# This is done once, since the new nets have no extracted wires until the round is routed. The
+# buffers are made in the repair below, once the incremental route has started.
 set early_spread 0.53                     ;# of the 0.6 ns target, slow corner
 set arrivals [dict get [clock_arrivals] $slow core_clk]
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 set ceiling [expr {$latest - $flow(balance_margin)}]
 set floor [expr {$latest - $early_spread}]
 set added 0
-set clusters 0
+set early_leaves {}
 dict for {net kind} [clock_tree_nets $block] {
   if {$kind ne "leaf"} {
     continue
@@ -146,14 +147,10 @@ dict for {net kind} [clock_tree_nets $block] {
   }
   set count [expr {min(int(ceil(($floor - [tcl::mathfunc::min {*}$times]) / $flow(balance_step))),
                        int(($ceiling - [tcl::mathfunc::max {*}$times]) / $flow(balance_step)))}]
-  lassign [[lindex $sinks 0] getAvgXY] found x y
-  for {set i 0} {$i < $count} {incr i} {
-    buffer_loads [[lindex $sinks 0] getNet] $sinks $flow(balance_buffer) clkbuf_eco_balance_$added [list [um $x] [um $y]]
-    incr added
-  }
   if {$count > 0} {
-    incr clusters
+    lappend early_leaves [list $sinks $count]
+    incr added $count
   }
 }
-puts [format "eco: %d buffers delay %d clock clusters earlier than %.3f ns, latest pin %.3f ns" \
-  $added $clusters $floor $latest]
+puts [format "eco: %d buffers to delay %d clock clusters earlier than %.3f ns, latest pin %.3f ns" \
+  $added [llength $early_leaves] $floor $latest]
