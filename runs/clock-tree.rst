@@ -164,4 +164,17 @@ They came out of routing 0.17 ns later against the rest than the tree's estimate
 
 - Every leaf net with a pin more than 0.53 ns before the latest one gets the fewest ``sg13g2_buf_4`` in front of its sinks that bring it up to that floor (3ec334b). On this extraction it adds 410 buffers to 284 clusters, and on the placement estimate of the new nets it gives a spread of 0.530 ns with the mean register arrival 0.029 ns later. Moving whole branches to the same floor instead, as the tree stage does, raised the mean by 0.15 ns, because the front subtree as a whole fits the window and moved with its earliest leaf.
 
-Signoff-16 (dda2fae) was stopped with signoff-15 in its first ECO round, since it had the same tree and lacked the second step. What was not judged here is everything after the first ECO round, the sign-off run and the project checks, which the clean run of 3ec334b gives.
+Signoff-16 (dda2fae) was stopped with signoff-15 in its first ECO round, since it had the same tree and lacked the second step.
+
+Clean run signoff-17 (3ec334b, failed)
+--------------------------------------
+
+Signoff-17 stopped in its first ECO round, right after the new steps::
+
+    eco: 410 buffers delay 284 clock clusters earlier than 2.689 ns, latest pin 3.219 ns
+    eco: ctl_clk +0.177 ns from core_clk on the extraction, -1 buffers in its root chain of 13
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The step had made its 410 buffers and their nets before the round's incremental global route and its estimate, and the estimate found no route for them. Made after the incremental start but before the estimate, they gave the same error, and made after the estimate they gave ``EST-0104`` (inconsistent parasitics state) in ``repair_design``. Both were tried on signoff-17's route and extraction. The skew step now only plans the buffers, and the round makes them after its repair, inside an incremental route of their own with the trunk cells held through their legalization (5a9b0c6). On the same database that order ran through the trunk pin step without an error, with 1,100 trunk nets against 700, since a leaf net in front of a new chain becomes a trunk. Hold at the delayed registers is left to the routed rounds.
+
+What was not judged here is everything after the first ECO round, the sign-off run and the project checks, which the clean run of 5a9b0c6 gives.

@@ -357,3 +357,13 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      - core_clk spread 0.765 ns slow before the round
      -
      - ``clock-tree.rst``
+   * - signoff-17
+     - 3ec334b (``make signoff`` from a clean checkout, stopped by EST-0005 in the first ECO round)
+     - first ECO round
+     - +0.103 on the extraction before the round
+     - 0
+     - -0.065 fast before the round
+     - 0
+     - core_clk spread 0.765 ns slow before the round
+     -
+     - ``clock-tree.rst``
