@@ -177,4 +177,45 @@ Signoff-17 stopped in its first ECO round, right after the new steps::
 
 The step had made its 410 buffers and their nets before the round's incremental global route and its estimate, and the estimate found no route for them. Made after the incremental start but before the estimate, they gave the same error, and made after the estimate they gave ``EST-0104`` (inconsistent parasitics state) in ``repair_design``. Both were tried on signoff-17's route and extraction. The skew step now only plans the buffers, and the round makes them after its repair, inside an incremental route of their own with the trunk cells held through their legalization (5a9b0c6). On the same database that order ran through the trunk pin step without an error, with 1,100 trunk nets against 700, since a leaf net in front of a new chain becomes a trunk. Hold at the delayed registers is left to the routed rounds.
 
-What was not judged here is everything after the first ECO round, the sign-off run and the project checks, which the clean run of 5a9b0c6 gives.
+Clean run signoff-18 (5a9b0c6, not finished)
+---------------------------------------------
+
+Signoff-18 passed the point where signoff-17 stopped, and its first ECO round made the early-leaf buffers and routed the block again::
+
+    eco: 410 buffers to delay 284 clock clusters earlier than 2.689 ns, latest pin 3.219 ns
+    eco: ctl_clk +0.208 ns from core_clk on the extraction, -2 buffers in its root chain of 13
+    eco: 410 buffers in front of early clock clusters, 1100 trunk nets
+    route: 1 trunk nets left to the full route: clknet_4_6_0_clk_tile_regs
+    route: 2 trunk nets below Metal4: clknet_4_7_0_clk_tile_regs clknet_4_6_0_clk_tile_regs
+
+The trunk pass routed 1,099 of the 1,100 trunk nets on Metal4 and Metal5 alone and left one to the full route, which took it, and after the antenna rounds a second one, partly onto Metal2 and Metal3. Both are leaf-level nets of the free registers of the tile gate. The stage that routes such nets again on Metal4 and Metal5 alone then held 4 routing violations through more than 55 detailed-route iterations of about five minutes each, and the run was still in it when this record was written. In release 1.1 the same stage routed its two nets at once. We have not found the cause. Candidates are pin access at the registers of those two clusters, which the new buffers in front of their neighbours may crowd, and the 400 more short trunk nets that the early-leaf step makes.
+
+Signoff-18 has therefore not reached the second ECO round, and there is no extracted figure of the rebuilt tree after the ECO, no sign-off run and no project check. The figures of the rebuilt tree so far are those of the tree stage and of global route above, and the extraction before the first ECO round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (signoff-14)
+     - Rebuilt tree (signoff-15 to signoff-18)
+   * - Clock group, workload, typical, tree database (mW)
+     - 29.67 (29.50 on the final database)
+     - 11.44
+   * - Idle clock group, typical, tree database (mW)
+     - 2.75 (2.76 on the final database)
+     - 0.65
+   * - Mean insertion delay slow, core / ctl, tree database (ns)
+     - 4.021 / 3.975
+     - 2.704 / 2.756
+   * - Mean insertion delay slow, core / ctl, first extraction (ns)
+     - 4.174 / 4.154
+     - 2.830 / 2.996
+   * - Core spread slow / fast, first extraction (ns)
+     - 0.764 / 0.343
+     - 0.765 / 0.313
+   * - Setup slow, first extraction (ns)
+     - +0.045
+     - +0.103
+   * - Standard-cell area at the tree (um2)
+     - 1,138,011
+     - 1,047,349

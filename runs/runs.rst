@@ -367,3 +367,13 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      - core_clk spread 0.765 ns slow before the round
      -
      - ``clock-tree.rst``
+   * - signoff-18
+     - 5a9b0c6 (``make signoff`` from a clean checkout, not finished: the first ECO round's trunk reroute held 4 routing violations)
+     - first ECO round
+     - +0.103 on the extraction before the round
+     - 0
+     - -0.065 fast before the round
+     - 0
+     - 4 routing violations on two trunk nets routed again on Metal4 and Metal5
+     -
+     - ``clock-tree.rst``

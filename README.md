@@ -8,7 +8,9 @@ The picture is the final database of run signoff-14 (`make signoff` from a clean
 
 ## Status
 
-The design is **signed off** at commit 38f9576 by run signoff-14, a `make signoff` at 8 threads from a clean checkout of that commit with an empty `build/`. It ended in SIGNOFF PASS (29 checks passed) with all five project checks passing and `signoff/pending` empty, and `signoff run --release` on its results passed as well (30 checks). Release 1.1 is the build of that commit. Every target below is met, and every figure in the table comes from signoff-14. The RTL is frozen as of commit f367369, and with it the outline. Three items are open, listed under the table.
+The signed-off design is release 1.1, commit 38f9576, by run signoff-14, a `make signoff` at 8 threads from a clean checkout of that commit with an empty `build/`. It ended in SIGNOFF PASS (29 checks passed) with all five project checks passing, and `signoff run --release` on its results passed as well (30 checks). Every figure in the table below comes from signoff-14. The RTL is frozen as of commit f367369, and with it the outline.
+
+The main branch now carries a rebuilt clock tree for release 1.2 (sized buffers, a repeater every 300 um, balance by construction, `runs/clock-tree.rst`), and it is **not signed off**. On the tree database it cuts the clock group from 29.7 to 11.4 mW and the mean insertion delay at the slow corner from 4.02 to 2.70 ns, but its clean run signoff-18 (5a9b0c6) did not finish. After the first ECO round's antenna rounds, the stage that routes trunk nets again on Metal4 and Metal5 held 4 routing violations on two nets of the tile gate's free registers. `signoff/pending` lists the two new clock goals, which no routed database has been judged against yet, and that flow failure. Release 1.1 stays buildable from its commit.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -23,6 +25,7 @@ The design is **signed off** at commit 38f9576 by run signoff-14, a `make signof
 | Core-domain skew | 0.6 ns (0.55 ns aimed at) | `core_clk` 0.509 ns slow, 0.251 ns fast; `ctl_clk` 0.278 ns slow, 0.143 ns fast (own check on the sign-off parasitics) | signoff-14 |
 | Clock insertion delay, slow | no target | `core_clk` mean 4.195 ns, 3.977 to 4.486 ns; `ctl_clk` mean 4.220 ns, 4.093 to 4.371 ns | signoff-14 |
 | Clock insertion delay, fast | no target | `core_clk` mean 1.905 ns, 1.808 to 2.059 ns; `ctl_clk` mean 1.778 ns, 1.721 to 1.863 ns | signoff-14 |
+| Clock power and insertion delay (goals of release 1.2) | `clock_power_mw` at most 18.0, `clock_latency_ns` at most 3.0 | 26.27 mW and 4.22 ns (not met by release 1.1; the rebuilt tree is not yet judged) | signoff-14 |
 | IR drop | 3% per rail | VSS 0.512% (6.14 mV), VDD 0.45% (5.37 mV), static, fed at the TopMetal1 pins | signoff-14 |
 | Idle and load power, typical | idle at most 15% of load | 3.10 mW idle, 72.75 mW load, 4.27% (standard cells) | signoff-14 |
 | Idle and load power, slow | none (the limit is at the typical corner) | 2.53 mW idle, 60.00 mW load, 4.22% (standard cells) | signoff-14 |
@@ -38,6 +41,7 @@ The insertion delay is counted from the clock port. The mean is the sign-off tim
 
 Open items:
 
+- Release 1.2 is open: the rebuilt clock tree has not been routed through the ECO rounds, and `clock_power_mw` (goal 18.0 mW) and `clock_latency_ns` (goal 3.0 ns) have not been judged on it (`signoff/pending`, `runs/clock-tree.rst`).
 - The step that routes again the nets of a cell moved by an antenna round's legalization (design review C8) has never acted, since no cell moved in any antenna round of any run, signoff-14 included.
 - The fix of the stray congestion report file rests on one run (`runs/trunks.rst`).
 - Five mutants survive (6, 7 and 23 of all mutants, 90 and 99 of the control mutants). `runs/mutants.rst` gives the reason for each, and no test was added for them.
@@ -62,7 +66,7 @@ The build needs the installed `signoff` command, which is the project's sign-off
 | `make ci` | The test command: lock, design, bench, mutant and coverage checks; synthesis and the flow through placement with the floorplan check; the early sign-off of the placed database. `.ci/run` calls it. |
 | `make synth` | Synthesis to `build/synth/fdmd.v` (`CHAN_WIDTH` 14 by default) |
 | `make place` | Floorplan, power grid, scan replacement, placement and scan stitching to `build/pnr/3_place.odb` |
-| `make cts`, `make route`, `make eco` | Clock tree to `build/pnr/4_cts.odb`; global route and repair (stops when setup at global route is worse than -0.3 ns), then the trunk nets alone on Metal4 and Metal5, then every other net with the trunk wires fixed, then the antenna rounds, then any trunk net that they left below Metal4 again on Metal4 and Metal5 alone, then fill; the ECO stage on the routed database in three rounds: the first (late clock branches, slew and capacitance, setup, hold, antennas, port pins) routes the block again with the same two-pass detailed route, and the second and third each repair what the extraction of the route before them shows (outputs near their capacitance limit, setup, hold, with delay cells at the pins that hold repair leaves) and route only the nets that they changed |
+| `make cts`, `make route`, `make eco` | Clock tree to `build/pnr/4_cts.odb`; global route and repair (stops when setup at global route is worse than -0.3 ns), then the trunk nets alone on Metal4 and Metal5, then every other net with the trunk wires fixed, then the antenna rounds, then any trunk net that they left below Metal4 again on Metal4 and Metal5 alone, then fill; the ECO stage on the routed database in three rounds: the first (late clock branches, the `ctl_clk` root chain against `core_clk`, slew and capacitance, setup, hold, antennas, buffers in front of early clock clusters, port pins) routes the block again with the same two-pass detailed route, and the second and third each repair what the extraction of the route before them shows (outputs near their capacitance limit, setup, hold, with delay cells at the pins that hold repair leaves) and route only the nets that they changed |
 | `make gds`, `make views` | The final database, DEF, netlist and SPEF, the GDS, and the hand-off set in `build/pnr/views` (database, GDS, netlists, SPEF per corner, standalone mode SDCs, abstract LEF with the reserved Metal5 tracks open, Liberty per corner, rule-check and power reports; `doc/integration.rst`) |
 | `make signoff` | The whole build to GDS, the full sign-off run with `--record`, the project's checks and the hand-off views; every part runs and any failure fails the target (about two hours at 8 threads) |
 | `make checks` | The project's own checks: manufacturability rules, skew, idle power ratio, scan shift, four-state simulation (`tests/signoff/README.rst`) |
