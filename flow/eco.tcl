@@ -239,8 +239,7 @@ puts "eco: $added buffers in front of early clock clusters, [llength $trunk_nets
 
 # TRUNK PINS
 # The repair's cells can push a trunk cell back beside a Metal4 supply link.
-set link_clearance 1.0                    ;# um from a trunk pin to a Metal4 supply link
-clear_trunk_pins $block $trunk_nets $link_clearance
+clear_trunk_pins $block $trunk_nets $flow(link_clearance)
 set congestion_report_trunks $reports/${stage}_congestion_trunks.rpt
 global_route -end_incremental -congestion_report_file $congestion_report_trunks
 

@@ -63,8 +63,7 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 # Trunk cells beside a Metal4 supply link are moved once the repair has settled the placement.
 # Setup is repaired again for what the moves cost.
 global_route -start_incremental
-set link_clearance 1.0                    ;# um from a trunk pin to a Metal4 supply link
-clear_trunk_pins $block $trunk_nets $link_clearance
+clear_trunk_pins $block $trunk_nets $flow(link_clearance)
 repair_timing -setup -setup_margin $flow(setup_margin)
 hold_trunk_cells $trunk_cells 1
 detailed_placement

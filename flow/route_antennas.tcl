@@ -63,6 +63,10 @@ for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
   set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) -right $rule(padding_sites)
   detailed_placement
   hold_trunk_cells $trunk_cells 0
+
+  # A diode on a trunk net is reached by a via stack from Metal4, so it is moved clear of the supply
+  # links like the trunk cells.
+  clear_trunk_pins $block $trunk_nets $flow(link_clearance)
   check_placement -verbose
 
   # The incremental route does not mend the wire of a routed cell that the legalization moved, so

@@ -1,10 +1,10 @@
-# Every cell on a trunk net, apart from antenna diodes.
-proc trunk_cells {trunk_nets} {
+# Every cell on a trunk net, apart from antenna diodes unless asked for.
+proc trunk_cells {trunk_nets {diodes 0}} {
   set cells [dict create]
   foreach net $trunk_nets {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL" && ![[$inst getMaster] isBlock]} {
+      if {($diodes || [[$inst getMaster] getType] ne "CORE_ANTENNACELL") && ![[$inst getMaster] isBlock]} {
         dict set cells $inst 1
       }
     }
@@ -26,9 +26,11 @@ proc hold_trunk_cells {cells hold} {
 # needs a stretch as long as the clearance, or the whole pin where it is shorter, that lies at least
 # the clearance from any upright Metal4 supply link and the via stack that joins the link to the
 # Metal1 rail below. This holds for the output of a leaf buffer too, since a moved cell brings all
-# its pins. The output of a wide buffer spans several sites and is rarely clear along its whole
-# length, so only the stretch is asked for. A trunk cell whose pin has no such stretch is moved
-# along its row by the fewest sites that clear every pin, and the cells around it are legalized.
+# its pins, and for an antenna diode on a trunk net. In signoff-18 two diodes that the repair had
+# put under a link kept a tile gate's net from routing on the trunk layers through 55 iterations.
+# The output of a wide buffer spans several sites and is rarely clear along its whole length, so
+# only the stretch is asked for. A trunk cell whose pin has no such stretch is moved along its row
+# by the fewest sites that clear every pin, and the cells around it are legalized.
 proc clear_trunk_pins {block trunk_nets clearance} {
   global rule flow
   set m4 [[[ord::get_db] getTech] findLayer [lindex $rule(clock_trunk_layers) 0]]
@@ -56,7 +58,7 @@ proc clear_trunk_pins {block trunk_nets clearance} {
   # A move may not land on another trunk cell, since both stay fixed through the legalization, nor
   # on a macro or its halo.
   set moved 0
-  set cells [trunk_cells $trunk_nets]
+  set cells [trunk_cells $trunk_nets 1]
   set occupied [dict create]
   foreach inst $cells {
     set box [$inst getBBox]
