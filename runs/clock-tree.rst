@@ -188,7 +188,7 @@ Signoff-18 passed the point where signoff-17 stopped, and its first ECO round ma
     route: 1 trunk nets left to the full route: clknet_4_6_0_clk_tile_regs
     route: 2 trunk nets below Metal4: clknet_4_7_0_clk_tile_regs clknet_4_6_0_clk_tile_regs
 
-The trunk pass routed 1,099 of the 1,100 trunk nets on Metal4 and Metal5 alone and left one to the full route, which took it, and after the antenna rounds a second one, partly onto Metal2 and Metal3. Both are leaf-level nets of the free registers of the tile gate. The stage that routes such nets again on Metal4 and Metal5 alone then held 4 routing violations through more than 55 detailed-route iterations of about five minutes each, and the run was still in it when this record was written. In release 1.1 the same stage routed its two nets at once. We have not found the cause. Candidates are pin access at the registers of those two clusters, which the new buffers in front of their neighbours may crowd, and the 400 more short trunk nets that the early-leaf step makes.
+The trunk pass routed 1,099 of the 1,100 trunk nets on Metal4 and Metal5 alone and left one to the full route, which took it, and after the antenna rounds a second one, partly onto Metal2 and Metal3. Both are leaf-level nets of the free registers of the tile gate. The stage that routes such nets again on Metal4 and Metal5 alone then held 4 routing violations through more than 55 detailed-route iterations of about five minutes each, and the run was still in it when this record was written. In release 1.1 the same stage routed its two nets at once. The cause was not known when the run was stopped, and the next section gives it.
 
 Signoff-18 has therefore not reached the second ECO round, and there is no extracted figure of the rebuilt tree after the ECO, no sign-off run and no project check. The figures of the rebuilt tree so far are those of the tree stage and of global route above, and the extraction before the first ECO round:
 
@@ -219,3 +219,25 @@ Signoff-18 has therefore not reached the second ECO round, and there is no extra
    * - Standard-cell area at the tree (um2)
      - 1,138,011
      - 1,047,349
+
+Cause of the signoff-18 failure (trial f1)
+------------------------------------------
+
+All four markers of the stage lay on one net and on one supply link, in ``5_3_eco_strays_drc.rpt``::
+
+    violation type: Short
+        srcs: net:VSS net:clknet_4_6_0_clk_tile_regs
+        bbox = (1616.2590, 530.3150) - (1616.2610, 530.6050) on Layer Metal4
+    violation type: Metal Spacing
+        srcs: net:VSS net:clknet_4_6_0_clk_tile_regs
+        bbox = (1616.8600, 538.7600) - (1617.0200, 538.9600) on Layer Metal4
+
+The VSS shape is the upright Metal4 link from x 1616.26 to 1616.86 um. On signoff-18's routed database ``clknet_4_6_0_clk_tile_regs`` drives a single ``sg13g2_buf_4`` (``clkbuf_eco_balance_244``) and carries five ``sg13g2_antennanp`` diodes, two of them (``ANTENNA_206``, ``ANTENNA_209``) right under that link. The net was a leaf net of the tile gate, 350 um from its ``sg13g2_buf_8`` at y 900 um down to its registers at y 530 to 550 um, and the round's first antenna repair gave it the diodes beside those registers. The early-leaf step then put a buffer in front of all its registers, which made it a trunk net, so every later route reached the diodes by a via stack from Metal4, and the stack at x 1616.26 um sits on the link. The trunk pin step moves only the trunk cells clear of the links, and it left diodes out.
+
+The step now moves an antenna diode on a trunk net clear of the links like a trunk cell, and every routed antenna round runs it on the diodes that it adds (d147597). Trial f1 ran that step at 4 threads on signoff-18's database after its antenna rounds (``5_3_eco_routed.odb``). It moved the three diodes within reach of the link and, in the legalization, a tie cell and two flops beside them, routed the torn nets, and then ran the stage that had failed::
+
+    route: 2 trunk nets below Metal4: clknet_4_7_0_clk_tile_regs clknet_4_6_0_clk_tile_regs
+    route: 0 routing violations after the trunk nets below the trunk layers were routed again
+    route: 0 trunk nets with wire off Metal4 and Metal5
+
+The route ended in its fifth iteration, against more than 55 in signoff-18.
