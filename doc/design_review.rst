@@ -160,7 +160,7 @@ Found while writing the specification and by the bench
 Closure
 -------
 
-These faults were found in the routed database and its sign-off. Each is fixed in the flow. C8 and C9 are open in release 1.0, and the fixes of C8, C9 and C10 came after it. C11 and C12 came with the rebuilt clock tree of release 1.2.
+These faults were found in the routed database and its sign-off. Each is fixed in the flow. C8 and C9 are open in release 1.0, and the fixes of C8, C9 and C10 came after it. C11 to C13 came with the rebuilt clock tree of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +231,11 @@ These faults were found in the routed database and its sign-off. Each is fixed i
      - high
      - The first ECO round then delays every clock cluster with a pin more than 0.53 ns before the latest by the fewest buffers in front of its sinks that close the gap. Moving whole branches instead raised the mean arrival by 0.15 ns.
      - Skew check, ``runs/clock-tree.rst``
+   * - C13
+     - C12's buffers can take every register of a leaf net, which then becomes a trunk net with the antenna diodes of its leaf route still on it. In signoff-18 two such diodes sat under an upright Metal4 VSS link, and every route of that net on the trunk layers shorted its via stack to the link (4 markers through 55 iterations).
+     - high
+     - The trunk pin step moves diodes on trunk nets clear of the links like the trunk cells, and every routed antenna round runs it on the diodes that it adds.
+     - Trial f1, signoff-19 and signoff-20 (``runs/clock-tree.rst``)
 
 Clock tree rebuild
 ------------------

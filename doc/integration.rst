@@ -76,7 +76,7 @@ Hand-off views
      - ``fdmd_power_typ.rpt``, ``fdmd_power_slow.rpt``
      - idle and sustained-load power from the bench's activity on the final netlist, standard cells and SRAMs apart, with the idle ratio; SRAM figures are estimates, because the kit's SRAM models give each pin one energy per toggle
 
-Release 1.1 is the set that ``make signoff`` built in run signoff-14 at commit 38f9576 (SIGNOFF PASS), and every figure below is from that run. The set holds 15 files, with these sizes as built:
+Release 1.2 is the set that ``make signoff`` built in run signoff-20 at commit 140bd24 (SIGNOFF PASS), and every figure below is from that run. The set holds 15 files, with these sizes as built:
 
 .. list-table::
    :header-rows: 1
@@ -84,31 +84,31 @@ Release 1.1 is the set that ``make signoff`` built in run signoff-14 at commit 3
    * - File
      - Size (bytes)
    * - ``fdmd.odb``
-     - 154,939,203
+     - 153,982,226
    * - ``fdmd.gds``
-     - 76,173,846
+     - 74,908,478
    * - ``fdmd.v``
-     - 8,104,741
+     - 8,049,641
    * - ``fdmd_pwr.v``
-     - 19,680,040
+     - 20,006,294
    * - ``fdmd_slow.spef``
-     - 62,871,762
+     - 61,157,582
    * - ``fdmd_typ.spef``
-     - 62,871,759
+     - 61,157,579
    * - ``fdmd_fast.spef``
-     - 62,871,762
+     - 61,157,582
    * - ``fdmd_func.sdc``
-     - 129,159
+     - 129,488
    * - ``fdmd_shift.sdc``
-     - 129,571
+     - 129,899
    * - ``fdmd.lef``
-     - 2,662,479
+     - 2,309,919
    * - ``fdmd_slow.lib``
-     - 225,425
+     - 225,423
    * - ``fdmd_fast.lib``
-     - 225,425
+     - 225,423
    * - ``fdmd_rules.rpt``
-     - 1,080,519
+     - 1,080,869
    * - ``fdmd_power_typ.rpt``
      - 915
    * - ``fdmd_power_slow.rpt``
@@ -116,7 +116,7 @@ Release 1.1 is the set that ``make signoff`` built in run signoff-14 at commit 3
 
 The standalone SDCs reproduced the mode SDCs' worst setup and hold slack in both modes at both corners, and the abstract passed its reserved-track read-back.
 
-The clock arrives at the registers and SRAMs as follows, counted from the clock port on the sign-off parasitics (SPEF). The mean is the sign-off timing's mean over the clock's registers. Earliest and latest come from our skew check over every register and SRAM clock pin of the clock.
+The clock arrives at the registers and SRAMs as follows, counted from the clock port on the sign-off parasitics (SPEF). The mean is the sign-off timing's mean over the clock's registers. Earliest and latest come from our skew check over every register and SRAM clock pin of the clock. The chip's clock tree must balance its two clock ports against these figures. Release 1.2 rebuilt the block's clock tree, and its insertion delay is about 1.4 ns shorter at the slow corner and 0.7 ns shorter at the fast corner than release 1.1's (4.195 and 1.905 ns mean for ``core_clk``), so a chip balanced to release 1.1 must be balanced again.
 
 .. list-table::
    :header-rows: 1
@@ -128,26 +128,26 @@ The clock arrives at the registers and SRAMs as follows, counted from the clock 
      - Latest (ns)
    * - ``core_clk``
      - slow
-     - 4.195
-     - 3.977
-     - 4.486
+     - 2.822
+     - 2.708
+     - 3.231
    * - ``core_clk``
      - fast
-     - 1.905
-     - 1.808
-     - 2.059
+     - 1.166
+     - 1.088
+     - 1.339
    * - ``ctl_clk``
      - slow
-     - 4.220
-     - 4.093
-     - 4.371
+     - 2.741
+     - 2.485
+     - 2.878
    * - ``ctl_clk``
      - fast
-     - 1.778
-     - 1.721
-     - 1.863
+     - 1.121
+     - 1.029
+     - 1.172
 
-The static IR drop was 0.512% (6.14 mV) on VSS and 0.45% (5.37 mV) on VDD. Power from the bench's activity on the final netlist was:
+The static IR drop was 0.203% (2.44 mV) on VSS and 0.199% (2.39 mV) on VDD. Power from the bench's activity on the final netlist was:
 
 .. list-table::
    :header-rows: 1
@@ -158,14 +158,14 @@ The static IR drop was 0.512% (6.14 mV) on VSS and 0.45% (5.37 mV) on VDD. Power
      - Idle ratio
      - SRAMs, load (mW, estimate)
    * - typical
-     - 3.10
-     - 72.75
-     - 4.27%
+     - 1.00
+     - 54.97
+     - 1.82%
      - 25.31
    * - slow
-     - 2.53
-     - 60.00
-     - 4.22%
+     - 0.86
+     - 45.95
+     - 1.87%
      - 21.31
 
 The timing models count their arcs from the clock ports and include the block's clock insertion delay, while the port budgets in the SDCs count from the mean register arrival. The supply pins appear in the models as plain inputs.

@@ -477,7 +477,7 @@ Trunk routing
 
 Cell pins are on Metal1, so a trunk must pass through Metal2 and Metal3 at each of its cell pins. The clock ports are on Metal4, a trunk layer. The rule check allows exactly that: a shape of a trunk net below Metal4 counts as pin access when it lies within 0.57 um of one of the net's pins. The allowance covers one via stack from the pin up to Metal4, with its landing pads and the minimum-area patch that the router adds to a pad. That patch is 0.144 um2 on Metal2 and Metal3, which is 0.72 um of minimum-width wire. The router lays it to one side of the via, so it reaches 0.57 um from the via's centre, and the via may sit at the very edge of the pin. Any other trunk shape below Metal4 is a violation.
 
-The global router keeps the trunk nets on Metal4 and Metal5 only where those layers have room. Near the root cluster and in the channels it assigns some trunk segments to Metal3, and the detailed router, which treats guides as a preference, then also takes short jogs on Metal2 and Metal3 wherever they are cheaper than a via stack. Between neighbouring cells in the root cluster a whole trunk net fits below Metal4 that way. The routing stage therefore routes the trunk nets first and alone, with Metal4 and Metal5 as the only routing layers, and every other net afterwards around them. A trunk pin needs a stretch of 1.0 um, or its whole length where it is shorter, that lies 1.0 um or more from every upright Metal4 supply link, or a plain via stack cannot reach it. Trunk cells without one on every pin are moved before detailed routing, by the fewest sites along their row that give it, or up to three rows up or down where their own row is packed with other trunk cells. The trunk cells are held in place through every later legalization. Once the trunk pass is done, its wires are marked FIXED, so that the full route works round them and cannot route a trunk again below Metal4. An antenna round must let a trunk net that takes a diode be routed to it, so there the trunk wires are plain routed wires, and the router may move one beside its markers onto Metal2 or Metal3. After every set of antenna rounds, any trunk net with wire below Metal4 is therefore routed again on Metal4 and Metal5 alone, in a session of its own.
+The global router keeps the trunk nets on Metal4 and Metal5 only where those layers have room. Near the root cluster and in the channels it assigns some trunk segments to Metal3, and the detailed router, which treats guides as a preference, then also takes short jogs on Metal2 and Metal3 wherever they are cheaper than a via stack. Between neighbouring cells in the root cluster a whole trunk net fits below Metal4 that way. The routing stage therefore routes the trunk nets first and alone, with Metal4 and Metal5 as the only routing layers, and every other net afterwards around them. A trunk pin needs a stretch of 1.0 um, or its whole length where it is shorter, that lies 1.0 um or more from every upright Metal4 supply link, or a plain via stack cannot reach it. Trunk cells without one on every pin are moved before detailed routing, by the fewest sites along their row that give it, or up to three rows up or down where their own row is packed with other trunk cells. An antenna diode on a trunk net is reached the same way and is moved by the same rule, after every antenna repair. The trunk cells are held in place through every later legalization. Once the trunk pass is done, its wires are marked FIXED, so that the full route works round them and cannot route a trunk again below Metal4. An antenna round must let a trunk net that takes a diode be routed to it, so there the trunk wires are plain routed wires, and the router may move one beside its markers onto Metal2 or Metal3. After every set of antenna rounds, any trunk net with wire below Metal4 is therefore routed again on Metal4 and Metal5 alone, in a session of its own.
 
 The tree builder puts a double-spacing rule on its upper nets. On the two trunk layers it kept global routing from converging, and the router drops it on crowded nets anyway, so the routing stage takes it off every clock net. The measured spread is in the README and ``runs/``.
 

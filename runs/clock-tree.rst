@@ -1,5 +1,5 @@
-Clock tree rebuild (trials e1 to e13)
-=====================================
+Clock tree rebuild (release 1.2)
+================================
 
 Release 1.1 spent 29.50 mW of its 72.75 mW standard-cell load power in the clock group (project power check, typical corner, workload activity) and 2.76 of its 3.10 mW idle figure. The sign-off command gave ``clock_power_mw`` 26.27 and ``clock_latency_ns`` 4.22, the mean ``ctl_clk`` arrival at the slow corner. The final netlist of signoff-14 had 2,762 ``sg13g2_buf_16`` in the tree, and each root gate drove its trunk through 5 to 11 of them in series, chosen to give back the arrival that the tree builder first gave its subtree.
 
@@ -241,3 +241,103 @@ The step now moves an antenna diode on a trunk net clear of the links like a tru
     route: 0 trunk nets with wire off Metal4 and Metal5
 
 The route ended in its fifth iteration, against more than 55 in signoff-18.
+
+f1 then ran the rest of the ECO stage and the final stage with the committed scripts at 4 threads, and ``signoff run --only slack,clocks,electrical,power,goals`` on its final database, to see the later rounds before the clean run reached them. Its database is not a clean build, since its first round moved the diodes after the antenna rounds rather than before the trunk pass. The rounds read, on the extraction before each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extraction
+     - Setup slow (ns)
+     - Hold fast (ns)
+     - Mean slow, core / ctl (ns)
+     - Core spread slow / fast (ns)
+   * - before the second round
+     - +0.079
+     - -0.051 (8 endpoints)
+     - 2.828 / 2.739
+     - 0.492 / 0.244
+   * - before the third round
+     - +0.083
+     - +0.035
+     - 2.820 / 2.739
+     - 0.508 / 0.244
+   * - final
+     - +0.083
+     - +0.035
+     - 2.820 / 2.739
+     - 0.508 / 0.244
+
+The five sign-off checks that ran passed, and the two clock goals passed on their figures, ``clock_power_mw`` 10.725 (at most 18) and ``clock_latency_ns`` 2.8208 (at most 3), with setup +0.286 ns, hold +0.063 ns and a clock slew of 131 ps. ``goals`` still failed as a check, since the two older goals need figures from checks that this run left out.
+
+Clean run signoff-19 (d147597, stopped)
+---------------------------------------
+
+Signoff-19 ran ``make signoff THREADS=8`` from a fresh clone of d147597 and repeated signoff-18 through the extraction before the first ECO round, figure for figure. In that round the trunk pin step now moved 50 cells clear of the links, against 47 in signoff-18, and the trunk pass routed every trunk net on the trunk layers::
+
+    eco: 410 buffers in front of early clock clusters, 1100 trunk nets
+    route: 50 of 2670 trunk cells moved clear of the Metal4 supply links
+    route: 1100 trunk nets routed alone with 0 violations
+    route: 1 trunk nets below Metal4: clknet_4_7_0_clk_tile_regs
+    route: 0 routing violations after the trunk nets below the trunk layers were routed again
+
+We stopped it there, 53 minutes in, to give its cores to signoff-20. Its pending list still held the two goal rows, and the sign-off command fails a pending row under which nothing fails (``nothing fails under the pending row ...: remove the row``, seen with a test row on release 1.1's build), so with the goals met its verdict could not have been SIGNOFF PASS.
+
+Clean run signoff-20 (140bd24, signed off)
+------------------------------------------
+
+Signoff-20 ran ``make signoff THREADS=8`` from a fresh clone of 140bd24 with an empty ``build/`` and an empty pending list. It repeated signoff-19 through the first ECO round, and its trunk pass again routed all 1,100 trunk nets on the trunk layers alone. In that round the trunk pin step moved the three diodes of ``clknet_4_6_0_clk_tile_regs`` within reach of the link (``ANTENNA_206``, ``ANTENNA_208``, ``ANTENNA_209``, read from the round's database against signoff-18's). The routed antenna rounds moved no diode. The rounds read, on the extraction before each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extraction
+     - Setup slow (ns)
+     - Hold fast (ns)
+     - Mean slow, core / ctl (ns)
+     - Core spread slow (ns)
+   * - before the second round
+     - +0.072
+     - -0.051 (7 endpoints)
+     - 2.829 / 2.742
+     - 0.505
+   * - final (flow timing)
+     - +0.077
+     - +0.039
+     - 2.821 / 2.741
+     - 0.523
+
+The sign-off run ended in SIGNOFF PASS (29 passed) and all five project checks passed. Its clock figures against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (signoff-14)
+     - Release 1.2 (signoff-20)
+   * - ``clock_power_mw`` (sign-off, goal at most 18.0)
+     - 26.27
+     - 10.72
+   * - ``clock_latency_ns`` (sign-off, slow, goal at most 3.0)
+     - 4.22
+     - 2.82
+   * - Clock group, workload, typical (project power check)
+     - 29.50 mW of 72.75 mW
+     - 12.12 mW of 54.97 mW (22%)
+   * - Clock group, idle, typical (project power check)
+     - 2.76 mW of 3.10 mW
+     - 0.67 mW of 1.00 mW
+   * - Core spread, slow / fast (skew check)
+     - 0.509 / 0.251 ns
+     - 0.523 / 0.251 ns
+   * - Clock net drivers ``sg13g2_buf_16`` / ``buf_8`` / ``buf_4``, final database
+     - 2,726 / 7 / 24
+     - 6 / 1,591 / 922
+   * - Standard-cell area (um2)
+     - 1,148,876
+     - 1,066,352
+   * - Worst setup, func, slow
+     - +0.333 ns, ``tile_tready`` to the enable of ``_092779_``
+     - +0.354 ns, ``tile_tready`` to the enable of ``_092767_``
+
+The driver counts come from a short script of ours that reads the clock nets of each final database and counts the master that drives each one; the 142 clock gates (``sg13g2_slgcp_1``) are the same in both. The worst setup path is still the port path into an inferred clock gate, 21 ps better than in release 1.1, followed by ``u_carrier.entry_phase[3]`` to ``u_carrier.mult_cos[12]`` at +0.382 ns. The core spread is 14 ps wider than release 1.1's and inside the 0.55 ns aim. ``ctl_clk`` spreads over 0.393 ns at the slow corner against 0.278 ns, since the rebuilt tree puts no latency buffers into it. The skew target covers the core domain alone, and every crossing passes the sign-off timing. Hold at the fast corner is +0.066 ns against +0.069 ns.

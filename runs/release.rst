@@ -1,6 +1,110 @@
 Releases
 ========
 
+Release 1.2 (runs signoff-20 and release-3)
+-------------------------------------------
+
+Release 1.2 is the build of commit 140bd24, which signoff-20 signed off. Its RTL and constraints are those of release 1.1. The flow rebuilds the clock tree with sized buffers, a repeater every 300 um and balance by construction, adds the first ECO round's steps that trim the ``ctl_clk`` root chain and delay early clock clusters, and moves antenna diodes on trunk nets clear of the Metal4 supply links (``clock-tree.rst``). The two clock goals of the release, ``clock_power_mw`` at most 18.0 and ``clock_latency_ns`` at most 3.0, stand in ``signoff/fdmd.toml``.
+
+The release commit changes only documents and run records relative to 140bd24. At the release commit, ``git diff --stat 140bd24`` lists these files:
+
+- ``README.md``
+- ``doc/design_review.rst``
+- ``doc/integration.rst``
+- ``doc/plan.rst``
+- ``runs/clock-tree.rst``
+- ``runs/final.png``
+- ``runs/release.rst``
+- ``runs/runs.rst``
+- ``runs/signoff.csv``
+
+Of these, only ``runs/signoff.csv`` is read by the sign-off command, in the record check of a release run. It holds the 14 figures that signoff-20 recorded.
+
+Clean run signoff-20
+~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=8`` from a fresh clone at 140bd24, with an empty ``build/`` and an empty ``signoff/pending``, took 2 hours 42 minutes and ended with exit 0::
+
+    SIGNOFF PASS fdmd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    check-rules: PASS 0 violations (trunk 0, padding 0, reserved tracks 0) on routed build/pnr/6_final.odb
+    check-skew: PASS core_clk spread slow 0.523 ns (flops alone 0.523 ns, ctl_clk 0.393 ns), fast 0.251 ns (flops alone 0.244 ns, ctl_clk 0.144 ns) against 0.6 ns on build/pnr/6_final.odb
+    check-power: PASS idle 1.0024 mW is 1.8% of sustained load 54.9650 mW (limit 15%), standard cells at the typical corner, build/pnr/6_final.odb
+    check-scan: PASS 8 chains shift on their own clocks, lengths 977 976 977 977 977 976 978 439 (chain 7 on ctl_clk), 7277 of 7277 scan flops, build/pnr/6_final.odb
+    check-xprop: PASS 2000 core edges checked after both resets, 0 with an unknown control output, build/synth/fdmd.v
+
+The goals check passed both clock goals, with ``clock_power_mw`` 10.72 and ``clock_latency_ns`` 2.82. ``make views`` wrote the whole hand-off set, the standalone SDCs reproduced the mode SDCs' worst slack, and the abstract passed its reserved-track read-back. The DRC of this run included the kit's extra rules (862 rules, 0 violations).
+
+Release run release-3
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/fdmd.toml --release`` on the results of signoff-20, with its output in ``build/signoff/fdmd-release``, took 20 minutes and ended with exit 0::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS fdmd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check compared the run's figures with those that signoff-20 had recorded in ``runs/signoff.csv``, and passed. ``frozen``, ``rebuilt``, ``levels`` and ``faults`` had nothing to judge, for the same reasons as in release-1. The DRC ran 590 rules, without the kit's extra rules and without the density check, since the release has over 10,000 cells. The SRAMs are black boxes to DRC and LVS. Equivalence was proved with ``scan_en`` and ``test_mode`` at 0, with 132 of 25,040 compare points resting on 20,000 random cycles. Five mutants survive (6, 7, 23, 90 and 99, ``mutants.rst``).
+
+Against release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (signoff-14)
+     - Release 1.2 (signoff-20)
+   * - Verdicts, clean run / release run
+     - SIGNOFF PASS (29) / SIGNOFF PASS (30)
+     - SIGNOFF PASS (29) / SIGNOFF PASS (30)
+   * - Setup, func, slow / typical / fast (ns)
+     - +0.333 / +1.757 / +2.564
+     - +0.354 / +1.806 / +2.618
+   * - Hold, func, slow / typical / fast (ns)
+     - +0.251 / +0.137 / +0.069
+     - +0.180 / +0.137 / +0.066
+   * - Setup and hold, shift, slow / fast (ns)
+     - +1.783 / +6.235 and +0.251 / +0.069
+     - +1.649 / +6.194 and +0.180 / +0.066
+   * - Skew, core_clk, slow / fast (ns, own check)
+     - 0.509 / 0.251
+     - 0.523 / 0.251
+   * - Spread, ctl_clk, slow / fast (ns, own check)
+     - 0.278 / 0.143
+     - 0.393 / 0.144
+   * - Insertion delay, core_clk, slow and fast (ns)
+     - 3.977 to 4.486 and 1.808 to 2.059
+     - 2.708 to 3.231 and 1.088 to 1.339
+   * - Insertion delay, ctl_clk, slow and fast (ns)
+     - 4.093 to 4.371 and 1.721 to 1.863
+     - 2.485 to 2.878 and 1.029 to 1.172
+   * - Mean insertion delay, core_clk / ctl_clk, slow and fast (ns)
+     - 4.195 / 4.220 and 1.905 / 1.778
+     - 2.822 / 2.741 and 1.166 / 1.121
+   * - ``clock_power_mw`` / ``clock_latency_ns`` (sign-off)
+     - 26.27 / 4.22
+     - 10.72 / 2.82
+   * - IR drop, VSS / VDD
+     - 0.512% / 0.45%
+     - 0.203% / 0.199%
+   * - Idle power, typical / slow (standard cells)
+     - 4.27% (3.10 of 72.75 mW) / 4.22% (2.53 of 60.00 mW)
+     - 1.82% (1.00 of 54.97 mW) / 1.87% (0.86 of 45.95 mW)
+   * - Standard-cell area (um2)
+     - 1,148,876
+     - 1,066,352
+   * - Rule check
+     - 0 violations
+     - 0 violations
+
+Insertion delays are on the sign-off parasitics. The ranges come from the skew check, and the mean from the sign-off timing. The IR drop fell with the load power (54.97 against 72.75 mW at the typical corner), and the clock group accounts for 17.38 mW of that fall. Hold in the slow corner fell from +0.251 to +0.180 ns on a different path and is not near its limit.
+
+Left open at release 1.2:
+
+- The route of nets of a cell moved by an antenna round's legalization (design review C8) has never acted, since no cell has moved in any run. The step that moves a routed antenna round's diodes clear of the supply links has not acted either, since no diode that such a round added sat near a link in signoff-20. Only the first round's trunk pin step has moved diodes, three of them in signoff-20.
+- The fix of the stray congestion report rests on signoff-13 alone (``trunks.rst``).
+- The five surviving mutants are explained in ``mutants.rst`` but not killed by a test.
+
 Release 1.1 (runs signoff-14 and release-2)
 -------------------------------------------
 

@@ -377,3 +377,33 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      - 4 routing violations on two trunk nets routed again on Metal4 and Metal5
      -
      - ``clock-tree.rst``
+   * - clock tree f1
+     - trial of d147597's diode step on signoff-18's database after its first round's antenna rounds, then the rest of the ECO and final stages at 4 threads
+     - final database
+     - +0.286 (sign-off timing)
+     - 0
+     - +0.063 fast (sign-off timing)
+     - 0
+     - 0 routing violations in the trunk reroute that failed signoff-18
+     -
+     - ``clock-tree.rst``
+   * - signoff-19
+     - d147597 (``make signoff`` from a clean checkout, stopped after the first ECO round to free its cores)
+     - first ECO round
+     - +0.103 on the extraction before the round
+     - 0
+     - -0.065 fast before the round
+     - 0
+     - 0 routing violations; 1,100 trunk nets routed on the trunk layers alone
+     -
+     - ``clock-tree.rst``
+   * - signoff-20
+     - 140bd24 (``make signoff`` from a clean checkout; release 1.2)
+     - sign-off, SIGNOFF PASS
+     - +0.354
+     - 0
+     - +0.066 fast
+     - 0
+     - 0 (862 rules)
+     - 1,066,352
+     - ``clock-tree.rst``, ``release.rst``, ``signoff.csv``

@@ -4,45 +4,55 @@
 
 ![Routed layout](runs/final.png)
 
-The picture is the final database of run signoff-14 (`make signoff` from a clean checkout of commit 38f9576): the ten SRAMs in their four rows, the channels between them, the filled rows, and the TopMetal1 straps of the grid in red.
+The picture is the final database of run signoff-20 (`make signoff` from a clean checkout of commit 140bd24): the ten SRAMs in their four rows, the channels between them, the filled rows, and the TopMetal1 straps of the grid in red.
 
 ## Status
 
-The signed-off design is release 1.1, commit 38f9576, by run signoff-14, a `make signoff` at 8 threads from a clean checkout of that commit with an empty `build/`. It ended in SIGNOFF PASS (29 checks passed) with all five project checks passing, and `signoff run --release` on its results passed as well (30 checks). Every figure in the table below comes from signoff-14. The RTL is frozen as of commit f367369, and with it the outline.
+The signed-off design is release 1.2, commit 140bd24, by run signoff-20, a `make signoff` at 8 threads from a clean checkout of that commit with an empty `build/`. It ended in SIGNOFF PASS (29 checks passed) with all five project checks passing, and `signoff run --release` on its results passed as well (30 checks). Every figure in the table below comes from signoff-20. The RTL is frozen as of commit f367369, and with it the outline.
 
-The main branch now carries a rebuilt clock tree for release 1.2 (sized buffers, a repeater every 300 um, balance by construction, `runs/clock-tree.rst`), and it is **not signed off**. On the tree database it cuts the clock group from 29.7 to 11.4 mW and the mean insertion delay at the slow corner from 4.02 to 2.70 ns, but its clean run signoff-18 (5a9b0c6) did not finish. After the first ECO round's antenna rounds, the stage that routes trunk nets again on Metal4 and Metal5 held 4 routing violations on two nets of the tile gate's free registers. `signoff/pending` lists the two new clock goals, which no routed database has been judged against yet, and that flow failure. Release 1.1 stays buildable from its commit.
+Release 1.2 rebuilt the clock tree with sized buffers, a repeater every 300 um and balance by construction (`runs/clock-tree.rst`). Against release 1.1 (signoff-14):
+
+| Clock figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| `clock_power_mw` (sign-off, goal at most 18.0) | 26.27 | 10.72 |
+| `clock_latency_ns` (sign-off, slow corner, goal at most 3.0) | 4.22 | 2.82 |
+| Clock group, workload, typical (project power check) | 29.50 mW of 72.75 mW | 12.12 mW of 54.97 mW (22%) |
+| Clock group, idle, typical (project power check) | 2.76 mW of 3.10 mW | 0.67 mW of 1.00 mW |
+| Core-domain skew, slow / fast | 0.509 / 0.251 ns | 0.523 / 0.251 ns |
+| Clock net drivers `sg13g2_buf_16` / `buf_8` / `buf_4` | 2,726 / 7 / 24 | 6 / 1,591 / 922 |
+
+Release 1.1 (38f9576, signoff-14) stays buildable from its commit.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | `cycles_per_line` at most 256 | 256 | signoff-14 (bench `test=workload`) |
-| Bench, coverage, mutants | every run passes, 90% of lines and branches, 85% of mutants and 70% of control mutants | 15 of 15 items; 100% of lines, 99.3% of branches; 90% of mutants (27 of 30) and of control mutants (18 of 20) | signoff-14 |
-| Cell count | about 32,000 cells planned | 49,471 cells without buffers and ties (the specification's planned size is corrected to 49,500); 68,644 standard cells placed, fill aside | signoff-14 |
-| Cell area | no target | 1,148,876 um2 of standard cells, fill aside (SRAMs 1,243,849 um2) | signoff-14 |
-| Setup, `func`, 8.51 ns | slack >= 0 | +0.333 ns slow, +1.757 ns typical, +2.564 ns fast | signoff-14 |
-| Hold, `func` | slack >= 0 | +0.251 ns slow, +0.137 ns typical, +0.069 ns fast | signoff-14 |
-| Setup, `shift`, 20 MHz | slack >= 0 | +1.783 ns slow, +4.667 ns typical, +6.235 ns fast | signoff-14 |
-| Hold, `shift` | slack >= 0 | +0.251 ns slow, +0.137 ns typical, +0.069 ns fast | signoff-14 |
-| Core-domain skew | 0.6 ns (0.55 ns aimed at) | `core_clk` 0.509 ns slow, 0.251 ns fast; `ctl_clk` 0.278 ns slow, 0.143 ns fast (own check on the sign-off parasitics) | signoff-14 |
-| Clock insertion delay, slow | no target | `core_clk` mean 4.195 ns, 3.977 to 4.486 ns; `ctl_clk` mean 4.220 ns, 4.093 to 4.371 ns | signoff-14 |
-| Clock insertion delay, fast | no target | `core_clk` mean 1.905 ns, 1.808 to 2.059 ns; `ctl_clk` mean 1.778 ns, 1.721 to 1.863 ns | signoff-14 |
-| Clock power and insertion delay (goals of release 1.2) | `clock_power_mw` at most 18.0, `clock_latency_ns` at most 3.0 | 26.27 mW and 4.22 ns (not met by release 1.1; the rebuilt tree is not yet judged) | signoff-14 |
-| IR drop | 3% per rail | VSS 0.512% (6.14 mV), VDD 0.45% (5.37 mV), static, fed at the TopMetal1 pins | signoff-14 |
-| Idle and load power, typical | idle at most 15% of load | 3.10 mW idle, 72.75 mW load, 4.27% (standard cells) | signoff-14 |
-| Idle and load power, slow | none (the limit is at the typical corner) | 2.53 mW idle, 60.00 mW load, 4.22% (standard cells) | signoff-14 |
-| Outline | 1.6:1, die at most 4,357,000 um2 | core 2600.64 x 1625.40 um (1.6000:1), die 2631.36 x 1655.64 um (4,356,585 um2) | signoff-14 |
-| Utilization | 52% at the start | 51.93% in the floorplan report (cells of the floorplanned netlist and SRAMs over the core); 56.6% in the sign-off placement figures (routed database, fill aside, with the buffers, clock tree and repair cells added after the floorplan) | signoff-14 |
-| Manufacturability rules | zero violations on the routed database | 0 (trunks 0, padding 0 of 10,254 listed cells, reserved tracks 0 of 986) | signoff-14 |
-| Electrical | no slew, capacitance or fanout violation | none, both modes at all three corners | signoff-14 |
-| DRC | clean | 0 violations over 862 rules, SRAMs as black boxes, density not checked | signoff-14 |
-| LVS | clean | clean, 231,283 instances and 69,091 nets compared, SRAMs as black boxes | signoff-14 |
-| Antennas and routing | clean | 0 nets over an antenna rule, 0 router violations, 0 of 68,774 signal nets open | signoff-14 |
+| Throughput | `cycles_per_line` at most 256 | 256 | signoff-20 (bench `test=workload`) |
+| Bench, coverage, mutants | every run passes, 90% of lines and branches, 85% of mutants and 70% of control mutants | 15 of 15 items; 100% of lines, 99.3% of branches; 90% of mutants (27 of 30) and of control mutants (18 of 20) | signoff-20 |
+| Cell count | about 32,000 cells planned | 49,471 cells without buffers and ties (the specification's planned size is corrected to 49,500); 67,741 standard cells placed, fill aside | signoff-20 |
+| Cell area | no target | 1,066,352 um2 of standard cells, fill aside (SRAMs 1,243,849 um2) | signoff-20 |
+| Setup, `func`, 8.51 ns | slack >= 0 | +0.354 ns slow, +1.806 ns typical, +2.618 ns fast | signoff-20 |
+| Hold, `func` | slack >= 0 | +0.180 ns slow, +0.137 ns typical, +0.066 ns fast | signoff-20 |
+| Setup, `shift`, 20 MHz | slack >= 0 | +1.649 ns slow, +4.587 ns typical, +6.194 ns fast | signoff-20 |
+| Hold, `shift` | slack >= 0 | +0.180 ns slow, +0.137 ns typical, +0.066 ns fast | signoff-20 |
+| Core-domain skew | 0.6 ns (0.55 ns aimed at) | `core_clk` 0.523 ns slow, 0.251 ns fast; `ctl_clk` 0.393 ns slow, 0.144 ns fast (own check on the sign-off parasitics) | signoff-20 |
+| Clock insertion delay, slow | no target | `core_clk` mean 2.822 ns, 2.708 to 3.231 ns; `ctl_clk` mean 2.741 ns, 2.485 to 2.878 ns | signoff-20 |
+| Clock insertion delay, fast | no target | `core_clk` mean 1.166 ns, 1.088 to 1.339 ns; `ctl_clk` mean 1.121 ns, 1.029 to 1.172 ns | signoff-20 |
+| Clock power and insertion delay (goals of release 1.2) | `clock_power_mw` at most 18.0, `clock_latency_ns` at most 3.0 | 10.72 mW and 2.82 ns | signoff-20 |
+| IR drop | 3% per rail | VSS 0.203% (2.44 mV), VDD 0.199% (2.39 mV), static, fed at the TopMetal1 pins | signoff-20 |
+| Idle and load power, typical | idle at most 15% of load | 1.00 mW idle, 54.97 mW load, 1.82% (standard cells) | signoff-20 |
+| Idle and load power, slow | none (the limit is at the typical corner) | 0.86 mW idle, 45.95 mW load, 1.87% (standard cells) | signoff-20 |
+| Outline | 1.6:1, die at most 4,357,000 um2 | core 2600.64 x 1625.40 um (1.6000:1), die 2631.36 x 1655.64 um (4,356,585 um2) | signoff-20 |
+| Utilization | 52% at the start | 51.93% in the floorplan report (cells of the floorplanned netlist and SRAMs over the core); 54.7% in the sign-off placement figures (routed database, fill aside, with the buffers, clock tree and repair cells added after the floorplan) | signoff-20 |
+| Manufacturability rules | zero violations on the routed database | 0 (trunks 0, padding 0 of 10,254 listed cells, reserved tracks 0 of 986) | signoff-20 |
+| Electrical | no slew, capacitance or fanout violation | none, both modes at all three corners | signoff-20 |
+| DRC | clean | 0 violations over 862 rules, SRAMs as black boxes, density not checked | signoff-20 |
+| LVS | clean | clean, 237,325 instances and 68,236 nets compared, SRAMs as black boxes | signoff-20 |
+| Antennas and routing | clean | 0 nets over an antenna rule, 0 router violations, 0 of 68,234 signal nets open | signoff-20 |
 
 The insertion delay is counted from the clock port. The mean is the sign-off timing's mean over the clock's registers, and the range is the earliest and latest register or SRAM clock pin in our skew check, both on the sign-off parasitics. Flat timing across levels is the block's own timing, since the block is one level.
 
 Open items:
 
-- Release 1.2 is open: the rebuilt clock tree has not been routed through the ECO rounds, and `clock_power_mw` (goal 18.0 mW) and `clock_latency_ns` (goal 3.0 ns) have not been judged on it (`signoff/pending`, `runs/clock-tree.rst`).
-- The step that routes again the nets of a cell moved by an antenna round's legalization (design review C8) has never acted, since no cell moved in any antenna round of any run, signoff-14 included.
+- The step that routes again the nets of a cell moved by an antenna round's legalization (design review C8) has never acted, since no cell moved in any antenna round of any run, signoff-20 included. Nor has the step that moves the diodes of a routed antenna round clear of the supply links, since no diode it added sat near one in signoff-20.
 - The fix of the stray congestion report file rests on one run (`runs/trunks.rst`).
 - Five mutants survive (6, 7 and 23 of all mutants, 90 and 99 of the control mutants). `runs/mutants.rst` gives the reason for each, and no test was added for them.
 
@@ -50,10 +60,11 @@ Open items:
 
 | Version | Built commit | Clean run | Verdict |
 |---|---|---|---|
+| 1.2 | 140bd24 | signoff-20, `make signoff THREADS=8` | SIGNOFF PASS (29 passed), every project check passing; `signoff run --release`: SIGNOFF PASS (30 passed) |
 | 1.1 | 38f9576 | signoff-14, `make signoff THREADS=8` | SIGNOFF PASS (29 passed), every project check passing; `signoff run --release`: SIGNOFF PASS (30 passed) |
 | 1.0 | ece7527 | signoff-10, `make signoff THREADS=8` | SIGNOFF PASS (29 passed), every project check passing; `signoff run --release`: SIGNOFF PASS (30 passed) |
 
-Release 1.1 is the build of 38f9576. The release commit differs from 38f9576 only in documents and run records, which `runs/release.rst` lists. The release's hand-off views were built by `make views` within signoff-14, and the integration notes (Hand-off views) give their file sizes and figures. The open items above are open in release 1.1. Release 1.0 stays as recorded in `runs/release.rst`.
+Release 1.2 is the build of 140bd24. The release commit differs from 140bd24 only in documents and run records, which `runs/release.rst` lists. The release's hand-off views were built by `make views` within signoff-20, and the integration notes (Hand-off views) give their file sizes and figures. The open items above are open in release 1.2. Releases 1.1 and 1.0 stay as recorded in `runs/release.rst`.
 
 ## Tools
 
@@ -68,7 +79,7 @@ The build needs the installed `signoff` command, which is the project's sign-off
 | `make place` | Floorplan, power grid, scan replacement, placement and scan stitching to `build/pnr/3_place.odb` |
 | `make cts`, `make route`, `make eco` | Clock tree to `build/pnr/4_cts.odb`; global route and repair (stops when setup at global route is worse than -0.3 ns), then the trunk nets alone on Metal4 and Metal5, then every other net with the trunk wires fixed, then the antenna rounds, then any trunk net that they left below Metal4 again on Metal4 and Metal5 alone, then fill; the ECO stage on the routed database in three rounds: the first (late clock branches, the `ctl_clk` root chain against `core_clk`, slew and capacitance, setup, hold, antennas, buffers in front of early clock clusters, port pins) routes the block again with the same two-pass detailed route, and the second and third each repair what the extraction of the route before them shows (outputs near their capacitance limit, setup, hold, with delay cells at the pins that hold repair leaves) and route only the nets that they changed |
 | `make gds`, `make views` | The final database, DEF, netlist and SPEF, the GDS, and the hand-off set in `build/pnr/views` (database, GDS, netlists, SPEF per corner, standalone mode SDCs, abstract LEF with the reserved Metal5 tracks open, Liberty per corner, rule-check and power reports; `doc/integration.rst`) |
-| `make signoff` | The whole build to GDS, the full sign-off run with `--record`, the project's checks and the hand-off views; every part runs and any failure fails the target (about two hours at 8 threads) |
+| `make signoff` | The whole build to GDS, the full sign-off run with `--record`, the project's checks and the hand-off views; every part runs and any failure fails the target (about two hours and three quarters at 8 threads) |
 | `make checks` | The project's own checks: manufacturability rules, skew, idle power ratio, scan shift, four-state simulation (`tests/signoff/README.rst`) |
 | `python3 model/gen_cases.py` | Regenerates the bench cases in `tests/cases/` from the reference model |
 
