@@ -360,3 +360,67 @@ The Spare cells section of the specification was reviewed by one engineer who ha
      - low
      - The rows are centred on the anchor, the clearance holds for the whole cluster, and clusters keep 50 um from the root clock gates.
      - Placement stage; picture of the clusters in ``runs/spares.rst``
+
+Run end interrupt
+-----------------
+
+The ``RUN_END`` interrupt of release 1.4 (bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE``) was reviewed by one engineer who had no part in it and worked from the requirements, the specification and the RTL change, with short simulations of their own. There were two rounds. The first was on a first design that sampled ``RUNNING`` as a level on ``ctl_clk`` and gave rows E1 to E4. The second was on the toggle design as built and gave rows G1 to G6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - E1
+     - With ``RUNNING`` sampled as a level on ``ctl_clk``, a run end is lost when its copy is low for one core cycle between two ``ctl_clk`` edges, as when ``ACQ_EN`` is set again during the flush and the next start comes in the cycle after it ends.
+     - medium
+     - The run end crosses as a toggle like the other core events. ``run_toggle`` on ``core_clk`` flips when ``RUNNING`` has fallen with ``core_rst_n_sync`` high, and the control domain compares it with its copy ``run_seen``.
+     - ``test=run_end`` (two single-cycle lows of ``RUNNING``, one between and one across ``ctl_clk`` edges), check bench RUN_END rule
+   * - E2
+     - A short ``ctl_rst_n`` followed at once by a new enable does not end the run, since the core judges a disable only at a frame end, while the specification said the run ends at the next line end.
+     - low
+     - The run ends at the first frame end at which the core sees ``ACQ_EN`` at 0, and goes on if ``ACQ_EN`` is set again before then.
+     - ``test=ctl_reset``, ``test=run_end`` (control reset in a run)
+   * - E3
+     - In the first design a fall of ``RUNNING`` caused by a core reset set ``RUN_END`` when the reset reached ``running`` more than about one core period after ``core_rst_n_sync``, because the mask relied on ``core_clr_n`` being low already.
+     - low
+     - The toggle design masks with ``core_rst_n_sync`` where the run end is made.
+     - As G2
+   * - E4
+     - The collision rows and reset cases could not be checked at the ports, since neither the edge at which a register write takes effect, nor the first edge after ``ctl_rst_n``, nor the latency of ``RUN_END`` was given.
+     - low
+     - A register write (0x000 to 0x030) takes effect at the ``ctl_clk`` edge at which ``axil_bvalid`` rises, and the specification gives the edge of ``RUN_END`` from the fall of ``RUNNING``.
+     - ``test=run_end`` (bit 3 cleared at its set edge, eight rounds), ``test=registers``
+   * - G1
+     - ``core_rst_n`` asserting in the core cycle after a normal fall of ``RUNNING`` at edge E drops the run end, while a ``STATUS`` read at E+2 can already show ``RUNNING`` 0 and ``CORE_RESET`` 0. The specification promised every run end while both domains are out of reset.
+     - medium
+     - The specification states that a core reset asserting before E+1 drops the run end, and limits both guarantees to runs whose ``core_rst_n_sync`` stays high through E+1.
+     - Check bench RUN_END rule (``core_rst_n_sync`` high before the edge at which the copy of ``RUNNING`` falls)
+   * - G2
+     - The reset term masks a fall of ``RUNNING`` caused by a core reset only if ``core_rst_n_sync`` reaches its gate before the reset of ``running`` acts, and reset assertion is not timed. An assertion in the setup window of E+1 can leave ``run_toggle`` metastable, and it reaches ``IRQ_STATUS`` bit 3, ``ctl_irq`` and ``run_seen`` with no register between.
+     - medium
+     - The term is taken from the second stage of the core reset synchronizer, ahead of the reset buffer tree, so its lead over the reset pin of ``running`` is structural. The metastability is that of every flop at a reset assertion and is not fixed. The specification leaves the outcome of a run end within one core cycle of a core reset assertion free.
+     - STA of the reset paths on the release 1.4 database (``runs/release.rst``, release 1.4)
+   * - G3
+     - A ``STATUS`` read in the first one or two core cycles after ``core_rst_n`` asserts can show ``RUNNING`` 0 with ``CORE_RESET`` 0, because the copy of ``RUNNING`` falls one core edge after the assertion and ``core_clr_n`` two, and no ``RUN_END`` follows. ``STATUS`` behaves so in release 1.3 too.
+     - low
+     - Stated in the specification.
+     - No test of its own
+   * - G4
+     - The interface row for ``ctl_rst_n`` alone during a run said ``RUN_END`` is set if the flush ends after the reset is released, but ``IRQ_STATUS`` leaves reset only when ``ctl_rst_n_sync`` rises, at the second ``ctl_clk`` edge after ``ctl_rst_n`` rises.
+     - low
+     - The row is given in terms of ``ctl_rst_n_sync``.
+     - Check bench RUN_END rule, which takes the reset of ``IRQ_STATUS`` from ``ctl_rst_n_sync``. No case ends a flush near the release.
+   * - G5
+     - The rule that a register write takes effect at the edge at which ``axil_bvalid`` rises is false for a table high word, which changes the entry before its response.
+     - low
+     - The rule is limited to 0x000 to 0x030, and a table write takes effect in the core before its response.
+     - No test of its own
+   * - G6
+     - That a run goes on if ``ACQ_EN`` is set again before the frame end could not be checked, since no edge rule was given.
+     - low
+     - The specification gives the rule once, in Acquisition. A write that takes effect at ``ctl_clk`` edge C counts for every sample registered at core edge C+2 or later, and the start or flush follows one core edge after the sample.
+     - No test at the edge

@@ -139,6 +139,7 @@ The control port is an AXI4-Lite slave on ``ctl_clk`` with a 12-bit byte address
 - Write address and write data are accepted independently and in either order. A write is performed once both are held, and its response follows. A new write address or write data is not accepted until the response of the previous write has been transferred.
 - A read is accepted when no read is in progress, and its data follows. A new read is not accepted until the previous read data has been transferred.
 - A read and a write may be in progress together. When they reach the same register in the same cycle, the read returns the value from before the write.
+- A write of a register at 0x000 to 0x030 takes effect at the ``ctl_clk`` edge at which ``axil_bvalid`` rises for it. A write of a table high word changes the entry in the core before its response (Table access).
 - A write whose ``axil_wstrb`` is not 4'b1111 changes nothing and gets SLVERR.
 - An address that names no register gets SLVERR, and a read of it returns 0.
 - While ``ctl_rst_n`` is asserted, ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are low. The port accepts its first transfer no earlier than the second ``ctl_clk`` edge after ``ctl_rst_n`` rises.
@@ -201,12 +202,12 @@ Registers
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - Bit 0 ``EVENT``: an event opened. Bit 1 ``TILE``: a tile closed. Bit 2 ``DROP``: an event line was dropped. Writing 1 clears a bit. A bit that is set and cleared in the same cycle stays set.
+     - Bit 0 ``EVENT``: an event opened. Bit 1 ``TILE``: a tile closed. Bit 2 ``DROP``: an event line was dropped. Bit 3 ``RUN_END``: a run and its flush ended (``STATUS.RUNNING`` fell, see the specification, Acquisition). Bits 31:4 read 0. Writing 1 clears a bit. A bit that is set and cleared in the same cycle stays set.
    * - 0x024
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - Bits 2:0 enable the bits of ``IRQ_STATUS``. ``ctl_irq`` is high while any enabled bit is set.
+     - Bits 3:0 enable the bits of ``IRQ_STATUS``. Bits 31:4 read 0. ``ctl_irq`` is high while any enabled bit is set. It is a flop and changes at the same ``ctl_clk`` edge as the bit or the enable that changes it.
    * - 0x028
      - ``EVENT_COUNT``
      - RO
@@ -233,7 +234,11 @@ Registers
      - undefined
      - Bits 63:32 of table entry e. A write stores {this word, staged low word} into entry e as one 64-bit write. A read returns bits 63:32 of the entry.
 
+Release 1.4 adds ``RUN_END``, bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE``.
+
 The counters and ``IRQ_STATUS`` count core events that happen while both domains are out of reset. A core reset records nothing. The counters are cleared only by ``ctl_rst_n``.
+
+A run end crosses from the core as a toggle, like the other core events, and sets ``RUN_END`` at the ``ctl_clk`` edge given in the specification, Acquisition. Every run end is recorded, however short the low time of ``RUNNING`` before the next start, and once a ``STATUS`` read has returned ``RUNNING`` at 0 after a run, ``RUN_END`` reads 1 until firmware clears it. Both hold only while both domains are out of reset and ``core_rst_n_sync`` stays high through the core edge after ``RUNNING`` falls. A core reset that asserts before that edge drops the run end, and the outcome of a run end within one core cycle of a core reset assertion is free. A fall of ``RUNNING`` that a core reset causes sets nothing. What each reset alone does to a run end is in the specification, Clocks and resets.
 
 Table access
 ------------
@@ -260,6 +265,10 @@ Requests that can meet
      - The write goes first.
    * - ``IRQ_STATUS`` bit set by the core and cleared by firmware in the same cycle
      - The bit stays set.
+   * - Write of 1 to ``IRQ_STATUS`` bit 3 that takes effect (``axil_bvalid`` rises) at the ``ctl_clk`` edge at which ``RUN_END`` sets
+     - The bit stays set.
+   * - Write to ``IRQ_ENABLE`` that takes effect at the ``ctl_clk`` edge at which ``RUN_END`` sets
+     - The new enable and the new bit act together. ``ctl_irq`` rises at that edge if the write sets bit 3 of ``IRQ_ENABLE``. If it clears bit 3, ``ctl_irq`` follows the other enabled bits.
    * - Register write of ``LINE_CFG`` during acquisition
      - Taken at the start of the first frame with no event open. A tile never mixes configurations.
    * - Threshold write during acquisition
@@ -269,10 +278,18 @@ Requests that can meet
    * - A line starts while both tiles are closed or in readout
      - The line is not stored. If it is an event line it is counted in ``DROP_COUNT``.
    * - ``CTRL.ACQ_EN`` cleared during a line
-     - The run ends at the end of that line, and the line is processed.
+     - The run ends at the first frame end at which the core sees ``CTRL.ACQ_EN`` at 0, by the edge rule in the specification, Acquisition, and every line up to it is processed. The flush follows, and ``RUN_END`` is set when it ends, once for the run. If a write sets ``CTRL.ACQ_EN`` again in time for sample 63 of that frame by the same rule, the run goes on and no run end is recorded.
+   * - ``CTRL.ACQ_EN`` set again after the run has ended and before its flush ends
+     - The flush is not shortened. ``RUNNING`` falls at its end and ``RUN_END`` is set. A new run starts at the first sample after the flush whose ``cycle_count`` is 0 to 3, which can be in the next core cycle, and ``RUN_END`` is set even then.
    * - ``smp_valid`` stops during a line
      - The partial line is discarded, the open event ends with the tile marked aborted.
+   * - ``smp_valid`` stops while ``CTRL.ACQ_EN`` stays 1
+     - The run ends by stop and flushes, and ``RUN_END`` is set when the flush ends. When samples resume, a new run starts at the first sample after the flush whose ``cycle_count`` is 0 to 3, and its end sets ``RUN_END`` again. Two run ends before firmware clears the bit read as one.
    * - ``core_rst_n`` alone
      - See the specification, Clocks and resets.
    * - ``ctl_rst_n`` alone
      - See the specification, Clocks and resets.
+   * - ``ctl_rst_n`` alone during a run
+     - ``IRQ_STATUS`` and ``IRQ_ENABLE`` are cleared and ``ctl_irq`` falls. ``CTRL.ACQ_EN`` is cleared, so the run ends at the first frame end at which the core sees ``CTRL.ACQ_EN`` at 0 (specification, Acquisition), unless firmware has set it again in time, and flushes. ``IRQ_STATUS`` leaves reset when ``ctl_rst_n_sync`` rises, at the second ``ctl_clk`` edge after ``ctl_rst_n`` rises. If the edge at which the run end sets ``RUN_END`` comes after that edge, the bit is set, and ``ctl_irq`` stays low unless firmware has set ``IRQ_ENABLE`` bit 3 again. If it comes while ``ctl_rst_n_sync`` is low, nothing is recorded, then or after the release. The exact edges are in the specification, Clocks and resets.
+   * - ``core_rst_n`` during a run or its flush
+     - ``RUNNING`` falls at once and reads 0 while the core domain is in reset. A ``STATUS`` read just after the assertion can return ``RUNNING`` at 0 with ``CORE_RESET`` at 0 (specification, Clocks and resets). ``RUN_END`` is not set, and a run end that has not yet set ``RUN_END`` when the core reset reaches the control domain (``core_clr_n`` falls) is dropped too. The control registers, ``IRQ_STATUS`` and the counters keep their values.

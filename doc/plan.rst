@@ -30,7 +30,8 @@ The two domains exchange only levels and toggles:
 
 - A level from the control domain (a register field) is read by core flops directly. Control registers change only on ``ctl_clk`` edges, so the core sees every change on a timed edge.
 - A command from the control domain is a toggle. The core keeps a copy and acts in the one core cycle in which the toggle differs from the copy, then updates the copy.
-- An event from the core (event opened, tile closed, line dropped, table access done) is a toggle. The control domain compares it with its own copy at each ``ctl_clk`` edge. Core events are at least 256 core cycles apart for each toggle, so none is lost.
+- An event from the core (event opened, tile closed, line dropped, run ended, table access done) is a toggle. The control domain compares it with its own copy at each ``ctl_clk`` edge. Core events are at least 256 core cycles apart for each toggle, so none is lost.
+- A level from the core (``RUNNING``, ``TILE_A_BUSY``, ``TILE_B_BUSY``) is copied into a flop on the free core clock, cleared by ``core_clr_n``, and a ``STATUS`` read takes that copy into its read data at a ``ctl_clk`` edge.
 
 Each domain has two reset signals made from its reset port:
 
@@ -43,8 +44,8 @@ The free-running core counter ``cycle_count`` (8 bits) is cleared by ``core_rst_
 
 What a reset of one domain alone does:
 
-- ``core_rst_n`` alone clears all core state at once. Acquisition stops, both tiles are emptied and their contents are lost, the tile stream drops ``tile_tvalid`` (a tile in progress is cut short), and the event number restarts at 0. The table keeps its contents. In the control domain, ``STATUS.CORE_RESET`` reads 1, every table access completes at once with SLVERR, registers and counters keep their values, and no event, interrupt or count is recorded. After the release, acquisition starts again if ``CTRL.ACQ_EN`` is still set.
-- ``ctl_rst_n`` alone clears the control registers synchronously to their reset values. ``CTRL.ACQ_EN`` falls, so the core stops at the next line end as for any disable, and the open event closes there. Tiles already closed are still read out. The AXI4-Lite port holds its ready and valid outputs low during the reset, and a transfer in progress is abandoned. ``ctl_irq`` falls.
+- ``core_rst_n`` alone clears all core state at once. Acquisition stops, both tiles are emptied and their contents are lost, the tile stream drops ``tile_tvalid`` (a tile in progress is cut short), and the event number restarts at 0. The table keeps its contents. In the control domain, ``STATUS.CORE_RESET`` reads 1, every table access completes at once with SLVERR, registers and counters keep their values, and no event, interrupt or count is recorded. ``RUNNING`` falls at once with ``core_rst_n_sync``, during a run or its flush, and that fall never sets ``RUN_END``, because the core flips the run-end toggle only while ``core_rst_n_sync`` is high. A run end whose toggle flipped just before the reset but that has not yet set ``RUN_END`` when ``core_clr_n`` falls is dropped, as any core event is. A ``STATUS`` read whose data is registered in the first two core cycles after ``core_rst_n`` asserts can return ``RUNNING`` at 0 with ``CORE_RESET`` at 0, because the copy of ``RUNNING`` falls at the first core edge after the assertion and ``core_clr_n`` at the second, and no ``RUN_END`` follows such a read. After the release, acquisition starts again if ``CTRL.ACQ_EN`` is still set, and the end of that run sets ``RUN_END`` as usual.
+- ``ctl_rst_n`` alone clears the control registers synchronously to their reset values. ``CTRL.ACQ_EN`` falls, so the run ends as for any disable, at the first frame end at which the core sees ``CTRL.ACQ_EN`` at 0, and the open event closes there. If firmware has set ``CTRL.ACQ_EN`` again in time for sample 63 of that frame (Acquisition), the run goes on. Tiles already closed are still read out. The AXI4-Lite port holds its ready and valid outputs low during the reset, and a transfer in progress is abandoned. ``IRQ_STATUS``, ``IRQ_ENABLE`` and the counters are reset by ``ctl_rst_n_sync``, and ``ctl_irq`` falls. If the ``ctl_clk`` edge at which a run end sets ``RUN_END`` (Acquisition) comes after the edge at which ``ctl_rst_n_sync`` rises (the second ``ctl_clk`` edge after ``ctl_rst_n`` rises), the bit is set as usual, and ``ctl_irq`` stays low unless firmware has set ``IRQ_ENABLE`` bit 3 again since the reset. If that edge comes while ``ctl_rst_n_sync`` is low, the run end is lost and does not show after the release either, because ``run_seen`` has no reset and follows the toggle throughout.
 
 Data path
 ---------
@@ -115,14 +116,22 @@ Samples are taken only while acquisition runs. Acquisition starts when ``CTRL.AC
 
 A run ends in one of two ways:
 
-- Disable. When the core sees ``CTRL.ACQ_EN`` at 0 at the end of a frame (after its sample 63), the run ends there.
+- Disable. When the core sees ``CTRL.ACQ_EN`` at 0 for sample 63 of a frame, the run ends at the end of that frame.
 - Stop. When no sample arrives for 8 core cycles, the stream has stopped. The partial frame, if any, is discarded.
+
+The core judges ``CTRL.ACQ_EN`` sample by sample. A start is judged on a sample whose ``cycle_count`` is 0 to 3, and a disable on sample 63 of a frame. A change of ``CTRL.ACQ_EN`` at ``ctl_clk`` edge C, by a register write that takes effect there or by the clear of a control reset, counts for the sample registered at core edge C+2 (``smp_valid`` high in the core cycle from C+1 to C+2) and every later one. A sample registered at C+1 or earlier is judged with the old value. The start, or the flush of a disable, begins at the core edge after the sample is registered, so at C+3 at the earliest.
 
 At the end of a run the sample input fills the partial frame with zero samples and then feeds two more frames of zeros, at one sample every four cycles. These flush frames push the last complete frame through the FFT and are not lines. The sample input is then idle, and samples are dropped until the next start. A new run can start only after the flush has ended.
 
 Frames 0 and 1 of a run fill the channelizer's history and are not lines. Frames 2 onwards are lines, numbered from line 0. A frame that is not a line produces no pixels and no table reads. When a frame that is not a line reaches the tile assembly while an event is open, the event ends there (see Events).
 
-The ``RUNNING`` status bit is 1 from the start of a run to the end of its flush.
+The ``RUNNING`` status bit is 1 from the start of a run to the end of its flush. Its copy for the control domain follows one core cycle later, and a ``STATUS`` read returns the copy as it stands at the ``ctl_clk`` edge that registers the read data.
+
+A run end is a core event and crosses as a toggle (Clocks and resets). When ``RUNNING`` falls at core edge E, the core flips ``run_toggle`` at E+1 if ``core_rst_n_sync`` is still high at E+1. ``RUN_END`` in ``IRQ_STATUS`` is set at the first ``ctl_clk`` edge after E+1, at which ``run_toggle`` differs from the control domain's copy ``run_seen``, provided ``core_clr_n`` is high and ``IRQ_STATUS`` is out of reset at that edge. That is the next ``ctl_clk`` edge after the fall (E+2) when E is itself a ``ctl_clk`` edge, and the second one (E+3) otherwise. ``run_seen`` follows ``run_toggle`` at that edge in any case, so a run end that is not recorded there is not recorded later. A ``STATUS`` read that returns ``RUNNING`` at 0 for that run end registers its data at that edge or later, so once firmware has seen ``RUNNING`` low, ``RUN_END`` reads 1 until firmware clears it.
+
+A core reset that asserts before E+1 drops the run end, even though a ``STATUS`` read can already return ``RUNNING`` at 0 (Clocks and resets). Because ``core_rst_n`` asserts asynchronously, the outcome of a run end within one core cycle of a core reset assertion is free, and the run end can be recorded or dropped.
+
+Every run end is recorded, however short the low time of ``RUNNING`` before the next start. That time can be a single core cycle, for example when ``CTRL.ACQ_EN`` is set again during the flush and the next sample in a start slot comes in the cycle after the flush ends. The bit is sticky, so two run ends before firmware clears it read as one. This rule and the rule that ``RUN_END`` reads 1 once firmware has seen ``RUNNING`` low hold only while both domains are out of reset and ``core_rst_n_sync`` stays high through E+1. A reset of either domain can keep a run end from being recorded (Clocks and resets).
 
 Channelizer
 ~~~~~~~~~~~
@@ -319,7 +328,7 @@ Every root gate is also open while the core domain is in reset, so that the sync
 Scan
 ----
 
-Every flop of the function is a scan flop, and the spare flops (Spare cells) are on no chain. There are eight chains, stitched by placement, seven on ``core_clk`` and one on ``ctl_clk``, so no chain changes clock. ``test_mode`` bypasses both reset synchronizers and holds the SRAMs idle. No chain ends on a synchronizer's first stage.
+Every flop of the function is a scan flop. The spare flops (Spare cells) are on no chain, except the four that release 1.4 takes into the function, which are on chains of their clocks. There are eight chains, stitched by placement, seven on ``core_clk`` and one on ``ctl_clk``, so no chain changes clock. ``test_mode`` bypasses both reset synchronizers and holds the SRAMs idle. No chain ends on a synchronizer's first stage.
 
 Units and their boundaries
 --------------------------
@@ -489,7 +498,7 @@ Balance is reached by construction, with delay added low in the tree:
 - Each root gate drives its trunk through its ``sg13g2_buf_16``. The subtrees are then matched to the slowest one by chains between the faster gates and their drivers, so that a chain stops with its gate.
 - Inside each clock, every highest branch whose registers all fit within 0.40 ns below the latest register, and some of which arrive earlier, is delayed at its input by a chain. Such a branch is mostly the subtree of an inferred gate, which stops it when its registers are idle.
 - Every SRAM clock pin is a cluster of its own and arrives about 1 ns early without padding. A chain in front of each early pin brings it to 0.15 ns ahead of the mean register arrival at the slow corner. With 0.13 ns a stage that puts the lead between 0.08 and 0.22 ns, inside the 0.30 ns limit. A lead beyond 0.30 ns, or more than 0.45 ns below the latest register, is taken back by tapping the pin higher up its chain. The lead pays part of the SRAMs' input hold time.
-- The ``ctl_clk`` tree, with 439 registers against 6,851 ``core_clk`` pins, gets a chain at its root that brings its mean arrival to that of ``core_clk`` within half a chain stage, since every crossing between the two domains is timed in one core period. The chain is trimmed again after legalization, and once more on the extraction of the first routed ECO round, because its route through the root cluster can add more delay than the tree's estimate shows.
+- The ``ctl_clk`` tree, with 439 registers against 6,851 ``core_clk`` pins, gets a chain at its root that brings its mean arrival to that of ``core_clk`` within half a chain stage, since every crossing between the two domains is timed in one core period. The chain is trimmed again after legalization, and once more on the extraction of the first routed ECO round, because its route through the root cluster can add more delay than the tree's estimate shows. These counts are those of release 1.3, to which release 1.4 adds three ``ctl_clk`` clock pins and one ``core_clk`` pin (Spare cells).
 
 Metal4, the only upright trunk layer, is blocked over the SRAMs, and the tree builder's wire estimate knows nothing of them. The tile address, enable and read registers of rows 0 and 1 sit in CH0 under the stacks, and a branch that the builder joins to them straight across a stack is routed round it, up to four times its estimated length. After the tree is built we therefore drive every clock load that its driver can reach only across a stack from a buffer in the gap between the T_A and T_B columns, at the height of the loads, so that the estimate follows the route. The branch balance above follows the gap buffers.
 
@@ -556,6 +565,14 @@ Placement. The clusters are made after global placement, when the logic has spre
 Connections. Every spare input is tied to one of its cluster's ties, never to a signal net, and every spare output is left open. A tie drives at most seven inputs, one fewer than the kit's fanout limit of eight, so that a fix can take a constant of either level from the cluster. The high tie takes seven inputs of logic gates, and the low ties take the rest, flops included, so a spare flop has its clock and its reset held low: it sits in reset, Q is 0 and nothing toggles. Its clock pin is on a tie net, so it is no clock tree load, and it is on no scan chain.
 
 Scan. The rule that every flop is a scan flop applies to the flops of the function. A spare flop is a scan flop cell that holds no state of the function, so the scan check counts a flop as spare only when its name is a spare's, its clock and reset are driven by ties and its output is open, and every other scan flop must be on a chain. A spare flop keeps SCD and SCE for the chain: a flop with an enable is made with one of the cluster's multiplexers in front of D (D = enable ? data : Q). A fix that brings a spare flop into use puts it on the nearest chain of its clock, between two flops of that chain, in the same metal change, so that scan stays complete.
+
+Release 1.4 takes four spare flops for ``RUN_END``:
+
+- ``run_toggle`` on the free ``core_clk`` branch, stitched into a ``core_clk`` chain. It has no asynchronous reset, like the other toggles, and is cleared synchronously by ``core_clr_n``.
+- ``run_seen`` on ``ctl_clk``, stitched into the ``ctl_clk`` chain. It has no reset, like the other copies.
+- Bit 3 of ``IRQ_STATUS`` and bit 3 of ``IRQ_ENABLE`` on ``ctl_clk``, stitched into the ``ctl_clk`` chain and reset by ``ctl_rst_n_sync``.
+
+The other spare flops stay on no chain.
 
 Protection. The spares are named ``spare_cNN_CELL_N``, with the cluster number NN. Every spare and every tie net of a cluster is marked dont_touch when the cluster is made, so that no repair sizes, buffers, removes or reuses them. Every spare is given placement status FIRM (FIXED in the DEF) after the first legalization, so that no later legalization moves it, antenna rounds included. The tree builder runs with the spare flops marked, since their clock pins are on tie nets and so are no sinks. The placement stage writes a table of every spare with its cell, place, orientation and pin connections, and the final stage stops when any line of it differs on the final database. The final table is handed over with the views.
 

@@ -1,3 +1,5 @@
+import hashlib
+import re
 import sys
 import time
 from collections import Counter
@@ -16,11 +18,21 @@ REQUIRED = [(1, 0), (5, 0), (6, 0), (14, 0), (31, 0)]  # a placed block always d
 METAL_STACK = {8, 19, 10, 29, 30, 49, 50, 36, 129, 66, 67, 125, 126, 133, 134, 9}  # Metal1 to Passiv
 SHOWN = 5
 
-if len(sys.argv) not in (3, 4):
-    print("FAIL usage: base_layers.py REFERENCE NEW [TOP]")
+# MODES
+# Two files are compared shape by shape. --digest writes a digest of one file, and --check compares
+# a file with such a digest.
+arguments = sys.argv[1:]
+mode = "compare"
+if arguments and arguments[0] in ("--digest", "--check"):
+    mode = arguments.pop(0)[2:]
+needed = 1 if mode == "digest" else 2
+if len(arguments) not in (needed, needed + 1):
+    print("FAIL usage: base_layers.py REFERENCE NEW [TOP], base_layers.py --digest GDS [TOP] or "
+          "base_layers.py --check DIGEST GDS [TOP]")
     sys.exit(2)
-paths = sys.argv[1:3]
-top_name = sys.argv[3] if len(sys.argv) == 4 else "fdmd"
+paths = arguments[:needed]
+gds_paths = paths if mode == "compare" else paths[-1:]
+top_name = arguments[needed] if len(arguments) > needed else "fdmd"
 started = time.time()
 failed = []
 
@@ -46,7 +58,7 @@ options.layer_map = db.LayerMap.from_string("\n".join("%d-%d/*:*/*" % tuple(pair
 options.create_other_layers = False
 
 layouts = []
-for path in paths:
+for path in gds_paths:
     layout = db.Layout()
     try:
         layout.read(path, options)
@@ -62,12 +74,13 @@ for path in paths:
     layouts.append(layout)
 if failed:
     sys.exit(1)
-if layouts[0].dbu != layouts[1].dbu:
+if mode == "compare" and layouts[0].dbu != layouts[1].dbu:
     report(False, "dbu", "%g um in the reference, %g um in the new file" % (layouts[0].dbu, layouts[1].dbu))
     sys.exit(1)
 dbu = layouts[0].dbu
 tops = [layout.cell(top_name).cell_index() for layout in layouts]
-print("base-layers: read %s and %s in %.1f s" % (paths[0], paths[1], time.time() - started))
+print("base-layers: read %s in %.1f s" % (" and ".join(gds_paths), time.time() - started),
+      file=sys.stderr if mode == "digest" else sys.stdout)
 
 
 # METHOD
@@ -214,6 +227,174 @@ def cell_difference(layer, cells):
         children = [cell_placements(layouts[side], cells[side], analysis[layer][side][0]) for side in range(2)]
         difference_cache[(layer, cells)] = difference(layer, cells, children)
     return difference_cache[(layer, cells)]
+
+
+# DIGEST
+# A layer's digest is its flat shape count and the sum, modulo a prime, of one term per flat shape:
+# a hash of the shape's form, taken from its lowest-left point, times X to the power x and Y to the
+# power y of that point. Moving a shape multiplies its term by a power of X and Y, so every cell's
+# sum is formed once for each orientation used and placed with one multiplication. The digest thus
+# depends on the flat shapes alone, not on the hierarchy, the order of shapes or the file's bytes.
+MODULUS = (1 << 127) - 1
+ORIENTATIONS = [db.Trans(code % 4, code >= 4, 0, 0) for code in range(8)]
+DIGEST_LINE = re.compile(r"^(\S+) (\d+)/(\d+) (\d+) ([0-9a-f]{32})$")
+
+
+def hashed(text):
+    return int.from_bytes(hashlib.blake2b(text.encode(), digest_size=16).digest(), "big") % MODULUS
+
+
+X_BASE = hashed("x")
+Y_BASE = hashed("y")
+
+
+def shape_term(polygon):
+    key = polygon_key(polygon)
+    if key[0] == 0:
+        x, y = key[1], key[2]
+        form = (0, key[3] - x, key[4] - y)
+    else:
+        x, y = key[1][0]
+        form = (1,) + tuple(tuple((px - x, py - y) for px, py in contour) for contour in (key[1],) + key[2])
+    return hashed(repr(form)) * pow(X_BASE, x, MODULUS) * pow(Y_BASE, y, MODULUS) % MODULUS
+
+
+def layout_digest(layout, top_index, layers):
+    indexes = [layer_index(layout, layer) for layer in layers]
+    own = {}
+    children = {}
+    counts = {}
+    for cell_index in layout.each_cell_bottom_up():
+        cell = layout.cell(cell_index)
+        shapes = [[shape.polygon for shape in cell.shapes(index).each() if not shape.is_text()] if index >= 0 else []
+                  for index in indexes]
+        count = [len(polygons) for polygons in shapes]
+        placed = []
+        for instance in cell.each_inst():
+            if instance.cell_index not in counts:
+                continue
+            for trans_key, trans in placements(instance):
+                if not trans.is_ortho() or trans.is_mag():
+                    raise ValueError("%s places %s at %s, which is not a right angle at unit scale"
+                                     % (cell.name, layout.cell(instance.cell_index).name, trans))
+                placed.append((instance.cell_index, trans.s_trans()))
+                count = [mine + theirs for mine, theirs in zip(count, counts[instance.cell_index])]
+        if any(count):
+            own[cell_index] = shapes
+            children[cell_index] = placed
+            counts[cell_index] = count
+
+    sums = {}
+
+    def cell_sum(cell_index, code):
+        if (cell_index, code) not in sums:
+            orientation = ORIENTATIONS[code]
+            total = [0] * len(layers)
+            for position, polygons in enumerate(own[cell_index]):
+                for polygon in polygons:
+                    total[position] += shape_term(polygon.transformed(orientation))
+            for child_index, trans in children[cell_index]:
+                moved = orientation * trans
+                factor = pow(X_BASE, moved.disp.x, MODULUS) * pow(Y_BASE, moved.disp.y, MODULUS) % MODULUS
+                for position, value in enumerate(cell_sum(child_index, moved.rot)):
+                    total[position] += factor * value
+            sums[(cell_index, code)] = [value % MODULUS for value in total]
+        return sums[(cell_index, code)]
+
+    others = [cell.name for cell in layout.top_cells() if cell.cell_index() != top_index and cell.cell_index() in counts]
+    if top_index not in counts:
+        return {}, others
+    return {layer: (count, value) for layer, count, value in zip(layers, counts[top_index], cell_sum(top_index, 0))
+            if count}, others
+
+
+def layer_name(layer):
+    return "%s %d/%d" % (NAMES.get(layer, "layer"), layer[0], layer[1])
+
+
+def shape_count(count):
+    return "%d %s" % (count, "shape" if count == 1 else "shapes")
+
+
+if mode != "compare":
+    layout = layouts[0]
+    layers = set(NAMES)
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        layers.add((info.layer, info.datatype))
+    try:
+        found, others = layout_digest(layout, tops[0], sorted(layers))
+    except (ValueError, RecursionError) as error:
+        report(False, "digest", str(error))
+        sys.exit(1)
+    for name in others:
+        report(False, "top cell", "%s has base-layer shapes in a second top cell %s" % (gds_paths[0], name))
+    elapsed = time.time() - started
+
+if mode == "digest":
+    for layer in REQUIRED:
+        if layer not in found:
+            report(False, layer_name(layer), "no drawn shapes in %s" % gds_paths[0])
+    if failed:
+        print("FAIL base-digest: no digest of %s (%.1f s)" % (gds_paths[0], elapsed), file=sys.stderr)
+        sys.exit(1)
+    print("top %s" % top_name)
+    print("dbu %g" % dbu)
+    for layer, (count, value) in sorted(found.items()):
+        print("%s %d %032x" % (layer_name(layer), count, value))
+    print("base-digest: %d layers of %s in %.1f s" % (len(found), gds_paths[0], elapsed), file=sys.stderr)
+    sys.exit(0)
+
+if mode == "check":
+    expected = {}
+    header = {}
+    try:
+        with open(paths[0]) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        report(False, "read " + paths[0], str(error))
+        lines = []
+    for line in lines:
+        words = line.split()
+        match = DIGEST_LINE.match(line)
+        if not words or line.startswith("#"):
+            continue
+        if match:
+            name, layer, datatype, count, value = match.groups()
+            expected[(int(layer), int(datatype))] = (int(count), int(value, 16))
+        elif len(words) == 2 and words[0] in ("top", "dbu"):
+            header[words[0]] = words[1]
+        else:
+            report(False, "digest", "unparsed line '%s' in %s" % (line, paths[0]))
+    if header.get("top") != top_name:
+        report(False, "digest", "%s is for top cell %s, not %s" % (paths[0], header.get("top"), top_name))
+    if header.get("dbu") != "%g" % dbu:
+        report(False, "dbu", "%s um in the digest, %g um in %s" % (header.get("dbu"), dbu, gds_paths[0]))
+    for layer in REQUIRED:
+        if layer not in expected:
+            report(False, layer_name(layer), "no line in %s" % paths[0])
+    differing = 0
+    for layer in sorted(set(expected) | set(found)):
+        if layer not in found:
+            detail = "%s in the digest, none in %s" % (shape_count(expected[layer][0]), gds_paths[0])
+        elif layer not in expected:
+            detail = "%s in %s, none in the digest" % (shape_count(found[layer][0]), gds_paths[0])
+        elif found[layer][0] != expected[layer][0]:
+            detail = "%s in the digest, %d in %s" % (shape_count(expected[layer][0]), found[layer][0], gds_paths[0])
+        elif found[layer][1] != expected[layer][1]:
+            detail = "%s in each, but their content differs" % shape_count(found[layer][0])
+        else:
+            report(True, layer_name(layer), "%s in each" % shape_count(found[layer][0]))
+            continue
+        differing += 1
+        report(False, layer_name(layer), detail)
+    compared = len(set(expected) | set(found))
+    if failed:
+        print("FAIL base-digest: %d of %d layers differ between %s and %s (%.1f s)"
+              % (differing, compared, paths[0], gds_paths[0], time.time() - started))
+        sys.exit(1)
+    print("PASS base-digest: %d layers of %s equal to %s (%.1f s)" % (compared, gds_paths[0], paths[0], time.time() - started))
+    sys.exit(0)
 
 
 # LAYERS OF BOTH FILES

@@ -26,6 +26,7 @@ set new_nets {}
 set gates {}
 set cuts {}
 set connects {}
+set binds {}
 set fh [open $change_file]
 set number 0
 foreach line [split [read $fh] \n] {
@@ -68,6 +69,12 @@ foreach line [split [read $fh] \n] {
         error "eco: $where: connect takes INSTANCE/PIN and a net"
       }
       lappend connects $arguments
+    }
+    bind {
+      if {[llength $arguments] != 2} {
+        error "eco: $where: bind takes a gate label and a spare"
+      }
+      lappend binds $arguments
     }
     default {
       error "eco: $where: unknown statement '$keyword'"
@@ -206,8 +213,51 @@ proc distance_to {x y found} {
   return [expr {$dx + $dy}]
 }
 
+# A gate may be bound to a named spare, for a flop whose clock leaf and scan neighbours were chosen
+# with that spare's place in mind.
+proc check_pins {label function inst pins} {
+  foreach pin [dict keys $pins] {
+    if {[$inst findITerm $pin] eq "NULL"} {
+      error "eco: gate $label: [[$inst getMaster] getName] has no pin $pin"
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && ![dict exists $pins [[$iterm getMTerm] getName]]} {
+      error "eco: gate $label: pin [[$iterm getMTerm] getName] of $function is not given (a tie is tie0 or tie1)"
+    }
+  }
+}
+
 set bound [dict create]
 set unbound $gate_items
+foreach item $binds {
+  lassign $item wanted spare_name
+  set index [lsearch -index 0 -exact $unbound $wanted]
+  if {$index < 0} {
+    error "eco: bind $wanted: no unbound gate has that label"
+  }
+  lassign [lindex $unbound $index] label function pins
+  set inst [find_named $block Inst $spare_name]
+  if {![dict exists $free $function] || $inst ni [dict get $free $function]} {
+    error "eco: bind $label: $spare_name is not a free $function spare"
+  }
+  set unbound [lreplace $unbound $index $index]
+  check_pins $label $function $inst $pins
+  lassign [centre [$inst getBBox]] x y
+  set cost 0
+  dict for {pin net} $pins {
+    if {$net ni {tie0 tie1} && [llength [set found [net_points $net]]]} {
+      incr cost [distance_to $x $y $found]
+    }
+  }
+  dict set free $function [lsearch -all -inline -not -exact [dict get $free $function] $inst]
+  dict set bound $label [list $function $inst $pins $cost]
+  dict for {pin net} $pins {
+    if {$net ni {tie0 tie1}} {
+      dict lappend points $net [centre [$inst getBBox]]
+    }
+  }
+}
 while {[llength $unbound]} {
   set best_index -1
   set best_known -1
@@ -248,16 +298,7 @@ while {[llength $unbound]} {
   }
   dict set free $function [lsearch -all -inline -not -exact [dict get $free $function] $best]
   dict set bound $label [list $function $best $pins $best_cost]
-  foreach pin [dict keys $pins] {
-    if {[$best findITerm $pin] eq "NULL"} {
-      error "eco: gate $label: [[$best getMaster] getName] has no pin $pin"
-    }
-  }
-  foreach iterm [$best getITerms] {
-    if {[$iterm getSigType] ni {POWER GROUND} && ![dict exists $pins [[$iterm getMTerm] getName]]} {
-      error "eco: gate $label: pin [[$iterm getMTerm] getName] of $function is not given (a tie is tie0 or tie1)"
-    }
-  }
+  check_pins $label $function $best $pins
   dict for {pin net} $pins {
     if {$net ni {tie0 tie1}} {
       dict lappend points $net [centre [$best getBBox]]

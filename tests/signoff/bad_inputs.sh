@@ -2,10 +2,13 @@
 run=tests/signoff/run.sh
 export RULES=${RULES:-build/rules/rules.tcl}
 status=0
+source_odb=${BAD_SOURCE_ODB:-build/pnr/6_final.odb}
+source_spares=${BAD_SOURCE_SPARES:-build/pnr/6_final_spares.csv}
+xprop_source=${XPROP_SOURCE:-build/synth/fdmd.v}
 mkdir -p build/checks/rules build/checks/skew build/checks/xprop_bad
 
 # RULES
-rules_source=build/pnr/6_final.odb
+rules_source=$source_odb
 if [ ! -f $rules_source ]; then
   echo "check-rules: FAIL no bad inputs, since there is no routed database $rules_source"
   status=1
@@ -23,9 +26,9 @@ fi
 # SPARES
 # The final stage must stop on a spare that moved since placement.
 mkdir -p build/checks/spares_bad
-if [ -f build/pnr/6_final.odb ] && SOURCE_ODB=build/pnr/6_final.odb BAD_ODB=build/checks/spares_bad/5_eco.odb \
+if [ -f $source_odb ] && SOURCE_ODB=$source_odb BAD_ODB=build/checks/spares_bad/5_eco.odb \
      openroad -no_init -exit -threads 1 tests/flow/spare_moved.tcl > build/checks/spares_bad/bad_input.log 2>&1; then
-  if THREADS=1 PNR_DIR=build/checks/spares_bad SPARES_START=build/pnr/6_final_spares.csv \
+  if THREADS=1 PNR_DIR=build/checks/spares_bad SPARES_START=$source_spares \
        openroad -no_init -exit -threads 1 flow/finish.tcl > build/checks/spares_bad/finish.log 2>&1; then
     echo "finish: FAIL passed bad input spare-moved"
     status=1
@@ -36,13 +39,13 @@ if [ -f build/pnr/6_final.odb ] && SOURCE_ODB=build/pnr/6_final.odb BAD_ODB=buil
     status=1
   fi
 else
-  echo "finish: FAIL no bad input made from build/pnr/6_final.odb"
+  echo "finish: FAIL no bad input made from $source_odb"
   status=1
 fi
 
 # SKEW
 # The clock pin of one register gets sixteen more buffers ahead of it.
-skew_source=${SKEW_SOURCE_ODB:-$(ls build/pnr/6_final.odb build/pnr/4_cts.odb 2>/dev/null | head -1)}
+skew_source=${SKEW_SOURCE_ODB:-$(ls $source_odb build/pnr/4_cts.odb 2>/dev/null | head -1)}
 if [ -n "$skew_source" ] && SOURCE_ODB=$skew_source BAD_ODB=build/checks/skew/bad_skew.odb \
      openroad -no_init -exit -threads 1 tests/signoff/skew_bad_input.tcl > build/checks/skew/bad_input.log 2>&1; then
   SKEW_ODB=build/checks/skew/bad_skew.odb $run --bad delayed-sink check-skew 1800 tests/signoff/check_skew.sh || status=1
@@ -65,11 +68,11 @@ SCAN_SPARE_CLOCKED=1 SCAN_OUT=build/checks/scan_spare_bad $run --bad clocked-spa
 
 # UNKNOWNS
 # The flop that drives axil_bvalid loses its D input.
-if python3 tests/signoff/xprop_cut.py build/synth/fdmd.v build/checks/xprop_bad/fdmd_cut.v axil_bvalid; then
+if python3 tests/signoff/xprop_cut.py $xprop_source build/checks/xprop_bad/fdmd_cut.v axil_bvalid; then
   XPROP_NETLIST=build/checks/xprop_bad/fdmd_cut.v XPROP_OUT=build/checks/xprop_bad \
     $run --bad cut-bvalid check-xprop 1800 tests/signoff/check_xprop.sh || status=1
 else
-  echo "check-xprop: FAIL no bad input made from build/synth/fdmd.v"
+  echo "check-xprop: FAIL no bad input made from $xprop_source"
   status=1
 fi
 exit $status

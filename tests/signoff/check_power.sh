@@ -20,7 +20,7 @@ if [ -f $odb ]; then
   design="POWER_ODB=$out/design.odb"
   basis="netlist of the database, parasitics estimated from placement unless a typical SPEF exists"
 else
-  source_name=build/synth/fdmd.v
+  source_name=${POWER_SOURCE_NETLIST:-build/synth/fdmd.v}
   [ -f $source_name ] || { echo "check-power: FAIL missing netlist $source_name"; exit 1; }
   cp $source_name $out/fdmd.v
   design="POWER_NETLIST=$out/fdmd.v"

@@ -1,25 +1,32 @@
 # PROJECT CHECKS
+# They judge the release's layout, which is the metal-only change's result, and the netlist of the
+# RTL as it stands.
 .PHONY: checks check-rules check-skew check-power check-scan check-xprop check-bad-inputs
 
 CHECK := tests/signoff/run.sh
+CHECK_ODB ?= $(RELEASE_OUT)/6_final.odb
+CHECK_SPARES ?= $(RELEASE_OUT)/6_final_spares.csv
+CHECK_NETLIST ?= $(ECO_SYNTH)
 
 checks: check-rules check-skew check-power check-scan check-xprop
 
 check-rules: $(RULES)
-	$(CHECK) check-rules 1800 openroad -no_init -exit -threads 1 tests/signoff/check_rules.tcl
+	RULES_ODB=$(CHECK_ODB) $(CHECK) check-rules 1800 openroad -no_init -exit -threads 1 tests/signoff/check_rules.tcl
 
 check-skew:
-	$(CHECK) check-skew 1800 tests/signoff/check_skew.sh
+	SKEW_ODB=$(CHECK_ODB) $(CHECK) check-skew 1800 tests/signoff/check_skew.sh
 
-check-power: $(SYNTH_OUT)/fdmd.v
-	$(CHECK) check-power 5400 tests/signoff/check_power.sh
+check-power: $(CHECK_NETLIST)
+	POWER_SOURCE_ODB=$(CHECK_ODB) POWER_SOURCE_NETLIST=$(CHECK_NETLIST) $(CHECK) check-power 5400 tests/signoff/check_power.sh
 
 check-scan: $(RULES)
-	$(CHECK) check-scan 3600 tests/signoff/check_scan.sh
+	SCAN_ODB=$(CHECK_ODB) $(CHECK) check-scan 3600 tests/signoff/check_scan.sh
 
-check-xprop: $(SYNTH_OUT)/fdmd.v
-	$(CHECK) check-xprop 1800 tests/signoff/check_xprop.sh
+check-xprop: $(CHECK_NETLIST)
+	XPROP_NETLIST=$(CHECK_NETLIST) $(CHECK) check-xprop 1800 tests/signoff/check_xprop.sh
 
 # Every check must fail on its bad input.
-check-bad-inputs: $(RULES) $(SYNTH_OUT)/fdmd.v
-	tests/signoff/bad_inputs.sh
+check-bad-inputs: $(RULES) $(CHECK_NETLIST)
+	BAD_SOURCE_ODB=$(CHECK_ODB) BAD_SOURCE_SPARES=$(CHECK_SPARES) SKEW_SOURCE_ODB=$(CHECK_ODB) \
+		POWER_SOURCE_ODB=$(CHECK_ODB) POWER_SOURCE_NETLIST=$(CHECK_NETLIST) SCAN_ODB=$(CHECK_ODB) \
+		XPROP_SOURCE=$(CHECK_NETLIST) tests/signoff/bad_inputs.sh
