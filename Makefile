@@ -96,6 +96,8 @@ check-base-layers-bad:
 	grep -q "^FAIL top cell" $(BASE_BAD)/renamed.log
 	! $(PYTHON_EXE) flow/base_layers.py $(BASE_REF) $(BASE_BAD)/no_psd.gds > $(BASE_BAD)/no_psd.log 2>&1
 	grep -q "^FAIL pSD 14/0: no drawn shapes in the new file" $(BASE_BAD)/no_psd.log
+	! $(PYTHON_EXE) flow/base_layers.py --layers $(BASE_REF) $(BASE_BAD)/moved.gds > $(BASE_BAD)/moved_layers.log 2>&1
+	grep -q "^FAIL mask-layers: layers outside the metal stack differ" $(BASE_BAD)/moved_layers.log
 	@echo "check-base-layers: passes on the copy and fails on every bad input, as it must"
 
 # BASE DIGEST OF RELEASE 1.3
@@ -337,8 +339,9 @@ views: $(VIEWS_FROM)/6_final.odb $(VIEWS_FROM)/6_final.gds $(VIEWS_FROM)/6_final
 # make metal-eco ECO=eco/NAME makes the change described in eco/NAME/change.txt on the routed
 # database, in the spare cells and the metal and via layers alone, and writes the database, DEF,
 # netlist, parasitics, timing reports and GDS to build/eco/NAME. Both modes are timed with both
-# corners loaded, as in the final stage. The rule check then judges the new database, and the GDS
-# is compared with the input's below Metal1.
+# corners loaded, as in the final stage. The rule check then judges the new database, the GDS is
+# compared with the input's below Metal1, and the mask record in reports/mask_layers.txt lists every
+# layer that differs from the input's GDS and fails if one is outside the metal stack.
 # The RTL in rtl/ is the change's own, and make eco-synth synthesizes it for the equivalence check
 # of the changed netlist.
 .PHONY: metal-eco
@@ -364,6 +367,7 @@ metal-eco: $(ECO)/change.txt $(ECO_ODB) $(ECO_GDS) $(ECO_SCRIPTS) $(RULES) const
 	RULES_ODB=$(ECO_OUT)/6_final.odb RULES_OUT=$(ECO_OUT)/rules openroad -no_init -exit -threads 1 tests/signoff/check_rules.tcl \
 		2>&1 | tee $(ECO_OUT)/logs/rules.log
 	$(MAKE) check-base-layers BASE_REF=$(ECO_GDS) BASE_NEW=$(ECO_OUT)/6_final.gds 2>&1 | tee $(ECO_OUT)/logs/base_layers.log
+	$(PYTHON_EXE) flow/base_layers.py --layers $(ECO_GDS) $(ECO_OUT)/6_final.gds 2>&1 | tee $(ECO_OUT)/reports/mask_layers.txt
 	cat $(ECO_OUT)/reports/eco_spares.rpt
 	for mode in func shift; do echo "$$mode mode"; head -4 $(ECO_OUT)/reports/6_final_$${mode}_summary.rpt; \
 		cat $(ECO_OUT)/reports/eco_$${mode}_spares.rpt; done

@@ -21,17 +21,19 @@ SHOWN = 5
 # MODES
 # Two files are compared shape by shape. --digest writes a digest of one file, and --check compares
 # a file with such a digest.
+# --layers digests every layer of two files, the metal stack included, lists those that differ and
+# fails if one of them is outside the metal stack. It is the mask record of a metal-only change.
 arguments = sys.argv[1:]
 mode = "compare"
-if arguments and arguments[0] in ("--digest", "--check"):
+if arguments and arguments[0] in ("--digest", "--check", "--layers"):
     mode = arguments.pop(0)[2:]
 needed = 1 if mode == "digest" else 2
 if len(arguments) not in (needed, needed + 1):
-    print("FAIL usage: base_layers.py REFERENCE NEW [TOP], base_layers.py --digest GDS [TOP] or "
-          "base_layers.py --check DIGEST GDS [TOP]")
+    print("FAIL usage: base_layers.py REFERENCE NEW [TOP], base_layers.py --digest GDS [TOP], "
+          "base_layers.py --check DIGEST GDS [TOP] or base_layers.py --layers REFERENCE NEW [TOP]")
     sys.exit(2)
 paths = arguments[:needed]
-gds_paths = paths if mode == "compare" else paths[-1:]
+gds_paths = paths if mode in ("compare", "layers") else paths[-1:]
 top_name = arguments[needed] if len(arguments) > needed else "fdmd"
 started = time.time()
 failed = []
@@ -47,7 +49,7 @@ def report(ok, name, detail):
 # The metal stack is left out at reading, which shortens the read.
 ranges = []
 for layer in range(65536):
-    if layer in METAL_STACK:
+    if layer in METAL_STACK and mode != "layers":
         continue
     if ranges and ranges[-1][1] == layer - 1:
         ranges[-1][1] = layer
@@ -74,7 +76,7 @@ for path in gds_paths:
     layouts.append(layout)
 if failed:
     sys.exit(1)
-if mode == "compare" and layouts[0].dbu != layouts[1].dbu:
+if mode in ("compare", "layers") and layouts[0].dbu != layouts[1].dbu:
     report(False, "dbu", "%g um in the reference, %g um in the new file" % (layouts[0].dbu, layouts[1].dbu))
     sys.exit(1)
 dbu = layouts[0].dbu
@@ -308,13 +310,55 @@ def layout_digest(layout, top_index, layers):
             if count}, others
 
 
+METAL_NAMES = {8: "Metal1", 19: "Via1", 10: "Metal2", 29: "Via2", 30: "Metal3", 49: "Via3", 50: "Metal4", 66: "Via4",
+               67: "Metal5", 125: "TopVia1", 126: "TopMetal1", 133: "TopVia2", 134: "TopMetal2", 9: "Passiv"}
+
+
 def layer_name(layer):
-    return "%s %d/%d" % (NAMES.get(layer, "layer"), layer[0], layer[1])
+    return "%s %d/%d" % (NAMES.get(layer, METAL_NAMES.get(layer[0], "layer")), layer[0], layer[1])
 
 
 def shape_count(count):
     return "%d %s" % (count, "shape" if count == 1 else "shapes")
 
+
+if mode == "layers":
+    layers = set()
+    for layout in layouts:
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            layers.add((info.layer, info.datatype))
+    layers = sorted(layers)
+    digests = []
+    for side, layout in enumerate(layouts):
+        try:
+            found, others = layout_digest(layout, tops[side], layers)
+        except (ValueError, RecursionError) as error:
+            report(False, "digest", str(error))
+            sys.exit(1)
+        digests.append(found)
+    differing = []
+    for layer in layers:
+        counts = [digest.get(layer, (0, 0))[0] for digest in digests]
+        if digests[0].get(layer) == digests[1].get(layer):
+            if counts[0]:
+                print("equal %s: %s in each" % (layer_name(layer), shape_count(counts[0])))
+            continue
+        differing.append(layer)
+        detail = "%d shapes in the reference, %d in the new file" % tuple(counts)
+        if layer[0] in METAL_STACK:
+            print("differs %s: %s" % (layer_name(layer), detail))
+        else:
+            report(False, layer_name(layer), detail + ", outside the metal stack")
+    listed = ", ".join(layer_name(layer) for layer in differing) or "none"
+    elapsed = time.time() - started
+    if failed:
+        print("FAIL mask-layers: layers outside the metal stack differ between %s and %s; differing: %s (%.1f s)"
+              % (paths[0], paths[1], listed, elapsed))
+        sys.exit(1)
+    print("PASS mask-layers: %d of %d layers differ between %s and %s, all in the metal stack: %s (%.1f s)"
+          % (len(differing), len(layers), paths[0], paths[1], listed, elapsed))
+    sys.exit(0)
 
 if mode != "compare":
     layout = layouts[0]
