@@ -17,11 +17,17 @@ Resets
 - ``core_rst_n`` and ``ctl_rst_n`` are active low and may assert asynchronously. Each must stay low for at least two ``ctl_clk`` cycles. Their release is synchronized inside the block and is bounded to one core period from the port to the synchronizers.
 - Either reset may be applied alone. What each does is in the specification (Clocks and resets). After a core reset, firmware must calibrate the reference phases again, since they are measured against a counter that the core reset restarts.
 
+Interrupt
+---------
+
+- ``ctl_irq`` is high while a bit of ``IRQ_STATUS`` is set whose bit of ``IRQ_ENABLE`` is set, and it comes straight from a flop on ``ctl_clk``.
+- Release 1.4 adds bit 3 ``RUN_END`` to both registers. It is set when a run and its flush end, that is when ``STATUS.RUNNING`` falls, and a fall caused by ``core_rst_n`` sets nothing. Firmware that waited for the end of a run by polling ``STATUS`` can now enable bit 3 and wait for ``ctl_irq``. Software written for release 1.3 that writes all ones to ``IRQ_ENABLE`` also enables the new bit. The interface description (Registers, Requests that can meet) gives every case.
+
 Test
 ----
 
 - ``test_mode`` is held high for the whole of scan test. It bypasses both reset synchronizers and holds the SRAMs idle. ``scan_en`` selects shift.
-- There are eight scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are clocked by ``core_clk`` and chain 7 by ``ctl_clk``.
+- There are eight scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are clocked by ``core_clk`` and chain 7 by ``ctl_clk``. Release 1.4 puts one spare flop on the ``core_clk`` chain that holds ``u_csr.running_mirror_reg`` and three on chain 7, which then holds 442 flops, so test patterns of release 1.3 do not apply to it.
 - The SRAMs' BIST ports are tied inactive inside the block.
 
 Spare cells
@@ -31,7 +37,8 @@ The block carries 56 clusters of spare cells, 1,400 cells in all (19,813 um2), f
 
 - ``fdmd_spares.csv`` in the views lists every spare with its cell, cluster, position in um (lower left corner), orientation and pin connections. It is written from the final database, and the final stage stops if any line differs from the placement stage's.
 - Every spare input is on a tie net of its cluster (``spare_cNN_low_N`` or ``spare_cNN_high_0``), and every output is open. Each tie drives at most seven inputs, so a fix can take one more constant of either level.
-- Spare flops have their clock and reset tied low. They are on no scan chain and load no clock net. A fix that uses one wires an enable through one of the cluster's multiplexers in front of D, takes its clock from a leaf clock net with a free load, and puts it on the nearest chain of its clock.
+- Free spare flops have their clock and reset tied low. They are on no scan chain and load no clock net. A fix that uses one wires an enable through one of the cluster's multiplexers in front of D, takes its clock from a leaf clock net with a free load, and puts it on a chain of its clock (Metal-only changes below).
+- Release 1.4 takes 19 spares of clusters c26 and c27, four flops and fifteen gates (``runs/run-end.rst``). 1,381 spares are left: 108 flops, 881 other logic cells and the 392 ties. ``fdmd_spares.csv`` of release 1.4 lists the taken ones with their new connections.
 - A fix unbinds a spare from its ties and rewires it. Cells cannot be added or sized, so a fix on a path with less than about 1 ns of slack at the slow corner, or one that needs more than a few clusters, is a base-layer change. The metal-only stage (``make metal-eco``, Metal-only changes below) binds a change description to the nearest free spares and checks the base layers of its GDS against the release.
 
 Power and metal
@@ -50,7 +57,7 @@ Ports
 Hand-off views
 --------------
 
-``make views`` writes the hand-off set into ``build/pnr/views`` from the final database, and ``make signoff`` builds it after the sign-off run and the project's checks. Nothing of it is committed.
+``make views`` writes the hand-off set into ``build/pnr/views`` from the release's final database, which from release 1.4 is the metal-only change's result in ``build/eco/run-end``, and ``make signoff`` builds it after the sign-off run and the project's checks. Nothing of it is committed.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +96,7 @@ Hand-off views
      - ``fdmd_power_typ.rpt``, ``fdmd_power_slow.rpt``
      - idle and sustained-load power from the bench's activity on the final netlist, standard cells and SRAMs apart, with the idle ratio; SRAM figures are estimates, because the kit's SRAM models give each pin one energy per toggle
 
-Release 1.3 is the set that ``make signoff`` built in run signoff-24 at commit 53a1dcb (SIGNOFF PASS), and every figure below is from that run. The set holds 16 files, with these sizes as built:
+Release 1.4 is the set that ``make signoff`` built in run signoff-26 at commit a5be3b1 (SIGNOFF PASS), and every figure below is from that run. The set holds 16 files, with these sizes as built:
 
 .. list-table::
    :header-rows: 1
@@ -97,41 +104,43 @@ Release 1.3 is the set that ``make signoff`` built in run signoff-24 at commit 5
    * - File
      - Size (bytes)
    * - ``fdmd.odb``
-     - 154,171,573
+     - 158,239,252
    * - ``fdmd.gds``
-     - 75,748,554
+     - 75,770,752
    * - ``fdmd.v``
-     - 8,171,974
+     - 8,172,783
    * - ``fdmd_pwr.v``
-     - 20,097,328
+     - 20,098,137
    * - ``fdmd_slow.spef``
-     - 62,103,023
+     - 62,129,890
    * - ``fdmd_typ.spef``
-     - 62,103,020
+     - 62,129,887
    * - ``fdmd_fast.spef``
-     - 62,103,023
+     - 62,129,890
    * - ``fdmd_func.sdc``
      - 126,954
    * - ``fdmd_shift.sdc``
      - 127,371
    * - ``fdmd.lef``
-     - 2,371,056
+     - 2,369,171
    * - ``fdmd_slow.lib``
      - 225,423
    * - ``fdmd_fast.lib``
      - 225,424
    * - ``fdmd_rules.rpt``
-     - 1,097,772
+     - 1,097,788
    * - ``fdmd_power_typ.rpt``
-     - 915
+     - 923
    * - ``fdmd_power_slow.rpt``
-     - 919
+     - 927
    * - ``fdmd_spares.csv``
-     - 145,440
+     - 145,566
+
+Against release 1.3 the pins and the outline are unchanged (the sign-off command's ``frozen`` check), and the abstract differs only in its obstructions, which follow the new wires. The timing models' values at the ports moved by at most 30 ps at the slow corner and 9 ps at the fast one: the largest are the constraint arcs of ``core_rst_n`` (30 ps) and the clock-to-output arcs of ``axil_rdata[21]`` (14 ps), on the ``ctl_clk`` tree, to which the change adds three sinks. A chip that integrated release 1.3 takes release 1.4's GDS, netlists, parasitics and timing models, times its boundary again, and must refresh its test patterns, since two scan chains are longer (Test).
 
 The standalone SDCs reproduced the mode SDCs' worst setup and hold slack in both modes at both corners, and the abstract passed its reserved-track read-back.
 
-The clock arrives at the registers and SRAMs as follows, counted from the clock port on the sign-off parasitics (SPEF). The mean is the sign-off timing's mean over the clock's registers. Earliest and latest come from our skew check over every register and SRAM clock pin of the clock. The chip's clock tree must balance its two clock ports against these figures. Release 1.3 differs from release 1.2 by at most 0.06 ns in these figures (``core_clk`` mean 2.822 and 1.166 ns in release 1.2). A chip balanced to release 1.1 (4.195 and 1.905 ns) must be balanced again.
+The clock arrives at the registers and SRAMs as follows, counted from the clock port on the sign-off parasitics (SPEF). The mean is the sign-off timing's mean over the clock's registers. Earliest and latest come from our skew check over every register and SRAM clock pin of the clock. The chip's clock tree must balance its two clock ports against these figures. Release 1.4 differs from release 1.3 by at most 7 ps in these figures (``ctl_clk`` latest 2.909 ns at the slow corner in release 1.3), and release 1.3 from release 1.2 by at most 0.06 ns (``core_clk`` mean 2.822 and 1.166 ns in release 1.2). A chip balanced to release 1.1 (4.195 and 1.905 ns) must be balanced again.
 
 .. list-table::
    :header-rows: 1
@@ -153,14 +162,14 @@ The clock arrives at the registers and SRAMs as follows, counted from the clock 
      - 1.304
    * - ``ctl_clk``
      - slow
-     - 2.772
-     - 2.470
-     - 2.909
+     - 2.774
+     - 2.472
+     - 2.916
    * - ``ctl_clk``
      - fast
-     - 1.131
+     - 1.132
      - 1.019
-     - 1.183
+     - 1.185
 
 The static IR drop was 0.204% (2.45 mV) on VSS and 0.199% (2.39 mV) on VDD. Power from the bench's activity on the final netlist was:
 
@@ -173,14 +182,14 @@ The static IR drop was 0.204% (2.45 mV) on VSS and 0.199% (2.39 mV) on VDD. Powe
      - Idle ratio
      - SRAMs, load (mW, estimate)
    * - typical
-     - 1.02
-     - 54.92
-     - 1.86%
+     - 1.04
+     - 54.94
+     - 1.89%
      - 25.31
    * - slow
-     - 0.88
-     - 45.92
-     - 1.91%
+     - 0.89
+     - 45.93
+     - 1.94%
      - 21.31
 
 The timing models count their arcs from the clock ports and include the block's clock insertion delay, while the port budgets in the SDCs count from the mean register arrival. The supply pins appear in the models as plain inputs.
@@ -188,7 +197,9 @@ The timing models count their arcs from the clock ports and include the block's 
 Metal-only changes
 ------------------
 
-A small functional fix can be made after release in the metal and via layers alone, so that the chip keeps the released base layers. The fix takes free cells from the spare clusters (specification, Spare cells) and rewires them on the routed database. ``make metal-eco ECO=eco/NAME`` makes the change that ``eco/NAME/change.txt`` describes on ``build/pnr/6_final.odb`` (``ECO_ODB`` and ``ECO_GDS`` name another routed database and its GDS) and writes the database, DEF, netlist, parasitics, timing reports and GDS to ``build/eco/NAME`` with the final stage's own scripts. The change may carry the RTL patch that it implements as ``eco/NAME/rtl.patch``. ``make metal-eco-synth ECO=eco/NAME`` applies it to a copy of the RTL and synthesizes that copy into ``build/eco/NAME/synth``, which is the netlist that the changed layout must be equivalent to.
+A small functional fix can be made after release in the metal and via layers alone, so that the chip keeps the released base layers. The fix takes free cells from the spare clusters (specification, Spare cells) and rewires them on the routed database. ``make metal-eco ECO=eco/NAME`` makes the change that ``eco/NAME/change.txt`` describes on ``build/pnr/6_final.odb`` (``ECO_ODB`` and ``ECO_GDS`` name another routed database and its GDS) and writes the database, DEF, netlist, parasitics, timing reports and GDS to ``build/eco/NAME`` with the final stage's own scripts. The change carries the RTL patch that it implements as ``eco/NAME/rtl.patch``.
+
+Release 1.4 is such a change, ``eco/run-end``, and ``rtl/`` holds its RTL. The base stages rebuild release 1.3 from it: ``make synth`` copies ``rtl/``, ``flow/`` and ``design.json`` to ``build/base/source``, takes ``eco/run-end/rtl.patch`` back out with ``patch -R`` and synthesizes that copy, so the base netlist is release 1.3's (commit 53a1dcb) byte for byte, and every later base stage runs the scripts of that commit, which release 1.4 leaves unchanged. ``make check-base-digest`` then holds the rebuilt GDS to ``eco/run-end/base-1.3.digest``, the shape count and content hash of each base layer of release 1.3's GDS as signoff-24 built it, and stops the build if one differs. ``make eco-synth`` synthesizes ``rtl/`` as it stands into ``build/eco/run-end/synth`` with ``flow/synth_eco.tcl``, the base synthesis without memory widening, and that netlist is the one that the changed layout must be equivalent to.
 
 The description is plain text with one statement a line. A ``#`` starts a comment.
 
@@ -205,11 +216,15 @@ The description is plain text with one statement a line. A ``#`` starts a commen
      - disconnects a pin of an existing cell from its net
    * - ``connect INSTANCE/PIN NET``
      - connects an open or cut pin of an existing cell to a net
+   * - ``bind LABEL SPARE``
+     - gives a gate a named free spare of its function instead of the nearest one, for a flop whose clock leaf and scan neighbours were chosen with that spare's place in mind
 
 A net is a new net, an existing net by name, or ``INSTANCE/PIN`` for the net that the pin has on the input database. Names are those of the final netlist without Verilog's escape (``u_csr.drop_count[31]``). Every name is resolved on the input before any edit, and an unknown name, an unknown pin, a pin left open by a cut, or a net that ends with other than one driver and at least one load stops the stage.
 
 A spare is free while each of its inputs is on a tie net of its own cluster and its output is open. Each gate takes the free spare of its function with the least sum, over its pins, of the Manhattan distance from the spare to the box of the other pins on that net. The gate with the most nets of known position is placed first, and each placed gate then gives a position to its new nets. The spares that a change takes keep their dont_touch mark. ``reports/eco_spares.rpt`` lists each gate with its spare and position, and only the taken spares may differ from the input's spare table.
 
-Only the changed nets are routed. The incremental global route covers every net whose pins the change touched, the spares' tie nets included, and these nets lose their wires first. The detailed router then routes them among the kept wires. The stage fails unless it ends with no routing violation, no changed or rerouted net that breaks an antenna rule, every clock trunk net wired on Metal4 and Metal5 alone, no net left without its wire, and every cell with the name, master, location, orientation and placement status that it had on the input, fill and diodes included. Other nets that the router reroutes around the change are listed in ``reports/eco_rerouted.rpt``. A net that keeps the input's wires and pins keeps its antenna ratios too, so such a net that breaks a rule is listed in the log as the input's and does not fail the change. Both modes are timed at both corners on the new extraction, and the paths through each taken spare are reported apart (``reports/eco_MODE_spares.rpt``). The rule check judges the new database as it judges the final one, and the new GDS is compared with the input's below Metal1 by ``make check-base-layers``.
+Only the changed nets are routed. The incremental global route covers every net whose pins the change touched, the spares' tie nets included, and these nets lose their wires first. The detailed router then routes them among the kept wires. The stage fails unless it ends with no routing violation, no changed or rerouted net that breaks an antenna rule, every clock trunk net wired on Metal4 and Metal5 alone, no net left without its wire, and every cell with the name, master, location, orientation and placement status that it had on the input, fill and diodes included. Other nets that the router reroutes around the change are listed in ``reports/eco_rerouted.rpt``. A net that keeps the input's wires and pins keeps its antenna ratios too, so such a net that breaks a rule is listed in the log as the input's and does not fail the change. Both modes are timed at both corners on the new extraction, and the paths through each taken spare are reported apart (``reports/eco_MODE_spares.rpt``). The rule check judges the new database as it judges the final one, and the new GDS is compared with the input's below Metal1 by ``make check-base-layers``. The mask record ``reports/mask_layers.txt`` lists every layer of the new GDS that differs from the input's, metal and via layers included, and fails if one is outside the metal stack.
 
-An antenna on a changed net may only be mended by a layer jump, since a diode is a new cell. This version's ``repair_antennas -jumper_only`` judges a routed block by its detailed wires and makes its jumps in the global route, so on a routed database it finds a broken net and leaves it unchanged. A change whose nets break an antenna rule therefore fails the stage, and its long net must then be split by a buffer spare.
+A spare flop that a change takes gets its clock from a leaf net of its clock domain and its reset as the flops it joins have theirs, and the change puts it on a scan chain of its clock, between two flops of the same clock leaf, so that the new scan links need no hold buffer. The scan check then counts it as a chain flop.
+
+An antenna on a changed net may only be mended by a layer jump, since a diode is a new cell. This version's ``repair_antennas -jumper_only`` judges a routed block by its detailed wires and makes its jumps in the global route, so on a routed database it finds a broken net and leaves it unchanged. A change whose nets break an antenna rule therefore fails the stage, and its long net must then be split by a buffer spare or its binding changed. Release 1.4 met one such net in development and changed its binding (``runs/run-end.rst``).

@@ -185,7 +185,7 @@ The first delay line (128 real words) is FFT1 and the second (64 complex words, 
 
 The FFT output carries, for each value, its stream, its position p and whether its frame is a line. A frame is a line only if every one of its 256 input values was flagged as a line, so a partial frame that a stop completes with flush values is never a line. A value whose input frame is not known to be a line (any frame input before the first frame after a reset) is never flagged as a line.
 
-A tone A cos(2 pi k n / 64 + theta) of amplitude A ADC steps gives |X[k]| near 6 A at ``CHAN_WIDTH`` = 16 (1.5 from the window, 8 from the scale 2^15 / 4096, 32 from the DFT of a cosine, 1/64 from the shifts).
+A tone A cos(2 pi k n / 64 + theta) of amplitude A ADC steps gives a magnitude of X[k] near 6 A at ``CHAN_WIDTH`` = 16 (1.5 from the window, 8 from the scale 2^15 / 4096, 32 from the DFT of a cosine, 1/64 from the shifts).
 
 Carrier stage
 ~~~~~~~~~~~~~
@@ -436,7 +436,7 @@ Physical plan
 
 The plan follows the architecture's floorplan. The outline is a 1.6:1 rectangle sized for a starting utilization of 52%, counted as the standard cells of the floorplanned netlist (scan flops included) plus the ten macros over the core area, without padding. The macros cover 1.244 mm^2. The outline is fixed at RTL freeze.
 
-The RTL is frozen as of the RTL of commit f367369 (``CHAN_WIDTH`` 14), which the first routed database and the sign-off runs in ``runs/`` were built from. No run called for a later RTL change: functional timing closed at both corners after the ECO stage, and the bench reaches 100% of lines and 99.3% of branches. With it the outline is fixed at a core of 2600.64 by 1625.40 um (4.227 mm2) and a die of 2631.36 by 1655.64 um (4.357 mm2). These figures stand in the flow's settings, the floorplan only reports the utilization that the netlist reaches in them, and the floorplan check fails when the outline differs from them or the utilization exceeds 52%. A later RTL change goes in as an ECO.
+The RTL is frozen as of the RTL of commit f367369 (``CHAN_WIDTH`` 14), which the first routed database and the sign-off runs in ``runs/`` were built from. No run called for a later RTL change: functional timing closed at both corners after the ECO stage, and the bench reaches 100% of lines and 99.3% of branches. With it the outline is fixed at a core of 2600.64 by 1625.40 um (4.227 mm2) and a die of 2631.36 by 1655.64 um (4.357 mm2). These figures stand in the flow's settings, the floorplan only reports the utilization that the netlist reaches in them, and the floorplan check fails when the outline differs from them or the utilization exceeds 52%. A later RTL change goes in as an ECO. Release 1.4 is the first: ``rtl/`` holds its RTL, and the layout stages build release 1.3 from the same sources with the change's patch taken back out (integration notes, Metal-only changes), so the outline and every base layer stay those of release 1.3.
 
 The SRAMs are never rotated by 90 degrees, since their supply pins run upright on Metal4 and must be crossed by horizontal Metal5 straps, and all their signal pins lie on one long edge on Metal2. Every macro faces its pins into a logic channel.
 

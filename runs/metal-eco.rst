@@ -132,7 +132,7 @@ The new path runs from the counter's flops through the three spares to the clock
 Equivalence
 -----------
 
-On the branch ``trial-eco``, which is not merged, ``eco/drop-saturate/rtl.patch`` is applied to ``rtl/``, ``make synth SYNTH_OUT=build/eco/drop-saturate/synth`` synthesized it (48 s, the same netlist as ``make metal-eco-synth`` gives), and the sign-off configuration's files point at that netlist and at the trial's database and GDS. It also holds a ``[frozen]`` table against signoff-23's database. ``signoff run signoff/fdmd.toml --only equiv,frozen --out build/signoff-trial`` gave::
+On the branch ``trial-eco``, which is not merged, ``eco/drop-saturate/rtl.patch`` is applied to ``rtl/``, ``make synth SYNTH_OUT=build/eco/drop-saturate/synth`` synthesized it (48 s, the same netlist as ``make metal-eco-synth`` gave; release 1.4 replaced that target by ``make eco-synth``), and the sign-off configuration's files point at that netlist and at the trial's database and GDS. It also holds a ``[frozen]`` table against signoff-23's database. ``signoff run signoff/fdmd.toml --only equiv,frozen --out build/signoff-trial`` gave::
 
   PASS  equiv        6 of 6 items passed, 44 s
   PASS  frozen       7 of 7 items passed, 78 s

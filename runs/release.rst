@@ -1,6 +1,154 @@
 Releases
 ========
 
+Release 1.4 (runs signoff-26 and release-5)
+--------------------------------------------
+
+Release 1.4 is the build of commit a5be3b1, which signoff-26 signed off. It adds ``IRQ_STATUS`` bit 3 ``RUN_END`` and ``IRQ_ENABLE`` bit 3 to release 1.3 as a metal-only change (``run-end.rst``). The base stages rebuild release 1.3 from the RTL of 53a1dcb, which ``make synth`` gets by taking ``eco/run-end/rtl.patch`` back out of ``rtl/``, and from the flow scripts of 53a1dcb, which release 1.4 does not change. ``make metal-eco ECO=eco/run-end`` then changes that layout in 19 spare cells and the metal and via layers.
+
+The release commit changes only documents and run records relative to a5be3b1. At the release commit, ``git diff --stat a5be3b1`` lists these files:
+
+- ``README.md``
+- ``doc/design_review.rst``
+- ``doc/integration.rst``
+- ``doc/plan.rst``
+- ``runs/metal-eco.rst``
+- ``runs/release.rst``
+- ``runs/reset_lead.tcl``
+- ``runs/run-end.png``
+- ``runs/run-end.rst``
+- ``runs/run_end_picture.py``
+- ``runs/runs.rst``
+- ``runs/signoff.csv``
+- ``tests/signoff/README.rst``
+
+Of these, ``runs/signoff.csv`` is read by the sign-off command, in the record check of a release run, and holds the figures that signoff-26 recorded. ``runs/reset_lead.tcl`` and ``runs/run_end_picture.py`` write the reset-path figures and ``runs/run-end.png`` below, and no build step reads them. ``signoff/pending`` is empty, as it was at a5be3b1.
+
+Clean run signoff-26
+~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=8`` from a fresh clone at a5be3b1, with an empty ``build/`` and an empty ``signoff/pending``, took 2 hours 49 minutes and ended with exit 0. The base build took 1 hour 58 minutes, as long as release 1.3's, and the change 11 minutes::
+
+    PASS base-digest: 9 layers of build/pnr/6_final.gds equal to eco/run-end/base-1.3.digest (6.5 s)
+    eco: 54 nets changed (19 new), 35 of them lose their wire
+    eco: 0 routing violations
+    eco: antenna round 0, 0 changed or rerouted nets break a rule:
+    eco: 237472 cells, each with the master, location and orientation of the input
+    eco: 3 other nets were rerouted by the router around the change, see build/eco/run-end/reports/eco_rerouted.rpt
+    PASS base-layers: 9 layers equal in build/pnr/6_final.gds and build/eco/run-end/6_final.gds (4.9 s)
+    PASS mask-layers: 9 of 34 layers differ between build/pnr/6_final.gds and build/eco/run-end/6_final.gds, all in the metal stack: Metal1 8/0, Metal2 10/0, Via1 19/0, Via2 29/0, Metal3 30/0, Via3 49/0, Metal4 50/0, Via4 66/0, Metal5 67/0
+    PASS  frozen       8 of 8 items passed
+            note: clock_tree: frozen.except allows 4 changes
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    SIGNOFF PASS fdmd: 30 passed; not applicable: rebuilt, levels, faults, record
+    check-rules: PASS 0 violations (trunk 0, padding 0, reserved tracks 0) on routed build/eco/run-end/6_final.odb
+    check-skew: PASS core_clk spread slow 0.509 ns (flops alone 0.509 ns, ctl_clk 0.445 ns), fast 0.219 ns (flops alone 0.208 ns, ctl_clk 0.166 ns) against 0.6 ns on build/eco/run-end/6_final.odb
+    check-power: PASS idle 1.0402 mW is 1.9% of sustained load 54.9378 mW (limit 15%), standard cells at the typical corner, build/eco/run-end/6_final.odb
+    check-scan: PASS 8 chains shift on their own clocks, lengths 977 976 977 977 977 976 979 442 (chain 7 on ctl_clk), 7281 of 7281 scan flops, build/eco/run-end/6_final.odb
+    check-xprop: PASS 2000 core edges checked after both resets, 0 with an unknown control output, build/eco/run-end/synth/fdmd.v
+
+The rebuilt base netlist and the rebuilt final DEF of release 1.3 are signoff-24's byte for byte (``cmp``), and the rebuilt GDS matched the committed digest of signoff-24's base layers on all nine layers. The change took the same 19 spares as the trials in ``run-end.rst``, and the final stage found the other 1,381 spares unchanged. ``frozen`` compared the changed layout with the rebuilt release 1.3 final database and found 0 cells added, removed, resized or moved, the four taken flops as the only changes to the clock tree, and 57 nets rerouted: the 54 changed nets and the three that the router rerouted around them (``_004480_``, ``clknet_3_7__leaf__041787_``, ``clknet_3_5__leaf__041785_``). ``gatesim`` ran the bench, ``test=run_end`` included, on the changed netlist. The goals check passed both clock goals, with ``clock_power_mw`` 10.64 and ``clock_latency_ns`` 2.79. ``make views`` wrote the whole hand-off set, 16 files, from the changed layout.
+
+The new paths through the taken spares, from the stage's own timing on the new extraction (``build/eco/run-end/reports/eco_func_spares.rpt`` and ``eco_shift_spares.rpt``), are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup, slow (ns)
+     - Setup, fast (ns)
+     - Hold, slow (ns)
+     - Hold, fast (ns)
+   * - Run-end toggle (``core_clk``, through ``spare_c27_xnor2_1_0`` and ``spare_c27_mux2_1_0``)
+     - +4.879
+     - +7.057
+     - +1.003
+     - +0.366
+   * - Run end into ``IRQ_STATUS`` bit 3 and ``ctl_irq`` (core to control, one core period, through ``spare_c27_nand2_1_1``)
+     - +3.577
+     - +6.561
+     - +0.996
+     - +0.350
+   * - ``IRQ_ENABLE`` bit 3 (through ``spare_c27_mux2_1_1``)
+     - +13.170
+     - +15.370
+     - +1.083
+     - +0.378
+   * - Read data bit 3 (through ``spare_c26_mux2_1_1``)
+     - +3.992
+     - +6.695
+     - +1.066
+     - +0.352
+   * - Paths from the four flops, scan links included, ``shift``
+     - +47.786
+     - +49.028
+     - +0.546
+     - +0.189
+
+Design review G2 asks in what order an assertion of ``core_rst_n`` reaches the two inputs of ``run_done`` (``spare_c27_nor2_1_0``). ``runs/reset_lead.tcl`` reports both paths on the release database, with the clear arcs of the flops enabled. The core reset term falls first at both corners: at the fast corner ``spare_c27_nand2_1_0/Y`` rises 0.056 ns after ``u_core_rst.stage2_reg/Q`` falls, while the fall of ``running`` reaches the other input through ``_092720_``, three reset buffers, the clear of ``u_smp_in.running_reg``, ``_050884_`` and ``_092715_`` 1.209 ns after it (0.160 and 3.377 ns at the slow corner). With ``test_mode`` at 0 these are the only paths from that flop to the gate. Reset assertion is not timed by the mode SDC, so no check holds this order in a later change.
+
+Release run release-5
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/fdmd.toml --release`` on the results of signoff-26, in its clone, with its output in ``build/signoff/fdmd-release``, took 17 minutes and ended with exit 0::
+
+    PASS  frozen       8 of 8 items passed, 248 s
+    PASS  drc          3 of 3 items passed, 754 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS fdmd: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check compared the run's figures with those that signoff-26 had recorded in ``runs/signoff.csv``, and passed. ``frozen`` counts among the 31 checks because the configuration now holds a ``[frozen]`` table. The DRC ran without the kit's extra rules and without the density check, since the release has over 10,000 cells, and the SRAMs are black boxes to DRC and LVS. Equivalence was proved with ``scan_en`` and ``test_mode`` at 0, and 137 of 25,052 compare points of the ``rtl`` check rest on 20,000 random cycles. Mutant 7 survives (``mutants.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (signoff-24)
+     - Release 1.4 (signoff-26)
+   * - Setup, func, slow / typical / fast (ns)
+     - +0.505 / +1.880 / +2.655
+     - +0.506 / +1.880 / +2.655
+   * - Hold, func, slow / typical / fast (ns)
+     - +0.212 / +0.119 / +0.054
+     - +0.211 / +0.119 / +0.054
+   * - Setup, shift, slow (ns)
+     - +2.332
+     - +2.313
+   * - Core-domain skew, slow / fast (ns)
+     - 0.509 / 0.219
+     - 0.509 / 0.219
+   * - ``ctl_clk`` spread, slow / fast (ns)
+     - 0.439 / 0.164
+     - 0.445 / 0.166
+   * - ``clock_power_mw`` / ``clock_latency_ns``
+     - 10.636 / 2.791
+     - 10.643 / 2.791
+   * - Idle / load power, typical (mW)
+     - 1.02 / 54.92
+     - 1.04 / 54.94
+   * - IR drop (VSS)
+     - 0.204%
+     - 0.204%
+   * - Wire length (um)
+     - 3,298,155
+     - 3,301,285
+   * - Scan chain lengths
+     - 977 976 977 977 977 976 978 439
+     - 977 976 977 977 977 976 979 442
+   * - Spares free
+     - 1,400
+     - 1,381
+
+The README gives the causes of the four figures that are worse. The synthesized netlist that sign-off counts has 58,359 cells (49,392 without buffers and ties) against 58,436 (49,471) in release 1.3, because the new RTL's reference netlist is synthesized without memory widening (``run-end.rst``); the layout's cells are those of release 1.3.
+
+Earlier run of the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- signoff-25 (12bb0b7) was ended by hand in its base route, 5 minutes after it started, so that the release would be built with the mask record of a5be3b1.
+
 Release 1.3 (runs signoff-24 and release-4)
 -------------------------------------------
 

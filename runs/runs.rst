@@ -497,3 +497,63 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      - 0
      - 1,085,597
      - ``release.rst``
+   * - run-end trial 1
+     - before 12bb0b7, first RTL (``RUNNING`` sampled on ``ctl_clk``), on signoff-24's database
+     - metal-only change, passed; RTL replaced after the design review
+     - +0.386 (flow's timing)
+     - 0
+     - +0.034 fast
+     - -
+     - 0
+     - 1,085,597
+     - ``run-end.rst``
+   * - run-end trial 2
+     - before 12bb0b7, toggle RTL, on signoff-24's database
+     - metal-only change, stopped on an antenna rule (``_004577_``)
+     - -
+     -
+     -
+     - -
+     - 0
+     - 1,085,597
+     - ``run-end.rst``
+   * - run-end trial 3
+     - 12bb0b7 (same description as a5be3b1), on signoff-24's database
+     - metal-only change and sign-off without ``--record``, every check passed but record (compared with release 1.3's figures)
+     - +0.506
+     - 0
+     - +0.054 fast
+     - -
+     - 0
+     - 1,085,597
+     - ``run-end.rst``
+   * - signoff-25
+     - 12bb0b7
+     - ended by hand in the base route, to rebuild with the mask record (a5be3b1)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release.rst``
+   * - signoff-26
+     - a5be3b1 (``make signoff`` from a clean checkout: release 1.3 rebuilt, then the metal-only change ``eco/run-end``), release 1.4
+     - sign-off, SIGNOFF PASS (30 passed), every project check passing
+     - +0.506
+     - 0
+     - +0.054 fast
+     - 0
+     - 0
+     - 1,085,597
+     - ``release.rst``, ``run-end.rst``, ``signoff.csv``
+   * - release-5
+     - a5be3b1 build, release 1.4 (``signoff run --release`` on signoff-26's results)
+     - release, SIGNOFF PASS (31 passed)
+     - +0.506
+     - 0
+     - +0.054 fast
+     - 0
+     - 0
+     - 1,085,597
+     - ``release.rst``
