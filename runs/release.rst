@@ -27,7 +27,7 @@ Of these, ``runs/signoff.csv`` is read by the sign-off command, in the record ch
 Clean run signoff-26
 ~~~~~~~~~~~~~~~~~~~~
 
-``make signoff THREADS=8`` from a fresh clone at a5be3b1, with an empty ``build/`` and an empty ``signoff/pending``, took 2 hours 49 minutes and ended with exit 0. The base build took 1 hour 58 minutes, as long as release 1.3's, and the change 11 minutes::
+``make signoff THREADS=8`` from a fresh clone at a5be3b1, with an empty ``build/`` and an empty ``signoff/pending``, took 2 hours 49 minutes and ended with exit 0. The base build to GDS took 1 hour 36 minutes (1 hour 16 minutes in signoff-24, which had the machine to itself; this run shared it with the trial sign-off of ``run-end.rst``), and the digest check, the change and its mask record 9 minutes::
 
     PASS base-digest: 9 layers of build/pnr/6_final.gds equal to eco/run-end/base-1.3.digest (6.5 s)
     eco: 54 nets changed (19 new), 35 of them lose their wire
