@@ -76,6 +76,19 @@ Yosys had widened the memory ``u_tile.ram_addr`` by a factor of two in the new s
 
 The whole sign-off command then ran on trial 3's database without ``--record`` (``signoff run signoff/fdmd.toml -j 4``, 67 minutes). Every check passed but ``record``, which compared the figures with release 1.3's ``runs/signoff.csv`` and found 1,772 excepted endpoints against 1,762; the release's own clean run records its figures anew. ``frozen`` passed 8 of 8 items with the four taken flops excepted from the clock tree, and reported 0 cells added, removed, resized or moved and 57 nets rerouted. ``gatesim`` passed the bench, ``test=run_end`` included, on the changed netlist. The project's checks on the same database passed (``check-skew`` once the sign-off parasitics were in place), and ``make views`` wrote the 16 files.
 
+Bench
+-----
+
+The reference model and the case generator record how each run ends, and every ``IRQ_STATUS`` read that includes bit 3 expects it from the model. A new case, ``test=run_end``, ends runs by a disable and by stopped streams, sets ``ACQ_EN`` again during a flush, asserts a core reset in a run and in a flush, asserts a control reset in a run and one held over a flush end, clears bit 3 around its set edge in eight rounds, and moves the ADC's phase so that ``RUNNING`` is low for a single core cycle twice, once between and once across ``ctl_clk`` edges. The check bench adds the rule that ``RUN_END`` is set exactly at the first ``ctl_clk`` edge after the core edge at which ``running_mirror`` falls with ``core_rst_n_sync`` high, while both domains are out of reset, and never otherwise. The existing checks were kept; expected values changed only in reads of bit 3.
+
+Each new check was seen to fail on a bad input, in simulations of the benches run outside the sign-off command:
+
+- On the release 1.3 RTL the main bench failed in 11 of its 12 runs (only ``test=idle``, which has no run, passed), for example ``read 020: 00000002, expected 00000008 (mask 00000008)`` in ``test=workload``, ``read 024: 00000007, expected 0000000f (mask ffffffff)`` and ``ctl_irq is 0, expected 1`` in ``test=registers``, and in ``test=run_end`` ``ctl_irq rise 0 missing (expected in 1793..1829)`` and the reads after both single-cycle lows, ``read 020: 00000000, expected 00000008``. The check bench does not build on that RTL, and with its set term tied to 0 in a copy of the bench it failed with ``RUN_END not set at the first ctl_clk edge after running_mirror fell``.
+- The first design (two samples of ``running_mirror`` on ``ctl_clk``) failed the main bench at the read after the single-cycle low (``read 020: 00000000, expected 00000008``) and the check bench with ``RUN_END set at a ctl_clk edge that follows no run end`` and ``RUN_END not set at the first ctl_clk edge after running_mirror fell``.
+- ``run_end`` without its ``core_clr_n`` term failed both benches (``RUN_END set at a ctl_clk edge that follows no run end``; ``read 020: 00000008, expected 00000000``), and a set that loses to a clear in the same cycle failed both (``RUN_END cleared in the cycle that sets it``; ``ctl_irq rise 7 missing``).
+
+The sign-off command's bench, coverage and mutant checks then passed on the release RTL with the new case: 16 of 16 bench items, 100% of lines and 99.3% of branches, and 29 of 30 mutants and 20 of 20 control mutants (90% and 90% by the main bench alone), as in release 1.3. No drawn mutant fell in the run-end logic, and mutant 7 is still the only survivor.
+
 Spares and nets of the release
 ------------------------------
 
