@@ -9,9 +9,9 @@ FLOW_HOME ?= /opt/orfs/flow
 
 BUILD := build
 SYNTH_OUT := $(BUILD)/synth
-BASE_SOURCE := $(BUILD)/base/source
 RELEASE_ECO := eco/run-end
 RELEASE_OUT := $(BUILD)/$(RELEASE_ECO)
+ECO_SOURCE := $(RELEASE_OUT)/source
 ECO_SYNTH := $(RELEASE_OUT)/synth/fdmd.v
 PNR := $(BUILD)/pnr
 DIGEST := $(BUILD)/digest
@@ -26,15 +26,18 @@ PYTHON_EXE ?= python3
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 FLOW := flow/settings.tcl flow/procs.tcl flow/libs.tcl
+ECO_PATCHES := $(addprefix $(RELEASE_ECO)/,rtl.patch tests.patch cases.patch)
+ECO_FROZEN_FILES := $(RTL) design.json $(wildcard tb/*.sv model/*.py tests/cases/*)
 
 export THREADS CHAN_WIDTH PDK_ROOT FLOW_HOME RULES NETLIST SDC
 export PNR_DIR := $(PNR)
 export TMPDIR := /tmp
 
-.PHONY: synth eco-synth rules floorplan pdn place cts route eco final gds views ci-place check-floorplan check-floorplan-bad \
+.PHONY: synth eco-source eco-synth rules floorplan pdn place cts route eco final gds views ci-place check-floorplan check-floorplan-bad \
 	check-base-layers check-base-layers-bad clean-pnr FORCE
 
 synth: $(SYNTH_OUT)/fdmd.v
+eco-source: $(ECO_SOURCE)/patched.txt
 eco-synth: $(ECO_SYNTH)
 rules: $(RULES)
 floorplan: $(PNR)/1_floorplan.odb
@@ -154,10 +157,13 @@ clean-pnr:
 digest = mkdir -p $(@D); { md5sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(DIGEST)/synth: $(RTL) $(wildcard flow/synth*.tcl) $(wildcard design.json) $(RELEASE_ECO)/rtl.patch FORCE
+$(DIGEST)/synth: $(RTL) $(wildcard flow/synth*.tcl) $(wildcard design.json) FORCE
 	@$(call digest,CHAN_WIDTH=$(CHAN_WIDTH))
 
-$(DIGEST)/eco-synth: $(RTL) $(wildcard flow/synth*.tcl) $(wildcard design.json) FORCE
+$(DIGEST)/eco-source: $(ECO_FROZEN_FILES) $(ECO_PATCHES) FORCE
+	@$(call digest,)
+
+$(DIGEST)/eco-synth: $(ECO_SOURCE)/patched.txt $(wildcard flow/synth*.tcl) FORCE
 	@$(call digest,CHAN_WIDTH=$(CHAN_WIDTH))
 
 $(DIGEST)/rules: flow/rules.tcl FORCE
@@ -191,21 +197,60 @@ $(DIGEST)/gds: flow/gds.py $(PNR)/6_final.def FORCE
 	@$(call digest,PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME))
 
 # SYNTHESIS
-# The layout is release 1.3's, and rtl/ holds the RTL of the metal-only change made on it. The base
-# stages therefore synthesize a copy of the sources with the change's RTL patch taken back out.
 $(SYNTH_OUT)/fdmd.v: $(DIGEST)/synth
-	rm -rf $(BASE_SOURCE)
-	mkdir -p $(BASE_SOURCE) $(SYNTH_OUT)
-	cp -r rtl flow design.json $(BASE_SOURCE)
-	patch -d $(BASE_SOURCE) -R -N -p1 --fuzz=0 --no-backup-if-mismatch < $(RELEASE_ECO)/rtl.patch
-	cd $(BASE_SOURCE) && SYNTH_OUT=$(abspath $(SYNTH_OUT)) $(YOSYS) -c flow/synth.tcl > $(abspath $(SYNTH_OUT))/synth.log 2>&1 \
-		|| { tail -20 $(abspath $(SYNTH_OUT))/synth.log; exit 1; }
+	mkdir -p $(SYNTH_OUT)
+	SYNTH_OUT=$(SYNTH_OUT) $(YOSYS) -c flow/synth.tcl > $(SYNTH_OUT)/synth.log 2>&1 || { tail -20 $(SYNTH_OUT)/synth.log; exit 1; }
 
-# The RTL as it stands, for the sign-off of the metal-only change. flow/synth_eco.tcl is the base
-# synthesis without memory widening, so that register names stay those of the frozen netlist.
+# The RTL of the metal-only change, from the patched copy, for its equivalence check against the
+# changed layout. flow/synth_eco.tcl is the base synthesis without memory widening, so that register
+# names stay those of the frozen netlist.
 $(ECO_SYNTH): $(DIGEST)/eco-synth
 	mkdir -p $(@D)
-	SYNTH_OUT=$(@D) $(YOSYS) -c flow/synth_eco.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	cd $(ECO_SOURCE) && SYNTH_OUT=$(abspath $(@D)) $(YOSYS) -c $(abspath flow/synth_eco.tcl) > $(abspath $(@D))/synth.log 2>&1 \
+		|| { tail -20 $(abspath $(@D))/synth.log; exit 1; }
+
+# PATCHED COPY
+# The frozen tree is release 1.3's. The run-end change's RTL, bench, model and cases are patches in
+# eco/run-end, applied here to a copy of that tree. A patch that does not apply exactly, without
+# fuzz, stops the build.
+$(ECO_SOURCE)/patched.txt: $(DIGEST)/eco-source
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/tests
+	cp -r rtl tb model design.json $(ECO_SOURCE)
+	cp -r tests/cases $(ECO_SOURCE)/tests
+	for patch in $(ECO_PATCHES); do \
+		echo "applying $$patch"; \
+		patch -d $(ECO_SOURCE) -p1 -N --fuzz=0 --no-backup-if-mismatch -r - < $$patch || exit 1; \
+	done > $(ECO_SOURCE)/patch.log 2>&1 || { cat $(ECO_SOURCE)/patch.log; echo "eco-source: a patch does not apply to the frozen tree"; exit 1; }
+	md5sum $(ECO_PATCHES) > $@
+
+# The cases in the patch must be those that the patched generator writes. It reads the channelizer
+# width from the RTL.
+.PHONY: check-eco-cases eco-source-bad
+ECO_CASES := $(BUILD)/checks/eco_cases
+
+check-eco-cases: $(ECO_SOURCE)/patched.txt
+	rm -rf $(ECO_CASES)
+	mkdir -p $(ECO_CASES)/tests/cases
+	cp -r $(ECO_SOURCE)/model $(ECO_SOURCE)/rtl $(ECO_CASES)
+	python3 $(ECO_CASES)/model/gen_cases.py > $(ECO_CASES)/gen_cases.log 2>&1 || { tail -5 $(ECO_CASES)/gen_cases.log; exit 1; }
+	diff -r -x README.md $(ECO_CASES)/tests/cases $(ECO_SOURCE)/tests/cases
+	@echo "check-eco-cases: the patched generator writes the $$(ls $(ECO_CASES)/tests/cases | wc -l) case files of the patch"
+
+# A patch must be refused when the frozen tree under it has moved. Here a context line of the first
+# hunk of rtl.patch is changed in a copy.
+ECO_SOURCE_BAD := $(BUILD)/checks/eco_source_bad
+
+eco-source-bad:
+	rm -rf $(ECO_SOURCE_BAD)
+	mkdir -p $(ECO_SOURCE_BAD)
+	cp -r rtl $(ECO_SOURCE_BAD)
+	sed -i 's/^  logic       tile_toggle;$$/  logic       tile_toggle;  \/\/ moved/' $(ECO_SOURCE_BAD)/rtl/fdmd_csr.sv
+	! cmp -s rtl/fdmd_csr.sv $(ECO_SOURCE_BAD)/rtl/fdmd_csr.sv
+	! patch -d $(ECO_SOURCE_BAD) -p1 -N --fuzz=0 --no-backup-if-mismatch -r - < $(RELEASE_ECO)/rtl.patch > $(ECO_SOURCE_BAD)/patch.log 2>&1
+	cat $(ECO_SOURCE_BAD)/patch.log
+	grep -q "^Hunk #1 FAILED" $(ECO_SOURCE_BAD)/patch.log
+	@echo "eco-source-bad: rtl.patch is refused on a frozen tree with one context line changed, as it must be"
 
 # RULES
 $(RULES): $(DIGEST)/rules
@@ -302,12 +347,12 @@ $(PNR)/6_final.gds: $(DIGEST)/gds
 # when its copy of the database differs from the final one, because its activity was simulated on
 # that copy's netlist. Rule violations or an idle ratio over the limit fail the check but leave its
 # report, which is handed over.
-VIEWS ?= $(PNR)/views
 VIEWS_FROM ?= $(RELEASE_OUT)
+VIEWS ?= $(VIEWS_FROM)/views
 VIEW_SCRIPTS := flow/views.tcl flow/lef_reserved.py flow/views_lef_check.tcl flow/views_sdc.tcl \
 	flow/views_sdc_check.tcl flow/views_power.tcl
-RULE_REPORT := $(BUILD)/checks/rules/report.txt
-ACTIVITY := $(BUILD)/checks/power
+RULE_REPORT = $(CHECKS_OUT)/rules/report.txt
+ACTIVITY = $(CHECKS_OUT)/power
 
 views: export VIEWS_DIR = $(VIEWS)
 views: export PNR_DIR = $(VIEWS_FROM)
@@ -331,7 +376,7 @@ views: $(VIEWS_FROM)/6_final.odb $(VIEWS_FROM)/6_final.gds $(VIEWS_FROM)/6_final
 	grep -q '^check-rules: \(PASS\|FAIL\) .* on .*$(VIEWS_FROM)/6_final.odb' $(RULE_REPORT)
 	cp $(RULE_REPORT) $(VIEWS)/fdmd_rules.rpt
 	cmp -s $(VIEWS_FROM)/6_final.odb $(ACTIVITY)/design.odb || $(MAKE) check-power || \
-		grep -q '^check-power: FAIL idle' $(BUILD)/checks/check-power.log
+		grep -q '^check-power: FAIL idle' $(CHECKS_OUT)/check-power.log
 	CORNER=typ POWER_ACTIVITY=$(ACTIVITY) $(OPENROAD) flow/views_power.tcl 2>&1 | tee $(VIEWS_FROM)/logs/6_views_power_typ.log
 	CORNER=slow POWER_ACTIVITY=$(ACTIVITY) $(OPENROAD) flow/views_power.tcl 2>&1 | tee $(VIEWS_FROM)/logs/6_views_power_slow.log
 
@@ -342,8 +387,8 @@ views: $(VIEWS_FROM)/6_final.odb $(VIEWS_FROM)/6_final.gds $(VIEWS_FROM)/6_final
 # corners loaded, as in the final stage. The rule check then judges the new database, the GDS is
 # compared with the input's below Metal1, and the mask record in reports/mask_layers.txt lists every
 # layer that differs from the input's GDS and fails if one is outside the metal stack.
-# The RTL in rtl/ is the change's own, and make eco-synth synthesizes it for the equivalence check
-# of the changed netlist.
+# The change's RTL is a patch in eco/NAME, and make eco-synth synthesizes the patched copy for the
+# equivalence check of the changed netlist.
 .PHONY: metal-eco
 
 ECO ?=
@@ -373,32 +418,53 @@ metal-eco: $(ECO)/change.txt $(ECO_ODB) $(ECO_GDS) $(ECO_SCRIPTS) $(RULES) const
 		cat $(ECO_OUT)/reports/eco_$${mode}_spares.rpt; done
 
 # CONTINUOUS INTEGRATION
-# The bench, its mutants and line and branch coverage, the flow through placement, the early sign-off of the placed
-# database, and the floorplan and scan check.
-.PHONY: ci ci-bench ci-early
+# The bench, its mutants and line and branch coverage, both for release 1.3 and for the run-end
+# change on its patched copy, the flow through placement, the early sign-off of the placed database,
+# and the floorplan and scan check.
+.PHONY: ci ci-bench ci-eco-bench ci-early
 
-ci: ci-bench ci-place ci-early
+ci: ci-bench ci-eco-bench ci-place ci-early
 
 ci-bench:
 	signoff run signoff/fdmd.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench
+
+ci-eco-bench:
+	$(MAKE) eco-source-bad check-eco-cases
+	signoff run signoff/fdmd_run_end.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-eco-bench
 
 ci-early: $(PNR)/3_place.odb
 	signoff run signoff/fdmd.toml --early $(PNR)/3_place.odb --out $(BUILD)/signoff/ci-early
 
 # SIGN-OFF
-# The base build to GDS, which must match release 1.3's base layers, then the metal-only change on
-# it and the synthesis of the RTL as it stands. Every check of the sign-off command, the project's
-# own checks and the hand-off views then judge the change's result. Each of the three runs whatever
-# the others give, and any failure fails the target.
-.PHONY: signoff
+# Release 1.3 is built to GDS and signed off with signoff/fdmd.toml and the project checks. Its GDS
+# must match the committed digest of release 1.3's base layers. The run-end change is then made on
+# it from eco/run-end and signed off with signoff/fdmd_run_end.toml, the project checks judge the
+# changed layout, and the hand-off views are written from it. The two halves run side by side, each
+# check runs whatever the others give, and any failure fails the target.
+.PHONY: signoff signoff-base signoff-change
+
+BASE_CHECKS := CHECK_ODB=$(PNR)/6_final.odb CHECK_SPARES=$(PNR)/6_final_spares.csv CHECK_NETLIST=$(SYNTH_OUT)/fdmd.v \
+	CHECKS_OUT=$(BUILD)/checks/fdmd SIGNOFF_OUT=$(BUILD)/signoff/fdmd BENCH_ROOT=.
+CHANGE_CHECKS := CHECK_ODB=$(RELEASE_OUT)/6_final.odb CHECK_SPARES=$(RELEASE_OUT)/6_final_spares.csv \
+	CHECK_NETLIST=$(ECO_SYNTH) CHECKS_OUT=$(BUILD)/checks/fdmd_run_end SIGNOFF_OUT=$(BUILD)/signoff/fdmd_run_end \
+	BENCH_ROOT=$(ECO_SOURCE)
 
 signoff: gds
+	$(MAKE) -j2 signoff-base signoff-change
+
+signoff-base: gds
+	signoff run signoff/fdmd.toml --record --out $(BUILD)/signoff/fdmd; verdict=$$?; \
+		$(MAKE) -k checks $(BASE_CHECKS); checks=$$?; \
+		exit $$(( verdict || checks ))
+
+signoff-change: gds
 	$(MAKE) check-base-digest
+	$(MAKE) eco-source check-eco-cases
 	$(MAKE) metal-eco ECO=$(RELEASE_ECO)
 	$(MAKE) eco-synth
-	signoff run signoff/fdmd.toml --record --out $(BUILD)/signoff/fdmd; verdict=$$?; \
-		$(MAKE) -k checks; checks=$$?; \
-		$(MAKE) views; views=$$?; \
+	signoff run signoff/fdmd_run_end.toml --record --out $(BUILD)/signoff/fdmd_run_end; verdict=$$?; \
+		$(MAKE) -k checks $(CHANGE_CHECKS); checks=$$?; \
+		$(MAKE) views $(CHANGE_CHECKS); views=$$?; \
 		exit $$(( verdict || checks || views ))
 
 # PROJECT CHECKS

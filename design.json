@@ -69,8 +69,7 @@
       "+test=stalls",
       "+test=stop",
       "+test=phase",
-      "+test=config",
-      "+test=run_end"
+      "+test=config"
     ]
   },
   "spec": "doc/plan.rst",

@@ -57,7 +57,7 @@ Ports
 Hand-off views
 --------------
 
-``make views`` writes the hand-off set into ``build/pnr/views`` from the release's final database, which from release 1.4 is the metal-only change's result in ``build/eco/run-end``, and ``make signoff`` builds it after the sign-off run and the project's checks. Nothing of it is committed.
+``make views`` writes the hand-off set into ``build/eco/run-end/views`` from the release's final database, which is the metal-only change's result in ``build/eco/run-end``, and ``make signoff`` builds it after the change's sign-off run and the project's checks on the change. Nothing of it is committed.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +199,29 @@ Metal-only changes
 
 A small functional fix can be made after release in the metal and via layers alone, so that the chip keeps the released base layers. The fix takes free cells from the spare clusters (specification, Spare cells) and rewires them on the routed database. ``make metal-eco ECO=eco/NAME`` makes the change that ``eco/NAME/change.txt`` describes on ``build/pnr/6_final.odb`` (``ECO_ODB`` and ``ECO_GDS`` name another routed database and its GDS) and writes the database, DEF, netlist, parasitics, timing reports and GDS to ``build/eco/NAME`` with the final stage's own scripts. The change carries the RTL patch that it implements as ``eco/NAME/rtl.patch``.
 
-Release 1.4 is such a change, ``eco/run-end``, and ``rtl/`` holds its RTL. The base stages rebuild release 1.3 from it: ``make synth`` copies ``rtl/``, ``flow/`` and ``design.json`` to ``build/base/source``, takes ``eco/run-end/rtl.patch`` back out with ``patch -R`` and synthesizes that copy, so the base netlist is release 1.3's (commit 53a1dcb) byte for byte, and every later base stage runs the scripts of that commit, which release 1.4 leaves unchanged. ``make check-base-digest`` then holds the rebuilt GDS to ``eco/run-end/base-1.3.digest``, the shape count and content hash of each base layer of release 1.3's GDS as signoff-24 built it, and stops the build if one differs. ``make eco-synth`` synthesizes ``rtl/`` as it stands into ``build/eco/run-end/synth`` with ``flow/synth_eco.tcl``, the base synthesis without memory widening, and that netlist is the one that the changed layout must be equivalent to.
+Release 1.4.1 is such a change, ``eco/run-end``, made on release 1.3. The frozen design stays as release 1.3 left it: ``rtl/``, ``tb/``, ``model/``, ``tests/cases/``, ``design.json`` and the scripts of the base stages are those of commit 53a1dcb, so make rebuilds release 1.3's database from them, and ``signoff/fdmd.toml`` signs it off. ``make check-base-digest`` holds the rebuilt GDS to ``eco/run-end/base-1.3.digest``, the shape count and content hash of each base layer of release 1.3's GDS as signoff-24 built it, and stops the build if one differs.
+
+The change keeps everything it adds to the frozen tree as patches in ``eco/run-end``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``change.txt``
+     - the netlist change in the spare cells, for ``make metal-eco``
+   * - ``rtl.patch``
+     - ``RUN_END`` in ``rtl/fdmd_csr.sv``
+   * - ``tests.patch``
+     - both benches, the reference model, the case generator and the case notes, with the bench's cases folder given by ``FDMD_CASES``
+   * - ``cases.patch``
+     - the new case ``run_end`` and the changed cases, as the patched generator writes them
+   * - ``design.json``
+     - the design description of the patched copy, with the new bench run ``test=run_end``
+   * - ``base-1.3.digest``
+     - the digest of release 1.3's base layers
+
+``make eco-source`` copies ``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and ``design.json`` to ``build/eco/run-end/source`` and applies the three patches there with ``patch --fuzz=0``. A patch that does not apply exactly stops the build, and ``make eco-source-bad`` shows ``rtl.patch`` refused on a copy with one of its context lines changed. The cases travel in the patch, so the bench's inputs are fixed by the commit and do not depend on the Python that regenerates them. ``make check-eco-cases`` still runs the patched generator in a scratch folder and requires the same files. ``make eco-synth`` synthesizes the patched copy into ``build/eco/run-end/synth`` with ``flow/synth_eco.tcl``, the base synthesis without memory widening, and that netlist is the one that the changed layout must be equivalent to. ``signoff/fdmd_run_end.toml`` signs the change off. It includes the same locked limits, names ``eco/run-end/design.json``, reads the new netlist and the changed layout, holds the layout to the rebuilt release 1.3 database in its ``[frozen]`` table, and has goals of its own: the clock power and insertion delay of release 1.3, and no cell added, removed, resized or moved.
 
 The description is plain text with one statement a line. A ``#`` starts a comment.
 

@@ -436,7 +436,7 @@ Physical plan
 
 The plan follows the architecture's floorplan. The outline is a 1.6:1 rectangle sized for a starting utilization of 52%, counted as the standard cells of the floorplanned netlist (scan flops included) plus the ten macros over the core area, without padding. The macros cover 1.244 mm^2. The outline is fixed at RTL freeze.
 
-The RTL is frozen as of the RTL of commit f367369 (``CHAN_WIDTH`` 14), which the first routed database and the sign-off runs in ``runs/`` were built from. No run called for a later RTL change: functional timing closed at both corners after the ECO stage, and the bench reaches 100% of lines and 99.3% of branches. With it the outline is fixed at a core of 2600.64 by 1625.40 um (4.227 mm2) and a die of 2631.36 by 1655.64 um (4.357 mm2). These figures stand in the flow's settings, the floorplan only reports the utilization that the netlist reaches in them, and the floorplan check fails when the outline differs from them or the utilization exceeds 52%. A later RTL change goes in as an ECO. Release 1.4 is the first: ``rtl/`` holds its RTL, and the layout stages build release 1.3 from the same sources with the change's patch taken back out (integration notes, Metal-only changes), so the outline and every base layer stay those of release 1.3.
+The RTL is frozen as of the RTL of commit f367369 (``CHAN_WIDTH`` 14), which the first routed database and the sign-off runs in ``runs/`` were built from. No run called for a later RTL change: functional timing closed at both corners after the ECO stage, and the bench reaches 100% of lines and 99.3% of branches. With it the outline is fixed at a core of 2600.64 by 1625.40 um (4.227 mm2) and a die of 2631.36 by 1655.64 um (4.357 mm2). These figures stand in the flow's settings, the floorplan only reports the utilization that the netlist reaches in them, and the floorplan check fails when the outline differs from them or the utilization exceeds 52%. A later RTL change goes in as an ECO on the frozen design, whose RTL, bench and scripts stay as they are. Release 1.4.1 is the first. ``rtl/`` keeps the RTL of release 1.3, and the ``RUN_END`` interrupt that this specification describes comes with the metal-only change ``eco/run-end``, whose RTL, bench and cases are patches that make applies to a copy (integration notes, Metal-only changes). The outline and every base layer stay those of release 1.3.
 
 The SRAMs are never rotated by 90 degrees, since their supply pins run upright on Metal4 and must be crossed by horizontal Metal5 straps, and all their signal pins lie on one long edge on Metal2. Every macro faces its pins into a logic channel.
 
@@ -566,7 +566,7 @@ Connections. Every spare input is tied to one of its cluster's ties, never to a 
 
 Scan. The rule that every flop is a scan flop applies to the flops of the function. A spare flop is a scan flop cell that holds no state of the function, so the scan check counts a flop as spare only when its name is a spare's, its clock and reset are driven by ties and its output is open, and every other scan flop must be on a chain. A spare flop keeps SCD and SCE for the chain: a flop with an enable is made with one of the cluster's multiplexers in front of D (D = enable ? data : Q). A fix that brings a spare flop into use puts it on the nearest chain of its clock, between two flops of that chain, in the same metal change, so that scan stays complete.
 
-Release 1.4 takes four spare flops for ``RUN_END``:
+The metal-only change of release 1.4.1 takes four spare flops for ``RUN_END``:
 
 - ``run_toggle`` on the free ``core_clk`` branch, stitched into a ``core_clk`` chain. It has no asynchronous reset, like the other toggles, and is cleared synchronously by ``core_clr_n``.
 - ``run_seen`` on ``ctl_clk``, stitched into the ``ctl_clk`` chain. It has no reset, like the other copies.

@@ -6,18 +6,10 @@ related_clocks = [["core_clk", "ctl_clk"]]
 [vars]
 stage = "6_final"
 
-# The release is the metal-only change on release 1.3's rebuilt layout, and the synthesized netlist
-# is the one of the RTL as it stands.
 [files]
-synth = "build/eco/run-end/synth/fdmd.v"
-odb = "build/eco/run-end/$stage.odb"
-gds = "build/eco/run-end/6_final.gds"
-
-[frozen]
-start = "build/pnr/6_final.odb"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-except = ["spare_c26_sdfrbpq_1_0", "spare_c26_sdfrbpq_1_1", "spare_c27_sdfrbpq_1_0", "spare_c27_sdfrbpq_1_1"]
-reason = "the metal-only change takes four spare flops, whose clock pins move from their tie cells to leaf nets of the core_clk and ctl_clk trees"
+synth = "build/synth/fdmd.v"
+odb = "build/pnr/$stage.odb"
+gds = "build/pnr/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -65,8 +57,7 @@ plusargs = [
   "+test=stalls",
   "+test=stop",
   "+test=phase",
-  "+test=config",
-  "+test=run_end"
+  "+test=config"
 ]
 
 [[crossing]]

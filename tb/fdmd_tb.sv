@@ -169,15 +169,14 @@ module fdmd_tb;
   end
 
   // SAMPLE STREAM
-  // A slot's sample comes 0 to 3 cycles after the slot, as its delay field says.
   always @(negedge core_clk) begin
     int relative;
     int slot;
     relative = tick - epoch;
     smp_valid <= 1'b0;
-    if (epoch > 0 && relative >= 1) begin
+    if (epoch > 0 && relative >= 1 && (relative - 1) % 4 == 0) begin
       slot = (relative - 1) / 4;
-      if (slot < sample_count && samples[slot + 1][48] && int'(samples[slot + 1][50:49]) == (relative - 1) % 4) begin
+      if (slot < sample_count && samples[slot + 1][48]) begin
         smp_valid <= 1'b1;
         smp_data <= samples[slot + 1][47:0];
       end

@@ -1,3 +1,6 @@
+# RTL of the run-end change, against release 1.3 (53a1dcb). Made with git diff from release 1.3
+# to release 1.4 (0922d31).
+
 diff --git a/rtl/fdmd_csr.sv b/rtl/fdmd_csr.sv
 index 177d8df..98befe9 100644
 --- a/rtl/fdmd_csr.sv

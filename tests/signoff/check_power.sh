@@ -1,7 +1,8 @@
 #!/bin/bash
 set -o pipefail
 limit=0.15
-out=${POWER_OUT:-build/checks/power}
+out=${POWER_OUT:-${CHECKS_OUT:-build/checks}/power}
+bench_root=${BENCH_ROOT:-.}
 idle_window="64 23400"                    # epoch cycles of the idle run, after its first register access
 load_window="2048 40960"                  # epoch cycles of the workload, frames 8 to 160 of the acquisition
 mkdir -p $out
@@ -32,7 +33,8 @@ tests/signoff/cell_models.sh $out/cells || { echo "check-power: FAIL cell models
 srams=$(tests/signoff/sram_models.sh $out/fdmd.v) || { echo "check-power: FAIL SRAM models"; exit 1; }
 verilator --binary --timing --trace-saif --trace-underscore -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   --x-initial unique --timescale 1ns/1ps --top-module power_tb -Mdir $out/obj -o power_tb \
-  $out/cells/cells.v $srams $out/fdmd.v tb/fdmd_tb.sv tests/signoff/power_tb.sv > $out/build.log 2>&1 \
+  "-DFDMD_CASES=\"$bench_root/tests/cases/\"" \
+  $out/cells/cells.v $srams $out/fdmd.v $bench_root/tb/fdmd_tb.sv tests/signoff/power_tb.sv > $out/build.log 2>&1 \
   || { echo "check-power: FAIL Verilator build, see $out/build.log"; exit 1; }
 for run in idle workload; do
   window=$([ $run = idle ] && echo $idle_window || echo $load_window)

@@ -1,6 +1,6 @@
 #!/bin/bash
 set -o pipefail
-out=${SCAN_OUT:-build/checks/scan}
+out=${SCAN_OUT:-${CHECKS_OUT:-build/checks}/scan}
 mkdir -p $out
 rm -f $out/fdmd.v $out/chains.txt $out/sim.log
 

@@ -1,7 +1,7 @@
 #!/bin/bash
 set -o pipefail
 limit_ns=0.6
-out=build/checks/skew
+out=${CHECKS_OUT:-build/checks}/skew
 mkdir -p $out
 
 if [ -n "$SKEW_ODB" ]; then

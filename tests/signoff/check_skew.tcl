@@ -1,7 +1,8 @@
 set corner $::env(SKEW_CORNER)
 set odb $::env(SKEW_ODB)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set out_dir build/checks/skew
+set out_dir [expr {[info exists ::env(CHECKS_OUT)] ? $::env(CHECKS_OUT) : "build/checks"}]/skew
+set signoff_dir [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "build/signoff/fdmd"}]
 file mkdir $out_dir
 
 # LIBRARIES
@@ -31,12 +32,12 @@ set ::clock_tree_built 1
 read_sdc constraints/fdmd_func.sdc
 # Arrivals are compared without the OCV derates, which would add 5% of each latency difference.
 unset_timing_derate
-set spef_files [glob -nocomplain build/signoff/fdmd/parasitics/*$corner*.spef]
+set spef_files [glob -nocomplain $signoff_dir/parasitics/*$corner*.spef]
 if {[llength $spef_files] == 1} {
   read_spef [lindex $spef_files 0]
   set parasitics [lindex $spef_files 0]
-} elseif {[llength [glob -nocomplain build/signoff/fdmd/parasitics/*.spef]]} {
-  error "build/signoff/fdmd/parasitics holds SPEF files, but not exactly one for the $corner corner"
+} elseif {[llength [glob -nocomplain $signoff_dir/parasitics/*.spef]]} {
+  error "$signoff_dir/parasitics holds SPEF files, but not exactly one for the $corner corner"
 } else {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement

@@ -1,6 +1,6 @@
 #!/bin/bash
 set -o pipefail
-out=${XPROP_OUT:-build/checks/xprop}
+out=${XPROP_OUT:-${CHECKS_OUT:-build/checks}/xprop}
 source=${XPROP_NETLIST:-build/synth/fdmd.v}
 mkdir -p $out
 rm -f $out/sim.log $out/xprop.vvp

@@ -1,17 +1,23 @@
 # PROJECT CHECKS
-# They judge the release's layout, which is the metal-only change's result, and the netlist of the
-# RTL as it stands.
+# By default they judge the release's layout, which is the metal-only change's result, with the
+# netlist of the patched copy. make signoff runs them once on release 1.3's build and once on the
+# change's, each with its own folder (CHECKS_OUT) and sign-off results (SIGNOFF_OUT).
 .PHONY: checks check-rules check-skew check-power check-scan check-xprop check-bad-inputs
 
 CHECK := tests/signoff/run.sh
 CHECK_ODB ?= $(RELEASE_OUT)/6_final.odb
 CHECK_SPARES ?= $(RELEASE_OUT)/6_final_spares.csv
 CHECK_NETLIST ?= $(ECO_SYNTH)
+CHECKS_OUT ?= $(BUILD)/checks/fdmd_run_end
+SIGNOFF_OUT ?= $(BUILD)/signoff/fdmd_run_end
+BENCH_ROOT ?= $(ECO_SOURCE)
+
+export CHECKS_OUT SIGNOFF_OUT BENCH_ROOT
 
 checks: check-rules check-skew check-power check-scan check-xprop
 
 check-rules: $(RULES)
-	RULES_ODB=$(CHECK_ODB) $(CHECK) check-rules 1800 openroad -no_init -exit -threads 1 tests/signoff/check_rules.tcl
+	RULES_ODB=$(CHECK_ODB) RULES_OUT=$(CHECKS_OUT)/rules $(CHECK) check-rules 1800 openroad -no_init -exit -threads 1 tests/signoff/check_rules.tcl
 
 check-skew:
 	SKEW_ODB=$(CHECK_ODB) $(CHECK) check-skew 1800 tests/signoff/check_skew.sh
@@ -25,7 +31,8 @@ check-scan: $(RULES)
 check-xprop: $(CHECK_NETLIST)
 	XPROP_NETLIST=$(CHECK_NETLIST) $(CHECK) check-xprop 1800 tests/signoff/check_xprop.sh
 
-# Every check must fail on its bad input.
+# Every check must fail on its bad input. Their logs stay in build/checks.
+check-bad-inputs: export CHECKS_OUT = $(BUILD)/checks
 check-bad-inputs: $(RULES) $(CHECK_NETLIST)
 	BAD_SOURCE_ODB=$(CHECK_ODB) BAD_SOURCE_SPARES=$(CHECK_SPARES) SKEW_SOURCE_ODB=$(CHECK_ODB) \
 		POWER_SOURCE_ODB=$(CHECK_ODB) POWER_SOURCE_NETLIST=$(CHECK_NETLIST) SCAN_ODB=$(CHECK_ODB) \

@@ -34,7 +34,8 @@ if {[info exists ::env(POWER_ODB)]} {
 read_sdc constraints/fdmd_func.sdc
 set parasitics "pin loads only"
 if {[info exists ::env(POWER_ODB)]} {
-  set spef_files [glob -nocomplain build/signoff/fdmd/parasitics/*typ*.spef]
+  set signoff_dir [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "build/signoff/fdmd"}]
+  set spef_files [glob -nocomplain $signoff_dir/parasitics/*typ*.spef]
   if {[llength $spef_files] == 1} {
     read_spef [lindex $spef_files 0]
     set parasitics [lindex $spef_files 0]

@@ -9,8 +9,9 @@ fi
 name=$1
 seconds=$2
 shift 2
-mkdir -p build/checks
-log=build/checks/$name$suffix.log
+dir=${CHECKS_OUT:-build/checks}
+mkdir -p $dir
+log=$dir/$name$suffix.log
 start=$(date +%s)
 timeout -k 30 $seconds "$@" > $log 2>&1
 status=$?
