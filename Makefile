@@ -426,21 +426,22 @@ metal-eco: $(ECO)/change.txt $(ECO_ODB) $(ECO_GDS) $(ECO_SCRIPTS) $(RULES) const
 ci: ci-bench ci-eco-bench ci-place ci-early
 
 ci-bench:
-	signoff run signoff/fdmd.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench
+	signoff run signoff/fdmd.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench
 
 ci-eco-bench:
 	$(MAKE) eco-source-bad check-eco-cases
-	signoff run signoff/fdmd_run_end.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-eco-bench
+	signoff run signoff/fdmd_run_end.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-eco-bench
 
 ci-early: $(PNR)/3_place.odb
-	signoff run signoff/fdmd.toml --early $(PNR)/3_place.odb --out $(BUILD)/signoff/ci-early
+	signoff run signoff/fdmd.toml -j $(THREADS) --early $(PNR)/3_place.odb --out $(BUILD)/signoff/ci-early
 
 # SIGN-OFF
 # Release 1.3 is built to GDS and signed off with signoff/fdmd.toml and the project checks. Its GDS
 # must match the committed digest of release 1.3's base layers. The run-end change is then made on
 # it from eco/run-end and signed off with signoff/fdmd_run_end.toml, the project checks judge the
-# changed layout, and the hand-off views are written from it. The two halves run side by side, each
-# check runs whatever the others give, and any failure fails the target.
+# changed layout, and the hand-off views are written from it. The two halves run side by side, and
+# each sign-off run is pinned to THREADS cores like the flow. Each check runs whatever the others
+# give, and any failure fails the target.
 .PHONY: signoff signoff-base signoff-change
 
 BASE_CHECKS := CHECK_ODB=$(PNR)/6_final.odb CHECK_SPARES=$(PNR)/6_final_spares.csv CHECK_NETLIST=$(SYNTH_OUT)/fdmd.v \
@@ -453,7 +454,7 @@ signoff: gds
 	$(MAKE) -j2 signoff-base signoff-change
 
 signoff-base: gds
-	signoff run signoff/fdmd.toml --record --out $(BUILD)/signoff/fdmd; verdict=$$?; \
+	signoff run signoff/fdmd.toml -j $(THREADS) --record --out $(BUILD)/signoff/fdmd; verdict=$$?; \
 		$(MAKE) -k checks $(BASE_CHECKS); checks=$$?; \
 		exit $$(( verdict || checks ))
 
@@ -462,7 +463,7 @@ signoff-change: gds
 	$(MAKE) eco-source check-eco-cases
 	$(MAKE) metal-eco ECO=$(RELEASE_ECO)
 	$(MAKE) eco-synth
-	signoff run signoff/fdmd_run_end.toml --record --out $(BUILD)/signoff/fdmd_run_end; verdict=$$?; \
+	signoff run signoff/fdmd_run_end.toml -j $(THREADS) --record --out $(BUILD)/signoff/fdmd_run_end; verdict=$$?; \
 		$(MAKE) -k checks $(CHANGE_CHECKS); checks=$$?; \
 		$(MAKE) views $(CHANGE_CHECKS); views=$$?; \
 		exit $$(( verdict || checks || views ))

@@ -4,18 +4,24 @@
 
 ![Routed layout](runs/final.png)
 
-The picture is the final database of run signoff-26 (`make signoff` from a clean checkout of commit a5be3b1, release 1.4): the ten SRAMs in their four rows, the channels between them, the filled rows, and the TopMetal1 straps of the grid in red. `runs/spares.png` shows where the spare cells sit, and `runs/run-end.png` the spares that release 1.4 takes and their new wires.
+The picture is the final database of run signoff-27 (`make signoff` from a clean checkout of commit 229ad23, release 1.4.1): the ten SRAMs in their four rows, the channels between them, the filled rows, and the TopMetal1 straps of the grid in red. `runs/spares.png` shows where the spare cells sit, and `runs/run-end.png` the spares that the run-end change takes and their new wires.
 
 ## Status
 
-The signed-off design is release 1.4, commit a5be3b1, by run signoff-26, a `make signoff` at 8 threads from a clean checkout of that commit with an empty `build/` and an empty `signoff/pending`. It ended in SIGNOFF PASS (30 checks passed, `frozen` among them) with all five project checks passing, and `signoff run --release` on its results (run release-5) gave SIGNOFF PASS as well (31 checks). Releases 1.3 (53a1dcb), 1.2 (140bd24) and 1.1 (38f9576) stay buildable from their commits.
+The signed-off design is release 1.4.1, build commit 229ad23, by run signoff-27, a `make signoff` at 8 threads from a clean checkout of that commit with an empty `build/` and an empty `signoff/pending`. It gives two verdicts, and both are SIGNOFF PASS:
 
-Release 1.4 adds one interrupt source, `IRQ_STATUS` bit 3 `RUN_END` with its enable in `IRQ_ENABLE` bit 3, set when a run and its flush end (interface description, Registers). It is made after release 1.3 as a metal-only change: the layout is release 1.3's, rebuilt from committed files, changed in 19 of its spare cells and the metal and via layers alone.
+- Release 1.3, the frozen design, by `signoff/fdmd.toml`: SIGNOFF PASS (29 checks passed), with all five project checks passing on its layout.
+- Release 1.4.1, the run-end change made on it, by `signoff/fdmd_run_end.toml`: SIGNOFF PASS (30 checks passed, `frozen` among them), with all five project checks passing on the changed layout.
 
-- `rtl/` holds the RTL of release 1.4. `make synth` takes `eco/run-end/rtl.patch` back out of a copy of it, so the base stages build release 1.3 from the RTL and flow of 53a1dcb. The rebuilt netlist equals signoff-24's byte for byte, and `make check-base-digest` holds the rebuilt GDS to `eco/run-end/base-1.3.digest`, a digest of the base layers of signoff-24's GDS, before the change is made.
-- `make metal-eco ECO=eco/run-end` then makes the change that `eco/run-end/change.txt` describes (`runs/run-end.rst`). It takes four spare flops and fifteen gates of clusters c26 and c27, adds and moves no cell, and puts each flop on a scan chain of its clock between two flops of its own clock leaf.
-- The sign-off command judges the changed layout: `equiv` against the new RTL's synthesized netlist, `rtl` against the new RTL, and `frozen` against the rebuilt release 1.3 database, which keeps ports, clock tree (the four taken flops excepted), placement, base layers, pins, pin order and outline.
-- The mask record of the change lists the layers of its GDS that differ from release 1.3's: Metal1 to Metal5 and Via1 to Via4 (GDS layers 8/0, 10/0, 30/0, 50/0, 67/0, 19/0, 29/0, 49/0 and 66/0, drawing datatype only), 9 of the 34 layers in the file. Every other layer, Activ, GatPoly, Cont, the implants, the wells, TopVia1 and TopMetal1 among them, is unchanged.
+`signoff run --release` on each configuration (runs release-6 and release-7) gave SIGNOFF PASS as well. Releases 1.4 (a5be3b1), 1.3 (53a1dcb), 1.2 (140bd24) and 1.1 (38f9576) stay buildable from their commits.
+
+Release 1.4.1 has the function and the masks of release 1.4: `IRQ_STATUS` bit 3 `RUN_END` with its enable in `IRQ_ENABLE` bit 3, set when a run and its flush end (interface description, Registers), made after release 1.3 as a metal-only change in 19 of its spare cells and the metal and via layers alone. It holds the change in the form that the requirements give for an ECO:
+
+- The frozen design is release 1.3. `rtl/`, `tb/`, `model/`, `tests/cases/`, `design.json` and the scripts of the base stages are those of 53a1dcb, `make synth` reads `rtl/` as it stands, and `signoff/fdmd.toml` is release 1.3's configuration. The rebuilt netlist and final DEF equal signoff-24's byte for byte, and `make check-base-digest` holds the rebuilt GDS to `eco/run-end/base-1.3.digest`, a digest of the base layers of signoff-24's GDS, before the change is made.
+- `eco/run-end` holds the change: the netlist change in spare cells (`change.txt`), and the RTL, the bench, model and case generator, and the cases as three patches against the frozen tree. `make eco-source` applies them with `--fuzz=0` to a copy in `build/eco/run-end/source` and stops on a patch that does not fit. The cases travel in the patch, so the bench's inputs are fixed by the commit, and `make check-eco-cases` shows that the patched generator writes the same files.
+- `make metal-eco ECO=eco/run-end` makes the change on the rebuilt database (`runs/run-end.rst`). It takes four spare flops and fifteen gates of clusters c26 and c27, adds and moves no cell, and puts each flop on a scan chain of its clock between two flops of its own clock leaf.
+- `signoff/fdmd_run_end.toml` includes the same locked limits and judges the changed layout: `equiv` against the patched copy's synthesized netlist, `rtl` and the bench against the patched RTL and bench with the new case `test=run_end`, and `frozen` against the rebuilt release 1.3 database, which keeps ports, clock tree (the four taken flops excepted), placement, base layers, pins, pin order and outline. Its own goals are release 1.3's clock power and insertion delay and no cell added, removed, resized or moved.
+- The changed layout equals release 1.4's: every one of the 34 layers of its GDS equals signoff-26's GDS, and its database, DEF and netlist equal signoff-26's byte for byte. The mask record of the change lists the layers that differ from release 1.3's GDS: Metal1 to Metal5 and Via1 to Via4 (GDS layers 8/0, 10/0, 30/0, 50/0, 67/0, 19/0, 29/0, 49/0 and 66/0, drawing datatype only), 9 of the 34 layers in the file.
 
 The change was designed twice. A design review of the first RTL, which sampled `RUNNING` on `ctl_clk`, showed that a run end is lost when `RUNNING` is low for a single core cycle between two runs, and the released RTL reports the run end as a core toggle, as the other core events cross (`doc/design_review.rst`, rows E1 to G6).
 
@@ -92,24 +98,25 @@ Release 1.4 is the build of a5be3b1. The release commit differs from a5be3b1 onl
 
 ## Tools
 
-The build needs the installed `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
+The build needs the installed `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, GNU patch and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, mutant and coverage checks; synthesis and the flow through placement with the floorplan check; the early sign-off of the placed database. `.ci/run` calls it. |
-| `make synth` | Synthesis of the release 1.3 RTL (`rtl/` with `eco/run-end/rtl.patch` taken back out) to `build/synth/fdmd.v`, the base of every layout stage (`CHAN_WIDTH` 14 by default) |
-| `make eco-synth` | Synthesis of `rtl/` as it stands to `build/eco/run-end/synth/fdmd.v`, the netlist that the changed layout must be equivalent to |
+| `make ci` | The test command: lock, design, bench, mutant and coverage checks of release 1.3 and of the run-end change on its patched copy, with the refused patch and the case regeneration; synthesis and the flow through placement with the floorplan check; the early sign-off of the placed database. `.ci/run` calls it. |
+| `make synth` | Synthesis of `rtl/`, the frozen release 1.3 RTL, to `build/synth/fdmd.v`, the base of every layout stage (`CHAN_WIDTH` 14 by default) |
+| `make eco-source` | Copies `rtl/`, `tb/`, `model/`, `tests/cases/` and `design.json` to `build/eco/run-end/source` and applies the patches of `eco/run-end` there with `--fuzz=0`; a patch that does not apply stops it. `make eco-source-bad` shows `rtl.patch` refused on a moved context line, and `make check-eco-cases` runs the patched case generator and compares its files with the patched cases |
+| `make eco-synth` | Synthesis of the patched copy to `build/eco/run-end/synth/fdmd.v`, the netlist that the changed layout must be equivalent to |
 | `make place` | Floorplan, power grid, scan replacement, placement and scan stitching to `build/pnr/3_place.odb` |
 | `make cts`, `make route`, `make eco` | Clock tree to `build/pnr/4_cts.odb`; global route and repair (stops when setup at global route is worse than -0.3 ns), then the trunk nets alone on Metal4 and Metal5, then every other net with the trunk wires fixed, then the antenna rounds, then any trunk net that they left below Metal4 again on Metal4 and Metal5 alone, then fill; the ECO stage on the routed database in three rounds: the first (late clock branches, the `ctl_clk` root chain against `core_clk`, slew and capacitance, setup, hold, antennas, buffers in front of early clock clusters, port pins) routes the block again with the same two-pass detailed route, and the second and third each repair what the extraction of the route before them shows (outputs near their capacitance limit, setup, hold, with delay cells at the pins that hold repair leaves) and route only the nets that they changed |
-| `make gds`, `make views` | The final database, DEF, netlist and SPEF, the GDS, and the hand-off set in `build/pnr/views` (database, GDS, netlists, SPEF per corner, standalone mode SDCs, abstract LEF with the reserved Metal5 tracks open, Liberty per corner, rule-check and power reports; `doc/integration.rst`) |
-| `make signoff` | The base build to GDS, its digest check, the metal-only change `eco/run-end` and the new RTL's synthesis, then the full sign-off run with `--record`, the project's checks and the hand-off views on the changed layout; every part runs and any failure fails the target (about three hours at 8 threads) |
-| `make checks` | The project's own checks: manufacturability rules, skew, idle power ratio, scan shift, four-state simulation (`tests/signoff/README.rst`) |
-| `make metal-eco ECO=eco/NAME` | A metal-only change on the routed database in the spare cells (integration notes, Metal-only changes), with its timing, rule check, the base-layer comparison of its GDS against the input's and the mask record of the layers that differ |
+| `make gds`, `make views` | The final database, DEF, netlist and SPEF of release 1.3, its GDS, and the hand-off set of the release in `build/eco/run-end/views`, written from the changed layout (database, GDS, netlists, SPEF per corner, standalone mode SDCs, abstract LEF with the reserved Metal5 tracks open, Liberty per corner, rule-check and power reports; `doc/integration.rst`) |
+| `make signoff` | The base build to GDS, then two halves side by side: the sign-off of release 1.3 (`signoff/fdmd.toml`, with `--record`) and the project's checks on its layout; and the digest check, the patched copy, the metal-only change `eco/run-end`, the patched copy's synthesis, the sign-off of the change (`signoff/fdmd_run_end.toml`, with `--record`), the project's checks and the hand-off views on the changed layout. Every part runs and any failure fails the target |
+| `make checks` | The project's own checks: manufacturability rules, skew, idle power ratio, scan shift, four-state simulation (`tests/signoff/README.rst`), on the changed layout unless `CHECK_ODB` and its companions name another |
+| `make metal-eco ECO=eco/NAME` | A metal-only change in the spare cells on release 1.3's routed database, `build/pnr/6_final.odb` (`ECO_ODB` names another), written to `build/eco/NAME` (integration notes, Metal-only changes), with its timing, rule check, the base-layer comparison of its GDS against the input's and the mask record of the layers that differ |
 | `make check-base-digest` | Compares the base layers of `build/pnr/6_final.gds` with the committed digest of release 1.3 and fails on any difference; `make check-base-digest-bad` shows it failing on a moved, an added, an emptied and an extra layer and a cut-off file, and `make base-digest` writes the digest |
 | `make check-base-layers BASE_REF=... BASE_NEW=...` | Compares every layer below Metal1 and the contact layer of two GDS files; `make check-base-layers-bad` shows it, and the mask record, failing on a moved, an added and a drawn bad input |
-| `python3 model/gen_cases.py` | Regenerates the bench cases in `tests/cases/` from the reference model |
+| `python3 model/gen_cases.py` | Regenerates release 1.3's bench cases in `tests/cases/` from the reference model |
 
 `build/` holds every result and is not committed.
 
@@ -118,12 +125,12 @@ The build needs the installed `signoff` command, which is the project's sign-off
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file. `fdmd_tables_pkg.sv` is generated by `model/gen_tables.py`. |
-| `tb/` | The self-checking top-level bench, and the check bench that binds gate, SRAM, CHN, readout and run-end checks into the design |
+| `tb/` | The self-checking top-level bench, and the check bench that binds gate, SRAM, CHN and readout checks into the design |
 | `model/` | The bit-exact reference model, the table generator and the case generator |
 | `tests/cases/` | Bench inputs and expected outputs written by `model/gen_cases.py` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `eco/` | Metal-only changes, each a change description, the RTL patch that it implements and, for the release's own change, the digest of the base it is made on |
-| `signoff/` | Sign-off configuration, the locked limits and the pending list |
+| `eco/` | Metal-only changes, each a change description and the RTL patch that it implements. `eco/run-end`, the change of release 1.4.1, also holds the patches of the bench, model, case generator and cases, the design description of the patched copy, and the digest of the base it is made on |
+| `signoff/` | Two sign-off configurations, `fdmd.toml` for release 1.3 and `fdmd_run_end.toml` for the run-end change, both including the locked limits `fdmd.limits.toml`; and the pending list |
 | `doc/` | Specification, interface, integration notes and design review |
 | `runs/` | The table of runs and a record of each run that decided something |
