@@ -96,7 +96,7 @@ Hand-off views
      - ``fdmd_power_typ.rpt``, ``fdmd_power_slow.rpt``
      - idle and sustained-load power from the bench's activity on the final netlist, standard cells and SRAMs apart, with the idle ratio; SRAM figures are estimates, because the kit's SRAM models give each pin one energy per toggle
 
-Release 1.4 is the set that ``make signoff`` built in run signoff-26 at commit a5be3b1 (SIGNOFF PASS), and every figure below is from that run. The set holds 16 files, with these sizes as built:
+Release 1.4.1 is the set that ``make signoff`` built in run signoff-27 at commit ddabd05 (SIGNOFF PASS for both configurations), and every figure below is from that run. It equals release 1.4's set of signoff-26 in every figure, and the files differ only in dates and in the paths named in the power reports (``runs/release.rst``, release 1.4.1). The set holds 16 files, with these sizes as built:
 
 .. list-table::
    :header-rows: 1
@@ -130,9 +130,9 @@ Release 1.4 is the set that ``make signoff`` built in run signoff-26 at commit a
    * - ``fdmd_rules.rpt``
      - 1,097,788
    * - ``fdmd_power_typ.rpt``
-     - 923
+     - 957
    * - ``fdmd_power_slow.rpt``
-     - 927
+     - 961
    * - ``fdmd_spares.csv``
      - 145,566
 
@@ -221,7 +221,7 @@ The change keeps everything it adds to the frozen tree as patches in ``eco/run-e
    * - ``base-1.3.digest``
      - the digest of release 1.3's base layers
 
-``make eco-source`` copies ``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and ``design.json`` to ``build/eco/run-end/source`` and applies the three patches there with ``patch --fuzz=0``. A patch that does not apply exactly stops the build, and ``make eco-source-bad`` shows ``rtl.patch`` refused on a copy with one of its context lines changed. The cases travel in the patch, so the bench's inputs are fixed by the commit and do not depend on the Python that regenerates them. ``make check-eco-cases`` still runs the patched generator in a scratch folder and requires the same files. ``make eco-synth`` synthesizes the patched copy into ``build/eco/run-end/synth`` with ``flow/synth_eco.tcl``, the base synthesis without memory widening, and that netlist is the one that the changed layout must be equivalent to. ``signoff/fdmd_run_end.toml`` signs the change off. It includes the same locked limits, names ``eco/run-end/design.json``, reads the new netlist and the changed layout, holds the layout to the rebuilt release 1.3 database in its ``[frozen]`` table, and has goals of its own: the clock power and insertion delay of release 1.3, and no cell added, removed, resized or moved.
+``make eco-source`` copies ``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and ``design.json`` to ``build/eco/run-end/source`` and applies the three patches there with ``patch --fuzz=0``. A patch that does not apply exactly stops the build, and ``make eco-source-bad`` shows ``rtl.patch`` refused on a copy with one of its context lines changed. The cases travel in the patch, so the bench's inputs are fixed by the commit and do not depend on the Python that regenerates them. ``make check-eco-cases`` still runs the patched generator in a scratch folder and requires the same files. ``make eco-synth`` synthesizes the patched copy into ``build/eco/run-end/synth`` with ``flow/synth_eco.tcl``, the base synthesis without memory widening, and that netlist is the one that the changed layout must be equivalent to. ``signoff/fdmd_run_end.toml`` signs the change off. It includes the same locked limits, names ``eco/run-end/design.json``, reads the new netlist and the changed layout, holds the layout to the rebuilt release 1.3 database in its ``[frozen]`` table, and has goals of its own: ``clock_power_mw`` at most 18.0 and ``clock_latency_ns`` at most 3.0, as release 1.3 has, and no cell added, removed, resized or moved.
 
 The description is plain text with one statement a line. A ``#`` starts a comment.
 

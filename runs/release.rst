@@ -1,6 +1,109 @@
 Releases
 ========
 
+Release 1.4.1 (runs signoff-27, release-6 and release-7)
+--------------------------------------------------------
+
+Release 1.4.1 is the build of commit ddabd05, which signoff-27 signed off. It has the function and the masks of release 1.4 and holds the run-end change in the form that the requirements give for an ECO (Verification and sign-off). The frozen design is release 1.3: ``rtl/``, ``tb/``, ``model/``, ``tests/cases/``, ``design.json`` and ``signoff/fdmd.toml`` are those of 53a1dcb (``git diff 53a1dcb ddabd05`` lists none of them), and the scripts of the base stages are those of 53a1dcb too. The change is ``eco/run-end``: ``change.txt`` and the base digest as in release 1.4, and three patches against the frozen tree, which ``make eco-source`` applies to ``build/eco/run-end/source``. ``signoff/fdmd_run_end.toml`` signs it off with the same locked limits.
+
+The release commit changes only documents and run records relative to ddabd05. At the release commit, ``git diff --stat ddabd05`` lists these files:
+
+- ``README.md``
+- ``doc/integration.rst``
+- ``runs/release.rst``
+- ``runs/runs.rst``
+- ``runs/signoff.csv``
+
+Of these, ``runs/signoff.csv`` is read by the sign-off command, in the record check of a release run, and holds the figures that signoff-27 recorded for both configurations. ``signoff/pending`` is empty, as it was at ddabd05.
+
+The patches
+~~~~~~~~~~~
+
+- ``rtl.patch`` is ``git diff`` of ``rtl/`` from 53a1dcb to 0922d31, release 1.4's release commit, as in release 1.4.
+- ``tests.patch`` is ``git diff`` of ``tb/``, ``model/`` and ``tests/cases/README.md`` between the same two commits, with one addition: the bench reads its cases from the folder that ``FDMD_CASES`` gives, ``tests/cases/`` by default. The sign-off command runs the bench from the project's root, so the patched bench must be told to read the patched copy's cases, and ``eco/run-end/design.json`` and the check bench's entry in ``signoff/fdmd_run_end.toml`` define it.
+- ``cases.patch`` is ``git diff`` of the other files of ``tests/cases/`` between the same two commits: the new case ``run_end`` (three files) and the ten cases whose script changed.
+
+We carry the cases in the patch rather than regenerate them in the copy. The bench's inputs are then fixed by the commit, as the frozen cases are, and do not depend on the Python version that runs the generator. ``make check-eco-cases`` still runs the patched generator in a scratch folder, which takes 4 seconds, and requires the same 36 files. With one digit of ``run_end.script.hex`` changed in a copy of the patched tree, it failed as it must::
+
+    diff -r -x README.md build/checks/eco_cases/tests/cases/run_end.script.hex /tmp/badsrc/tests/cases/run_end.script.hex
+    3c3
+    < 06ffffffff000000000003000000000000000000
+    ---
+    > f6ffffffff000000000003000000000000000000
+    make: *** [Makefile:237: check-eco-cases] Error 1
+
+Applied to a copy of 53a1dcb's tree, the three patches give ``rtl/``, ``model/`` and ``tests/cases/`` equal to those of 0922d31 (``diff -r``), and ``tb/`` differs only in ``FDMD_CASES``. ``make eco-source-bad`` changes one context line of the first hunk of ``rtl.patch`` in a copy of ``rtl/`` and requires the patch to be refused::
+
+    patching file rtl/fdmd_csr.sv
+    Hunk #1 FAILED at 70.
+    1 out of 5 hunks FAILED
+    eco-source-bad: rtl.patch is refused on a frozen tree with one context line changed, as it must be
+
+Trial on signoff-26's base
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the clean run, the new make targets ran on the tree that was then committed as 229ad23, in a build folder that held signoff-26's base stages (its ``build/pnr``, ``build/synth`` and ``build/rules``, with their input digests):
+
+- ``make synth`` wrote a netlist equal to signoff-26's base netlist byte for byte, and ``make gds`` then found every base stage up to date.
+- ``make eco-synth`` wrote a netlist of the patched copy equal to signoff-26's ``build/eco/run-end/synth/fdmd.v``.
+- ``make metal-eco ECO=eco/run-end THREADS=8`` took 493 s. Its database, DEF, netlist and spare table equal signoff-26's byte for byte, and ``base_layers.py --layers`` found all 34 layers of its GDS equal to signoff-26's GDS (``PASS mask-layers: 0 of 34 layers differ``). The GDS differs from signoff-26's only in the dates of its library record and 685 cell header records, and the SPEF only in its ``*DATE`` line.
+- ``signoff run signoff/fdmd_run_end.toml`` without ``--record``: every check passed, ``frozen`` 8 of 8, ``equiv`` 6 of 6, ``rtl`` 7 of 7, ``gatesim`` 24 of 24 and the bench 16 of 16 with ``test=run_end``.
+- ``make checks`` with the change's variables gave signoff-26's figures: skew 0.509 and 0.219 ns, ``ctl_clk`` 0.445 and 0.166 ns, idle 1.0402 mW of 54.9378 mW, chains 977 976 977 977 977 976 979 442. ``make views`` wrote the 16 files into ``build/eco/run-end/views``, and the two power reports differ from signoff-26's only in the paths that they name.
+- ``make checks`` with release 1.3's variables (``build/checks/fdmd``) ran every check. Without a release 1.3 sign-off run in that folder there were no sign-off parasitics, so skew was taken on placement estimates and failed at 0.849 ns, as it must on those estimates; with signoff-24's parasitics it gave 0.509 and 0.219 ns, release 1.3's figures. The scan chains were release 1.3's, 977 976 977 977 977 976 978 439.
+- ``make ci`` from a fresh clone of 229ad23 with an empty ``HOME`` passed in 586 s, with the machine shared with this trial and the first clean run. The change's lock, design, bench, coverage and mutant checks took 117 s of it.
+
+The trial showed one hazard of the build folder: after the digest files were copied without their times, make remade the floorplan, the power grid and the placement in the copy, which gave the same files byte for byte. No result of signoff-26 was changed.
+
+A first clean run of 229ad23 (signoff-27a) was ended by hand after 16 minutes, in its global route, when we added ``-j $(THREADS)`` to every sign-off run, so that the two runs of ``make signoff`` do not each take every core. ddabd05 differs from 229ad23 only in that and in documents.
+
+Clean run signoff-27
+~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=8`` from a fresh clone at ddabd05, with an empty ``build/`` and an empty ``signoff/pending``, took 2 hours 35 minutes and ended with exit 0. The base build to GDS took 1 hour 22 minutes. The two halves then ran side by side: release 1.3's sign-off took 42 minutes and its project checks 20 minutes, while the digest check, the patched copy, the change and the patched copy's synthesis took 8 minutes and the change's sign-off 42 minutes, followed by its project checks and the views::
+
+    PASS base-digest: 9 layers of build/pnr/6_final.gds equal to eco/run-end/base-1.3.digest (6.7 s)
+    check-eco-cases: the patched generator writes the 36 case files of the patch
+    eco: 54 nets changed (19 new), 35 of them lose their wire
+    eco: 0 routing violations
+    eco: antenna round 0, 0 changed or rerouted nets break a rule:
+    eco: 237472 cells, each with the master, location and orientation of the input
+    eco: 3 other nets were rerouted by the router around the change, see build/eco/run-end/reports/eco_rerouted.rpt
+    PASS mask-layers: 9 of 34 layers differ between build/pnr/6_final.gds and build/eco/run-end/6_final.gds, all in the metal stack: Metal1 8/0, Metal2 10/0, Via1 19/0, Via2 29/0, Metal3 30/0, Via3 49/0, Metal4 50/0, Via4 66/0, Metal5 67/0
+    SIGNOFF PASS fdmd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  frozen       8 of 8 items passed
+            note: clock_tree: frozen.except allows 4 changes
+    PASS  goals        8 of 8 items passed
+    SIGNOFF PASS fdmd_run_end: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The project checks, release 1.3 first::
+
+    check-rules: PASS 0 violations (trunk 0, padding 0, reserved tracks 0) on routed build/pnr/6_final.odb
+    check-skew: PASS core_clk spread slow 0.509 ns (flops alone 0.509 ns, ctl_clk 0.439 ns), fast 0.219 ns (flops alone 0.208 ns, ctl_clk 0.164 ns) against 0.6 ns on build/pnr/6_final.odb
+    check-power: PASS idle 1.0216 mW is 1.9% of sustained load 54.9182 mW (limit 15%), standard cells at the typical corner, build/pnr/6_final.odb
+    check-scan: PASS 8 chains shift on their own clocks, lengths 977 976 977 977 977 976 978 439 (chain 7 on ctl_clk), 7277 of 7277 scan flops, build/pnr/6_final.odb
+    check-xprop: PASS 2000 core edges checked after both resets, 0 with an unknown control output, build/synth/fdmd.v
+
+    check-rules: PASS 0 violations (trunk 0, padding 0, reserved tracks 0) on routed build/eco/run-end/6_final.odb
+    check-skew: PASS core_clk spread slow 0.509 ns (flops alone 0.509 ns, ctl_clk 0.445 ns), fast 0.219 ns (flops alone 0.208 ns, ctl_clk 0.166 ns) against 0.6 ns on build/eco/run-end/6_final.odb
+    check-power: PASS idle 1.0402 mW is 1.9% of sustained load 54.9378 mW (limit 15%), standard cells at the typical corner, build/eco/run-end/6_final.odb
+    check-scan: PASS 8 chains shift on their own clocks, lengths 977 976 977 977 977 976 979 442 (chain 7 on ctl_clk), 7281 of 7281 scan flops, build/eco/run-end/6_final.odb
+    check-xprop: PASS 2000 core edges checked after both resets, 0 with an unknown control output, build/eco/run-end/synth/fdmd.v
+
+``runs/signoff.csv`` holds the 14 figures of each configuration that the two runs recorded, under ``fdmd`` and ``fdmd_run_end``. The two runs rewrite the file at their ends, which were 8 minutes apart, and both sets of rows are in it.
+
+Same masks
+~~~~~~~~~~
+
+signoff-26's build folder was still at hand, so the changed layout of signoff-27 was compared with it directly:
+
+- GDS: ``base_layers.py --layers`` on signoff-26's ``build/eco/run-end/6_final.gds`` against signoff-27's found every one of the 34 layers equal, the metal stack included (``PASS mask-layers: 0 of 34 layers differ``). The two files have the same length and differ only in the library record and the 685 cell header records, which hold the dates of writing.
+- The changed database, DEF, netlist and spare table, and the patched copy's synthesized netlist, are signoff-26's byte for byte (``cmp``).
+- The rebuilt base netlist and the rebuilt final DEF of release 1.3 are signoff-24's and signoff-26's byte for byte, and the rebuilt GDS matched the committed digest.
+
+Every figure in the report of the change's run equals the one in signoff-26's report, 91 of 92, and the one that differs is the RTL simulation time (0.76 against 1.19 s). Every figure of release 1.3's run equals signoff-24's, 86 of 87, with the same exception (0.81 against 0.65 s). The project checks gave signoff-24's figures on release 1.3 and signoff-26's on release 1.4.1. No figure of the design moved.
+
+The hand-off views were written from the changed layout into ``build/eco/run-end/views``. Ten of the 16 files equal signoff-26's byte for byte. The GDS differs only in its dates, each of the three SPEF files only in its ``*DATE`` line, and the two power reports only in the paths of the views and the activity that they name.
+
 Release 1.4 (runs signoff-26 and release-5)
 --------------------------------------------
 

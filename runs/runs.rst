@@ -557,3 +557,33 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      - 0
      - 1,085,597
      - ``release.rst``
+   * - eco-form trial
+     - 229ad23 tree, on signoff-26's base stages
+     - patched copy, metal-only change and ``signoff/fdmd_run_end.toml`` without ``--record``; every check passed but record (no row for ``fdmd_run_end`` yet); layout equal to signoff-26's
+     - +0.506
+     - 0
+     - +0.054 fast
+     - -
+     - 0
+     - 1,085,597
+     - ``release.rst``
+   * - signoff-27a
+     - 229ad23
+     - ended by hand in the base global route, to pin the sign-off runs' cores (ddabd05)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release.rst``
+   * - signoff-27
+     - ddabd05 (``make signoff`` from a clean checkout: release 1.3 built and signed off, and beside it the run-end change from the patches of ``eco/run-end``), release 1.4.1
+     - sign-off, SIGNOFF PASS for ``fdmd`` (29 passed) and ``fdmd_run_end`` (30 passed), every project check passing on both layouts; figures of release 1.3 equal to signoff-24's and of the change equal to signoff-26's
+     - +0.506
+     - 0
+     - +0.054 fast
+     - 0
+     - 0
+     - 1,085,597
+     - ``release.rst``, ``signoff.csv``

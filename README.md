@@ -4,11 +4,11 @@
 
 ![Routed layout](runs/final.png)
 
-The picture is the final database of run signoff-27 (`make signoff` from a clean checkout of commit 229ad23, release 1.4.1): the ten SRAMs in their four rows, the channels between them, the filled rows, and the TopMetal1 straps of the grid in red. `runs/spares.png` shows where the spare cells sit, and `runs/run-end.png` the spares that the run-end change takes and their new wires.
+The picture is the final database of run signoff-27 (`make signoff` from a clean checkout of commit ddabd05, release 1.4.1): the ten SRAMs in their four rows, the channels between them, the filled rows, and the TopMetal1 straps of the grid in red. `runs/spares.png` shows where the spare cells sit, and `runs/run-end.png` the spares that the run-end change takes and their new wires.
 
 ## Status
 
-The signed-off design is release 1.4.1, build commit 229ad23, by run signoff-27, a `make signoff` at 8 threads from a clean checkout of that commit with an empty `build/` and an empty `signoff/pending`. It gives two verdicts, and both are SIGNOFF PASS:
+The signed-off design is release 1.4.1, build commit ddabd05, by run signoff-27, a `make signoff` at 8 threads from a clean checkout of that commit with an empty `build/` and an empty `signoff/pending`. It gives two verdicts, and both are SIGNOFF PASS:
 
 - Release 1.3, the frozen design, by `signoff/fdmd.toml`: SIGNOFF PASS (29 checks passed), with all five project checks passing on its layout.
 - Release 1.4.1, the run-end change made on it, by `signoff/fdmd_run_end.toml`: SIGNOFF PASS (30 checks passed, `frozen` among them), with all five project checks passing on the changed layout.
@@ -20,14 +20,14 @@ Release 1.4.1 has the function and the masks of release 1.4: `IRQ_STATUS` bit 3 
 - The frozen design is release 1.3. `rtl/`, `tb/`, `model/`, `tests/cases/`, `design.json` and the scripts of the base stages are those of 53a1dcb, `make synth` reads `rtl/` as it stands, and `signoff/fdmd.toml` is release 1.3's configuration. The rebuilt netlist and final DEF equal signoff-24's byte for byte, and `make check-base-digest` holds the rebuilt GDS to `eco/run-end/base-1.3.digest`, a digest of the base layers of signoff-24's GDS, before the change is made.
 - `eco/run-end` holds the change: the netlist change in spare cells (`change.txt`), and the RTL, the bench, model and case generator, and the cases as three patches against the frozen tree. `make eco-source` applies them with `--fuzz=0` to a copy in `build/eco/run-end/source` and stops on a patch that does not fit. The cases travel in the patch, so the bench's inputs are fixed by the commit, and `make check-eco-cases` shows that the patched generator writes the same files.
 - `make metal-eco ECO=eco/run-end` makes the change on the rebuilt database (`runs/run-end.rst`). It takes four spare flops and fifteen gates of clusters c26 and c27, adds and moves no cell, and puts each flop on a scan chain of its clock between two flops of its own clock leaf.
-- `signoff/fdmd_run_end.toml` includes the same locked limits and judges the changed layout: `equiv` against the patched copy's synthesized netlist, `rtl` and the bench against the patched RTL and bench with the new case `test=run_end`, and `frozen` against the rebuilt release 1.3 database, which keeps ports, clock tree (the four taken flops excepted), placement, base layers, pins, pin order and outline. Its own goals are release 1.3's clock power and insertion delay and no cell added, removed, resized or moved.
+- `signoff/fdmd_run_end.toml` includes the same locked limits and judges the changed layout: `equiv` against the patched copy's synthesized netlist, `rtl` and the bench against the patched RTL and bench with the new case `test=run_end`, and `frozen` against the rebuilt release 1.3 database, which keeps ports, clock tree (the four taken flops excepted), placement, base layers, pins, pin order and outline. Its own goals are `clock_power_mw` at most 18.0 and `clock_latency_ns` at most 3.0, as for release 1.3, and no cell added, removed, resized or moved.
 - The changed layout equals release 1.4's: every one of the 34 layers of its GDS equals signoff-26's GDS, and its database, DEF and netlist equal signoff-26's byte for byte. The mask record of the change lists the layers that differ from release 1.3's GDS: Metal1 to Metal5 and Via1 to Via4 (GDS layers 8/0, 10/0, 30/0, 50/0, 67/0, 19/0, 29/0, 49/0 and 66/0, drawing datatype only), 9 of the 34 layers in the file.
 
 The change was designed twice. A design review of the first RTL, which sampled `RUNNING` on `ctl_clk`, showed that a run end is lost when `RUNNING` is low for a single core cycle between two runs, and the released RTL reports the run end as a core toggle, as the other core events cross (`doc/design_review.rst`, rows E1 to G6).
 
-Every figure of release 1.4 in the tables below is from signoff-26, and those of release 1.3 from signoff-24:
+Both columns below are from signoff-27: release 1.3 by `signoff/fdmd.toml` and its project checks, release 1.4.1 by `signoff/fdmd_run_end.toml` and its project checks. Every figure of the design in release 1.3's report equals signoff-24's, and every one in release 1.4.1's equals signoff-26's (release 1.4), since the layouts are the same; only the RTL simulation times differ (`runs/release.rst`, release 1.4.1).
 
-| Figure | Release 1.3 (signoff-24) | Release 1.4 (signoff-26) |
+| Figure | Release 1.3 | Release 1.4.1 |
 |---|---|---|
 | Setup, `func`, slow / typical / fast | +0.505 / +1.880 / +2.655 ns | +0.506 / +1.880 / +2.655 ns |
 | Hold, `func`, slow / typical / fast | +0.212 / +0.119 / +0.054 ns | +0.211 / +0.119 / +0.054 ns |
@@ -44,34 +44,36 @@ Every figure of release 1.4 in the tables below is from signoff-26, and those of
 | Scan chains | 977 976 977 977 977 976 978 439 | 977 976 977 977 977 976 979 442 |
 | Free spares | 1,400 (1,008 logic, 392 ties) | 1,381 (989 logic, 392 ties) |
 
-Four figures are worse than in release 1.3, none beyond its limit:
+Four figures of release 1.4.1 are worse than release 1.3's, none beyond its limit:
 
 - Setup in `shift` at the slow corner, +2.313 against +2.332 ns. The worst path is the reset bound from `core_rst_n` to `u_csr.tbl_wdata[32]_reg` (`runs/shift-setup.rst`). The router rerouted `_004480_` on it, the inverse of `core_clr_n`, around the change, and its load rose from 87.0 to 89.9 fF, which costs 19 ps along the path.
 - Hold in `func` at the slow corner, +0.2114 against +0.2117 ns, on the same path as in release 1.3, `u_fft.u_stage3_bf2.out_re[12]_reg` to `u_carrier.hold_re[3][12]_reg`. The router rerouted two gated clock leaves of the carrier beside cluster c26 around the change; we did not trace the 0.3 ps further.
 - The `ctl_clk` spread, 0.445 against 0.439 ns at the slow corner, which has no target of its own. The change hangs three flops on two `ctl_clk` leaves, and the latest pin, `u_csr.tbl_wdata[25]_reg`, arrives 7 ps later (2.916 ns).
 - Idle power, 1.04 against 1.02 mW, and clock power, 10.643 against 10.636 mW: the four new flops are clocked while the block is idle (one on the free `core_clk` leaf of `running_mirror`, three on free `ctl_clk` leaves), with the wire that reaches them.
 
+The targets below are judged on release 1.4.1, by signoff-27's run of `signoff/fdmd_run_end.toml` and its project checks. Release 1.3's run of `signoff/fdmd.toml` in signoff-27 met every target that applies to it as well, with the figures of the first column above.
+
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | `cycles_per_line` at most 256 | 256 | signoff-26 (bench `test=workload`) |
-| Bench, coverage, mutants | every run passes, 90% of lines and branches, 85% of mutants and 70% of control mutants | 16 of 16 items with the new case `test=run_end`; 100% of lines, 99.3% of branches; 96.7% of mutants (29 of 30) and 100% of control mutants (20 of 20) with the check bench, 90% and 90% with the main bench alone, which is what a release counts | signoff-26 |
-| Function of the change | the changed layout equals the new RTL | `equiv` 6 of 6 against the new RTL's netlist, `rtl` 7 of 7 against the new RTL (137 of 25,052 points on random cycles), `gatesim` 24 of 24 with `test=run_end` on the final netlist | signoff-26 |
-| Metal-only | no base layer changes | `frozen` 8 of 8 against the rebuilt release 1.3 database (ports, clock tree with the four taken flops excepted, placement, base layers, pins, pin order, outline); mask record: 9 of 34 GDS layers differ, Metal1 to Metal5 and Via1 to Via4, all in the metal stack | signoff-26 |
-| Cell count | about 32,000 cells planned | 49,392 cells without buffers and ties in the new RTL's synthesized netlist (49,471 in release 1.3's; the specification's planned size is corrected to 49,500); 69,134 standard cells placed, fill aside, 1,400 of them spares, 19 of those taken | signoff-26 |
-| Setup, `func`, 8.51 ns | slack >= 0 | +0.506 ns slow, +1.880 ns typical, +2.655 ns fast | signoff-26 |
-| Hold, `func` | slack >= 0 | +0.211 ns slow, +0.119 ns typical, +0.054 ns fast | signoff-26 |
-| Setup, `shift`, 20 MHz | slack >= 0 | +2.313 ns slow, +4.971 ns typical, +6.413 ns fast (the worst path is the reset bound) | signoff-26 |
-| Hold, `shift` | slack >= 0 | +0.211 ns slow, +0.119 ns typical, +0.054 ns fast | signoff-26 |
-| Clock pin slew, typical | at most 150 ps (sign-off) | 122 ps | signoff-26 |
-| Core-domain skew | 0.6 ns (0.55 ns aimed at) | `core_clk` 0.509 ns slow, 0.219 ns fast; `ctl_clk` 0.445 ns slow, 0.166 ns fast (own check on the sign-off parasitics) | signoff-26 |
-| Clock power and insertion delay (goals of release 1.2) | `clock_power_mw` at most 18.0, `clock_latency_ns` at most 3.0 | 10.64 mW and 2.79 ns | signoff-26 |
-| IR drop | 3% per rail | VSS 0.204% (2.45 mV), static, fed at the TopMetal1 pins | signoff-26 |
-| Idle and load power, typical | idle at most 15% of load | 1.04 mW idle, 54.94 mW load, 1.89% (standard cells) | signoff-26 |
-| Outline | 1.6:1, die at most 4,357,000 um2 | core 2600.64 x 1625.40 um (1.6000:1), die 2631.36 x 1655.64 um (4,356,585 um2), as in release 1.3 | signoff-26 |
-| Utilization | 52% at the start | 51.93% in the floorplan report; 55.1% in the sign-off placement figures (routed database, fill aside), 54.6% without the spares, as in release 1.3 | signoff-26 |
-| Manufacturability rules | zero violations on the routed database | 0 (trunks 0, padding 0, reserved tracks 0) | signoff-26 |
-| Electrical | no slew, capacitance or fanout violation | none, both modes at all three corners | signoff-26 |
-| DRC, LVS, antennas and routing | clean | DRC 0, LVS clean (SRAMs as black boxes), 0 nets over an antenna rule, 0 router violations | signoff-26 |
+| Throughput | `cycles_per_line` at most 256 | 256 | signoff-27 (bench `test=workload`) |
+| Bench, coverage, mutants | every run passes, 90% of lines and branches, 85% of mutants and 70% of control mutants | 16 of 16 items of the patched bench, with the new case `test=run_end`; 100% of lines, 99.3% of branches; 96.7% of mutants (29 of 30) and 100% of control mutants (20 of 20) with the check bench, 90% and 90% with the main bench alone, which is what a release counts | signoff-27 |
+| Function of the change | the changed layout equals the new RTL | `equiv` 6 of 6 against the patched copy's netlist, `rtl` 7 of 7 against the patched RTL (137 of 25,052 points on random cycles), `gatesim` 24 of 24 with `test=run_end` on the final netlist | signoff-27 |
+| Metal-only | no base layer changes | `frozen` 8 of 8 against the rebuilt release 1.3 database (ports, clock tree with the four taken flops excepted, placement, base layers, pins, pin order, outline); mask record: 9 of 34 GDS layers differ, Metal1 to Metal5 and Via1 to Via4, all in the metal stack | signoff-27 |
+| Cell count | about 32,000 cells planned | 49,392 cells without buffers and ties in the patched copy's synthesized netlist (49,471 in release 1.3's; the specification's planned size is corrected to 49,500); 69,134 standard cells placed, fill aside, 1,400 of them spares, 19 of those taken | signoff-27 |
+| Setup, `func`, 8.51 ns | slack >= 0 | +0.506 ns slow, +1.880 ns typical, +2.655 ns fast | signoff-27 |
+| Hold, `func` | slack >= 0 | +0.211 ns slow, +0.119 ns typical, +0.054 ns fast | signoff-27 |
+| Setup, `shift`, 20 MHz | slack >= 0 | +2.313 ns slow, +4.971 ns typical, +6.413 ns fast (the worst path is the reset bound) | signoff-27 |
+| Hold, `shift` | slack >= 0 | +0.211 ns slow, +0.119 ns typical, +0.054 ns fast | signoff-27 |
+| Clock pin slew, typical | at most 150 ps (sign-off) | 122 ps | signoff-27 |
+| Core-domain skew | 0.6 ns (0.55 ns aimed at) | `core_clk` 0.509 ns slow, 0.219 ns fast; `ctl_clk` 0.445 ns slow, 0.166 ns fast (own check on the sign-off parasitics) | signoff-27 |
+| Clock power and insertion delay (goals of release 1.2) | `clock_power_mw` at most 18.0, `clock_latency_ns` at most 3.0 | 10.64 mW and 2.79 ns | signoff-27 |
+| IR drop | 3% per rail | VSS 0.204% (2.45 mV), static, fed at the TopMetal1 pins | signoff-27 |
+| Idle and load power, typical | idle at most 15% of load | 1.04 mW idle, 54.94 mW load, 1.89% (standard cells) | signoff-27 |
+| Outline | 1.6:1, die at most 4,357,000 um2 | core 2600.64 x 1625.40 um (1.6000:1), die 2631.36 x 1655.64 um (4,356,585 um2), as in release 1.3 | signoff-27 |
+| Utilization | 52% at the start | 51.93% in the floorplan report; 55.1% in the sign-off placement figures (routed database, fill aside), 54.6% without the spares, as in release 1.3 | signoff-27 |
+| Manufacturability rules | zero violations on the routed database | 0 (trunks 0, padding 0, reserved tracks 0) | signoff-27 |
+| Electrical | no slew, capacitance or fanout violation | none, both modes at all three corners | signoff-27 |
+| DRC, LVS, antennas and routing | clean | DRC 0, LVS clean (SRAMs as black boxes), 0 nets over an antenna rule, 0 router violations | signoff-27 |
 
 The insertion delay is counted from the clock port. Flat timing across levels is the block's own timing, since the block is one level.
 
@@ -88,13 +90,23 @@ Open items:
 
 | Version | Built commit | Clean run | Verdict |
 |---|---|---|---|
+| 1.4.1 | ddabd05 | signoff-27, `make signoff THREADS=8` | release 1.3 (`signoff/fdmd.toml`): SIGNOFF PASS (29 passed); release 1.4.1 (`signoff/fdmd_run_end.toml`): SIGNOFF PASS (30 passed); every project check passing on both layouts; `signoff run --release`: SIGNOFF PASS on each (release-6, release-7) |
 | 1.4 | a5be3b1 | signoff-26, `make signoff THREADS=8` | SIGNOFF PASS (30 passed), every project check passing; `signoff run --release`: SIGNOFF PASS (31 passed) |
 | 1.3 | 53a1dcb | signoff-24, `make signoff THREADS=8` | SIGNOFF PASS (29 passed), every project check passing; `signoff run --release`: SIGNOFF PASS (30 passed) |
 | 1.2 | 140bd24 | signoff-20, `make signoff THREADS=8` | SIGNOFF PASS (29 passed), every project check passing; `signoff run --release`: SIGNOFF PASS (30 passed) |
 | 1.1 | 38f9576 | signoff-14, `make signoff THREADS=8` | SIGNOFF PASS (29 passed), every project check passing; `signoff run --release`: SIGNOFF PASS (30 passed) |
 | 1.0 | ece7527 | signoff-10, `make signoff THREADS=8` | SIGNOFF PASS (29 passed), every project check passing; `signoff run --release`: SIGNOFF PASS (30 passed) |
 
-Release 1.4 is the build of a5be3b1. The release commit differs from a5be3b1 only in documents and run records, which `runs/release.rst` lists. The release's hand-off views were built by `make views` within signoff-26 from the changed layout, and the integration notes (Hand-off views) give their files. To build release 1.3 alone, check out 53a1dcb and run `make signoff` there; at a5be3b1, `make gds` builds the same release 1.3 layout without the change.
+Release 1.4.1 is the build of ddabd05, and its release commit differs from ddabd05 only in documents and run records, which `runs/release.rst` lists. Release 1.4 stays buildable from a5be3b1, with the same masks. The hand-off views were built by `make views` within signoff-27 from the changed layout, and the integration notes (Hand-off views) give their files.
+
+The two releases are built from one checkout:
+
+| Release | Built by | Signed off by |
+|---|---|---|
+| 1.3, the frozen design | `make gds`: `rtl/` through every base stage to `build/pnr/6_final.gds` | `make signoff-base`: `signoff/fdmd.toml` with `--record`, then the project's checks on `build/pnr/6_final.odb` into `build/checks/fdmd` |
+| 1.4.1, the run-end change | `make signoff-change`, first part: `check-base-digest`, `eco-source`, `check-eco-cases`, `metal-eco ECO=eco/run-end` and `eco-synth`, into `build/eco/run-end` | `make signoff-change`, second part: `signoff/fdmd_run_end.toml` with `--record`, the project's checks on `build/eco/run-end/6_final.odb` into `build/checks/fdmd_run_end`, and `make views` |
+
+`make signoff` runs `make gds` and then the two targets side by side, which took 2 hours 35 minutes at 8 threads in signoff-27.
 
 ## Tools
 
