@@ -104,6 +104,18 @@ Every figure in the report of the change's run equals the one in signoff-26's re
 
 The hand-off views were written from the changed layout into ``build/eco/run-end/views``. Ten of the 16 files equal signoff-26's byte for byte. The GDS differs only in its dates, each of the three SPEF files only in its ``*DATE`` line, and the two power reports only in the paths of the views and the activity that they name.
 
+Release runs release-6 and release-7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release -j 8`` on signoff-27's results, in its checkout with the ``runs/signoff.csv`` that it had recorded, once for each configuration and side by side::
+
+    SIGNOFF PASS fdmd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS fdmd_run_end: 31 passed; not applicable: rebuilt, levels, faults
+
+Each took about 15 minutes (935 and 921 s), and each record check compared its figures with the 16 that signoff-27 had recorded under its own name and passed (16 of 16). As in earlier releases, the DRC ran without the kit's extra rules and without the density check, since the release has over 10,000 cells, and the SRAMs are black boxes to DRC and LVS. Mutant 7 survives in both (``mutants.rst``).
+
+``make ci`` from a fresh clone of the release commit, with an empty ``HOME``, passed in 442 s, against 410 s for release 1.4. The lock, design, bench, coverage and mutant checks of the change's configuration on the patched copy, with ``eco-source-bad`` and ``check-eco-cases``, are the new part.
+
 Release 1.4 (runs signoff-26 and release-5)
 --------------------------------------------
 

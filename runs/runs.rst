@@ -587,3 +587,23 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      - 0
      - 1,085,597
      - ``release.rst``, ``signoff.csv``
+   * - release-6
+     - ddabd05 build, release 1.3 by ``signoff/fdmd.toml`` (``signoff run --release`` on signoff-27's results)
+     - release, SIGNOFF PASS (30 passed)
+     - +0.505
+     - 0
+     - +0.054 fast
+     - 0
+     - 0
+     - 1,085,597
+     - ``release.rst``
+   * - release-7
+     - ddabd05 build, release 1.4.1 by ``signoff/fdmd_run_end.toml`` (``signoff run --release`` on signoff-27's results)
+     - release, SIGNOFF PASS (31 passed)
+     - +0.506
+     - 0
+     - +0.054 fast
+     - 0
+     - 0
+     - 1,085,597
+     - ``release.rst``

@@ -13,7 +13,7 @@ The signed-off design is release 1.4.1, build commit ddabd05, by run signoff-27,
 - Release 1.3, the frozen design, by `signoff/fdmd.toml`: SIGNOFF PASS (29 checks passed), with all five project checks passing on its layout.
 - Release 1.4.1, the run-end change made on it, by `signoff/fdmd_run_end.toml`: SIGNOFF PASS (30 checks passed, `frozen` among them), with all five project checks passing on the changed layout.
 
-`signoff run --release` on each configuration (runs release-6 and release-7) gave SIGNOFF PASS as well. Releases 1.4 (a5be3b1), 1.3 (53a1dcb), 1.2 (140bd24) and 1.1 (38f9576) stay buildable from their commits.
+`signoff run --release` on each configuration gave SIGNOFF PASS as well: release-6 for release 1.3 (30 checks) and release-7 for release 1.4.1 (31 checks). `make ci` passes in about 7.5 minutes. Releases 1.4 (a5be3b1), 1.3 (53a1dcb), 1.2 (140bd24) and 1.1 (38f9576) stay buildable from their commits.
 
 Release 1.4.1 has the function and the masks of release 1.4: `IRQ_STATUS` bit 3 `RUN_END` with its enable in `IRQ_ENABLE` bit 3, set when a run and its flush end (interface description, Registers), made after release 1.3 as a metal-only change in 19 of its spare cells and the metal and via layers alone. It holds the change in the form that the requirements give for an ECO:
 
@@ -79,6 +79,7 @@ The insertion delay is counted from the clock port. Flat timing across levels is
 
 Open items:
 
+- `make signoff` runs the two sign-off runs side by side, and each rewrites `runs/signoff.csv` with `--record` at its end. Had they ended at the same moment, one set of rows could have been lost. In signoff-27 they ended 8 minutes apart and both sets are in the file; the record checks of release-6 and release-7 would have failed on a missing set.
 - The metal-only stage cannot repair an antenna on a changed net: `repair_antennas -jumper_only` reads detailed wires and then leaves the route unchanged in this OpenROAD version, and a diode would change the base layers. A change whose nets break an antenna rule therefore fails the stage, and its binding or route must change; release 1.4 met one such net in development (`runs/run-end.rst`).
 - The metal-only stage does not choose the clock leaf or the scan neighbours of a spare flop that a change takes; the change names them, as release 1.4 does.
 - Reset assertion is not a timed path, so the order of the two reset paths into the run-end logic (design review G2) rests on the figures of one run, and an assertion inside a setup window can leave the run-end toggle metastable, as for any flop at a reset.
@@ -90,7 +91,7 @@ Open items:
 
 | Version | Built commit | Clean run | Verdict |
 |---|---|---|---|
-| 1.4.1 | ddabd05 | signoff-27, `make signoff THREADS=8` | release 1.3 (`signoff/fdmd.toml`): SIGNOFF PASS (29 passed); release 1.4.1 (`signoff/fdmd_run_end.toml`): SIGNOFF PASS (30 passed); every project check passing on both layouts; `signoff run --release`: SIGNOFF PASS on each (release-6, release-7) |
+| 1.4.1 | ddabd05 | signoff-27, `make signoff THREADS=8` | release 1.3 (`signoff/fdmd.toml`): SIGNOFF PASS (29 passed); release 1.4.1 (`signoff/fdmd_run_end.toml`): SIGNOFF PASS (30 passed); every project check passing on both layouts; `signoff run --release`: SIGNOFF PASS on each (release-6, 30 passed; release-7, 31 passed) |
 | 1.4 | a5be3b1 | signoff-26, `make signoff THREADS=8` | SIGNOFF PASS (30 passed), every project check passing; `signoff run --release`: SIGNOFF PASS (31 passed) |
 | 1.3 | 53a1dcb | signoff-24, `make signoff THREADS=8` | SIGNOFF PASS (29 passed), every project check passing; `signoff run --release`: SIGNOFF PASS (30 passed) |
 | 1.2 | 140bd24 | signoff-20, `make signoff THREADS=8` | SIGNOFF PASS (29 passed), every project check passing; `signoff run --release`: SIGNOFF PASS (30 passed) |
