@@ -47,12 +47,12 @@ Before the clean run, the new make targets ran on the tree that was then committ
 - ``make synth`` wrote a netlist equal to signoff-26's base netlist byte for byte, and ``make gds`` then found every base stage up to date.
 - ``make eco-synth`` wrote a netlist of the patched copy equal to signoff-26's ``build/eco/run-end/synth/fdmd.v``.
 - ``make metal-eco ECO=eco/run-end THREADS=8`` took 493 s. Its database, DEF, netlist and spare table equal signoff-26's byte for byte, and ``base_layers.py --layers`` found all 34 layers of its GDS equal to signoff-26's GDS (``PASS mask-layers: 0 of 34 layers differ``). The GDS differs from signoff-26's only in the dates of its library record and 685 cell header records, and the SPEF only in its ``*DATE`` line.
-- ``signoff run signoff/fdmd_run_end.toml`` without ``--record``: every check passed, ``frozen`` 8 of 8, ``equiv`` 6 of 6, ``rtl`` 7 of 7, ``gatesim`` 24 of 24 and the bench 16 of 16 with ``test=run_end``.
+- ``signoff run signoff/fdmd_run_end.toml`` without ``--record``: 30 checks passed and record failed, since ``runs/signoff.csv`` had no row for ``fdmd_run_end`` yet. Among them ``frozen`` 8 of 8, ``goals`` 8 of 8, ``equiv`` 6 of 6, ``rtl`` 7 of 7, ``gatesim`` 24 of 24 and the bench 16 of 16 with ``test=run_end``.
 - ``make checks`` with the change's variables gave signoff-26's figures: skew 0.509 and 0.219 ns, ``ctl_clk`` 0.445 and 0.166 ns, idle 1.0402 mW of 54.9378 mW, chains 977 976 977 977 977 976 979 442. ``make views`` wrote the 16 files into ``build/eco/run-end/views``, and the two power reports differ from signoff-26's only in the paths that they name.
 - ``make checks`` with release 1.3's variables (``build/checks/fdmd``) ran every check. Without a release 1.3 sign-off run in that folder there were no sign-off parasitics, so skew was taken on placement estimates and failed at 0.849 ns, as it must on those estimates; with signoff-24's parasitics it gave 0.509 and 0.219 ns, release 1.3's figures. The scan chains were release 1.3's, 977 976 977 977 977 976 978 439.
-- ``make ci`` from a fresh clone of 229ad23 with an empty ``HOME`` passed in 586 s, with the machine shared with this trial and the first clean run. The change's lock, design, bench, coverage and mutant checks took 117 s of it.
+- ``make ci`` from a fresh clone of 229ad23 with an empty ``HOME`` passed in 586 s, with the machine shared with this trial and the first clean run. The change's lock, design, bench, coverage and mutant checks on the patched copy took 117 s when run alone.
 
-The trial showed one hazard of the build folder: after the digest files were copied without their times, make remade the floorplan, the power grid and the placement in the copy, which gave the same files byte for byte. No result of signoff-26 was changed.
+The trial showed two hazards of a borrowed build folder. The folder first linked to signoff-26's ``build/pnr``, and a first ``make metal-eco`` at 4 threads, which the input digests count, began to rebuild the base stages and wrote the floorplan and power grid databases into signoff-26's folder before it was stopped. Both came out byte for byte as before, since their md5 sums still match the digests of signoff-26's later stages. The folder was then made a copy. There, after the digest files were copied without their times, make remade the floorplan, the power grid and the placement, again byte for byte the same.
 
 A first clean run of 229ad23 (signoff-27a) was ended by hand after 16 minutes, in its global route, when we added ``-j $(THREADS)`` to every sign-off run, so that the two runs of ``make signoff`` do not each take every core. ddabd05 differs from 229ad23 only in that and in documents.
 
