@@ -9,10 +9,6 @@ FLOW_HOME ?= /opt/orfs/flow
 
 BUILD := build
 SYNTH_OUT := $(BUILD)/synth
-RELEASE_ECO := eco/run-end
-RELEASE_OUT := $(BUILD)/$(RELEASE_ECO)
-ECO_SOURCE := $(RELEASE_OUT)/source
-ECO_SYNTH := $(RELEASE_OUT)/synth/fdmd.v
 PNR := $(BUILD)/pnr
 DIGEST := $(BUILD)/digest
 RULES := $(BUILD)/rules/rules.tcl
@@ -26,19 +22,15 @@ PYTHON_EXE ?= python3
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 FLOW := flow/settings.tcl flow/procs.tcl flow/libs.tcl
-ECO_PATCHES := $(addprefix $(RELEASE_ECO)/,rtl.patch tests.patch cases.patch)
-ECO_FROZEN_FILES := $(RTL) design.json $(wildcard tb/*.sv model/*.py tests/cases/*)
 
 export THREADS CHAN_WIDTH PDK_ROOT FLOW_HOME RULES NETLIST SDC
 export PNR_DIR := $(PNR)
 export TMPDIR := /tmp
 
-.PHONY: synth eco-source eco-synth rules floorplan pdn place cts route eco final gds views ci-place check-floorplan check-floorplan-bad \
+.PHONY: synth rules floorplan pdn place cts route eco final gds views ci-place check-floorplan check-floorplan-bad \
 	check-base-layers check-base-layers-bad clean-pnr FORCE
 
 synth: $(SYNTH_OUT)/fdmd.v
-eco-source: $(ECO_SOURCE)/patched.txt
-eco-synth: $(ECO_SYNTH)
 rules: $(RULES)
 floorplan: $(PNR)/1_floorplan.odb
 pdn: $(PNR)/2_pdn.odb
@@ -103,13 +95,13 @@ check-base-layers-bad:
 	grep -q "^FAIL mask-layers: layers outside the metal stack differ" $(BASE_BAD)/moved_layers.log
 	@echo "check-base-layers: passes on the copy and fails on every bad input, as it must"
 
-# BASE DIGEST OF RELEASE 1.3
-# The metal-only change must be made on release 1.3's layout, which the base stages build again.
+# BASE DIGEST
+# A metal-only change must be made on the release's own layout, which the base stages build again.
 # The committed digest holds the flat shape count and a content hash of every layer that the
-# base-layer check compares, taken from the GDS of a clean build of that release, and the rebuilt
-# GDS must match it before the change is made.
+# base-layer check compares, taken from the GDS of a clean build of the release, and a rebuilt GDS
+# must match it before a change is made.
 # make base-digest BASE_DIGEST_GDS=... BASE_DIGEST_RUN=... writes the digest again.
-BASE_DIGEST := $(RELEASE_ECO)/base-1.3.digest
+BASE_DIGEST := eco/base.digest
 BASE_DIGEST_GDS ?= $(PNR)/6_final.gds
 BASE_DIGEST_RUN ?=
 BASE_DIGEST_BAD := $(BUILD)/checks/base_digest_bad
@@ -160,12 +152,6 @@ digest = mkdir -p $(@D); { md5sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.ne
 $(DIGEST)/synth: $(RTL) $(wildcard flow/synth*.tcl) $(wildcard design.json) FORCE
 	@$(call digest,CHAN_WIDTH=$(CHAN_WIDTH))
 
-$(DIGEST)/eco-source: $(ECO_FROZEN_FILES) $(ECO_PATCHES) FORCE
-	@$(call digest,)
-
-$(DIGEST)/eco-synth: $(ECO_SOURCE)/patched.txt $(wildcard flow/synth*.tcl) FORCE
-	@$(call digest,CHAN_WIDTH=$(CHAN_WIDTH))
-
 $(DIGEST)/rules: flow/rules.tcl FORCE
 	@$(call digest,PDK_ROOT=$(PDK_ROOT))
 
@@ -201,56 +187,19 @@ $(SYNTH_OUT)/fdmd.v: $(DIGEST)/synth
 	mkdir -p $(SYNTH_OUT)
 	SYNTH_OUT=$(SYNTH_OUT) $(YOSYS) -c flow/synth.tcl > $(SYNTH_OUT)/synth.log 2>&1 || { tail -20 $(SYNTH_OUT)/synth.log; exit 1; }
 
-# The RTL of the metal-only change, from the patched copy, for its equivalence check against the
-# changed layout. flow/synth_eco.tcl is the base synthesis without memory widening, so that register
-# names stay those of the frozen netlist.
-$(ECO_SYNTH): $(DIGEST)/eco-synth
-	mkdir -p $(@D)
-	cd $(ECO_SOURCE) && SYNTH_OUT=$(abspath $(@D)) $(YOSYS) -c $(abspath flow/synth_eco.tcl) > $(abspath $(@D))/synth.log 2>&1 \
-		|| { tail -20 $(abspath $(@D))/synth.log; exit 1; }
+# CASES
+# The committed cases must be those that the generator writes from the model. It reads the
+# channelizer width from the RTL.
+.PHONY: check-cases
+CASES_CHECK := $(BUILD)/checks/cases
 
-# PATCHED COPY
-# The frozen tree is release 1.3's. The run-end change's RTL, bench, model and cases are patches in
-# eco/run-end, applied here to a copy of that tree. A patch that does not apply exactly, without
-# fuzz, stops the build.
-$(ECO_SOURCE)/patched.txt: $(DIGEST)/eco-source
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)/tests
-	cp -r rtl tb model design.json $(ECO_SOURCE)
-	cp -r tests/cases $(ECO_SOURCE)/tests
-	for patch in $(ECO_PATCHES); do \
-		echo "applying $$patch"; \
-		patch -d $(ECO_SOURCE) -p1 -N --fuzz=0 --no-backup-if-mismatch -r - < $$patch || exit 1; \
-	done > $(ECO_SOURCE)/patch.log 2>&1 || { cat $(ECO_SOURCE)/patch.log; echo "eco-source: a patch does not apply to the frozen tree"; exit 1; }
-	md5sum $(ECO_PATCHES) > $@
-
-# The cases in the patch must be those that the patched generator writes. It reads the channelizer
-# width from the RTL.
-.PHONY: check-eco-cases eco-source-bad
-ECO_CASES := $(BUILD)/checks/eco_cases
-
-check-eco-cases: $(ECO_SOURCE)/patched.txt
-	rm -rf $(ECO_CASES)
-	mkdir -p $(ECO_CASES)/tests/cases
-	cp -r $(ECO_SOURCE)/model $(ECO_SOURCE)/rtl $(ECO_CASES)
-	python3 $(ECO_CASES)/model/gen_cases.py > $(ECO_CASES)/gen_cases.log 2>&1 || { tail -5 $(ECO_CASES)/gen_cases.log; exit 1; }
-	diff -r -x README.md $(ECO_CASES)/tests/cases $(ECO_SOURCE)/tests/cases
-	@echo "check-eco-cases: the patched generator writes the $$(ls $(ECO_CASES)/tests/cases | wc -l) case files of the patch"
-
-# A patch must be refused when the frozen tree under it has moved. Here a context line of the first
-# hunk of rtl.patch is changed in a copy.
-ECO_SOURCE_BAD := $(BUILD)/checks/eco_source_bad
-
-eco-source-bad:
-	rm -rf $(ECO_SOURCE_BAD)
-	mkdir -p $(ECO_SOURCE_BAD)
-	cp -r rtl $(ECO_SOURCE_BAD)
-	sed -i 's/^  logic       tile_toggle;$$/  logic       tile_toggle;  \/\/ moved/' $(ECO_SOURCE_BAD)/rtl/fdmd_csr.sv
-	! cmp -s rtl/fdmd_csr.sv $(ECO_SOURCE_BAD)/rtl/fdmd_csr.sv
-	! patch -d $(ECO_SOURCE_BAD) -p1 -N --fuzz=0 --no-backup-if-mismatch -r - < $(RELEASE_ECO)/rtl.patch > $(ECO_SOURCE_BAD)/patch.log 2>&1
-	cat $(ECO_SOURCE_BAD)/patch.log
-	grep -q "^Hunk #1 FAILED" $(ECO_SOURCE_BAD)/patch.log
-	@echo "eco-source-bad: rtl.patch is refused on a frozen tree with one context line changed, as it must be"
+check-cases:
+	rm -rf $(CASES_CHECK)
+	mkdir -p $(CASES_CHECK)/tests/cases
+	cp -r model rtl $(CASES_CHECK)
+	python3 $(CASES_CHECK)/model/gen_cases.py > $(CASES_CHECK)/gen_cases.log 2>&1 || { tail -5 $(CASES_CHECK)/gen_cases.log; exit 1; }
+	diff -r -x README.md $(CASES_CHECK)/tests/cases tests/cases
+	@echo "check-cases: the generator writes the $$(ls $(CASES_CHECK)/tests/cases | wc -l) committed case files"
 
 # RULES
 $(RULES): $(DIGEST)/rules
@@ -338,8 +287,8 @@ $(PNR)/6_final.gds: $(DIGEST)/gds
 
 # HAND-OFF VIEWS
 # The routed database and GDS, netlists, parasitics, standalone mode constraints, abstract, timing
-# models, rule-check report and power report. They are written from the release's layout, which is
-# the metal-only change's result in build/eco/run-end (VIEWS_FROM).
+# models, rule-check report and power report. They are written from the final layout, or from a
+# metal-only change's result when VIEWS_FROM names its folder.
 # The kit's extraction rules have a single process corner. The slow and fast SPEF files are the
 # nominal extraction with the capacitance unit of the max and min RC corners, as the final timing
 # reads them, and the typical file is the nominal one.
@@ -347,7 +296,7 @@ $(PNR)/6_final.gds: $(DIGEST)/gds
 # when its copy of the database differs from the final one, because its activity was simulated on
 # that copy's netlist. Rule violations or an idle ratio over the limit fail the check but leave its
 # report, which is handed over.
-VIEWS_FROM ?= $(RELEASE_OUT)
+VIEWS_FROM ?= $(PNR)
 VIEWS ?= $(VIEWS_FROM)/views
 VIEW_SCRIPTS := flow/views.tcl flow/lef_reserved.py flow/views_lef_check.tcl flow/views_sdc.tcl \
 	flow/views_sdc_check.tcl flow/views_power.tcl
@@ -387,9 +336,10 @@ views: $(VIEWS_FROM)/6_final.odb $(VIEWS_FROM)/6_final.gds $(VIEWS_FROM)/6_final
 # corners loaded, as in the final stage. The rule check then judges the new database, the GDS is
 # compared with the input's below Metal1, and the mask record in reports/mask_layers.txt lists every
 # layer that differs from the input's GDS and fails if one is outside the metal stack.
-# The change's RTL is a patch in eco/NAME, and make eco-synth synthesizes the patched copy for the
-# equivalence check of the changed netlist.
-.PHONY: metal-eco
+# make metal-eco-synth ECO=eco/NAME synthesizes a copy of the RTL with eco/NAME/rtl.patch applied,
+# without memory widening so that register names stay those of the frozen netlist, for the
+# equivalence check of the changed netlist. A patch that does not apply exactly stops it.
+.PHONY: metal-eco metal-eco-synth
 
 ECO ?=
 ECO_ODB ?= $(PNR)/6_final.odb
@@ -417,55 +367,37 @@ metal-eco: $(ECO)/change.txt $(ECO_ODB) $(ECO_GDS) $(ECO_SCRIPTS) $(RULES) const
 	for mode in func shift; do echo "$$mode mode"; head -4 $(ECO_OUT)/reports/6_final_$${mode}_summary.rpt; \
 		cat $(ECO_OUT)/reports/eco_$${mode}_spares.rpt; done
 
-# CONTINUOUS INTEGRATION
-# The bench, its mutants and line and branch coverage, both for release 1.3 and for the run-end
-# change on its patched copy, the flow through placement, the early sign-off of the placed database,
-# and the floorplan and scan check.
-.PHONY: ci ci-bench ci-eco-bench ci-early
+metal-eco-synth: $(ECO)/rtl.patch $(RTL) $(wildcard flow/synth*.tcl) design.json
+	@case "$(ECO)" in eco/?*) ;; *) echo "metal-eco-synth: give ECO=eco/NAME"; exit 1;; esac
+	rm -rf $(ECO_OUT)/source $(ECO_OUT)/synth
+	mkdir -p $(ECO_OUT)/source $(ECO_OUT)/synth
+	cp -r rtl design.json $(ECO_OUT)/source
+	patch -d $(ECO_OUT)/source -p1 -N --fuzz=0 --no-backup-if-mismatch -r - < $(ECO)/rtl.patch
+	cd $(ECO_OUT)/source && SYNTH_OUT=$(abspath $(ECO_OUT)/synth) $(YOSYS) -c $(abspath flow/synth_eco.tcl) \
+		> $(abspath $(ECO_OUT)/synth/synth.log) 2>&1 || { tail -20 $(abspath $(ECO_OUT)/synth/synth.log); exit 1; }
 
-ci: ci-bench ci-eco-bench ci-place ci-early
+# CONTINUOUS INTEGRATION
+# The bench, its mutants and line and branch coverage, the case check, the flow through placement,
+# the early sign-off of the placed database, and the floorplan and scan check.
+.PHONY: ci ci-bench ci-early
+
+ci: ci-bench check-cases ci-place ci-early
 
 ci-bench:
 	signoff run signoff/fdmd.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-bench
-
-ci-eco-bench:
-	$(MAKE) eco-source-bad check-eco-cases
-	signoff run signoff/fdmd_run_end.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-eco-bench
 
 ci-early: $(PNR)/3_place.odb
 	signoff run signoff/fdmd.toml -j $(THREADS) --early $(PNR)/3_place.odb --out $(BUILD)/signoff/ci-early
 
 # SIGN-OFF
-# Release 1.3 is built to GDS and signed off with signoff/fdmd.toml and the project checks. Its GDS
-# must match the committed digest of release 1.3's base layers. The run-end change is then made on
-# it from eco/run-end and signed off with signoff/fdmd_run_end.toml, the project checks judge the
-# changed layout, and the hand-off views are written from it. The two halves run side by side, and
-# each sign-off run is pinned to THREADS cores like the flow. Each check runs whatever the others
-# give, and any failure fails the target.
-.PHONY: signoff signoff-base signoff-change
-
-BASE_CHECKS := CHECK_ODB=$(PNR)/6_final.odb CHECK_SPARES=$(PNR)/6_final_spares.csv CHECK_NETLIST=$(SYNTH_OUT)/fdmd.v \
-	CHECKS_OUT=$(BUILD)/checks/fdmd SIGNOFF_OUT=$(BUILD)/signoff/fdmd BENCH_ROOT=.
-CHANGE_CHECKS := CHECK_ODB=$(RELEASE_OUT)/6_final.odb CHECK_SPARES=$(RELEASE_OUT)/6_final_spares.csv \
-	CHECK_NETLIST=$(ECO_SYNTH) CHECKS_OUT=$(BUILD)/checks/fdmd_run_end SIGNOFF_OUT=$(BUILD)/signoff/fdmd_run_end \
-	BENCH_ROOT=$(ECO_SOURCE)
+# The whole build to GDS, then every check of the sign-off command, the project's own checks and the
+# hand-off views. Each of the three runs whatever the others give, and any failure fails the target.
+.PHONY: signoff
 
 signoff: gds
-	$(MAKE) -j2 signoff-base signoff-change
-
-signoff-base: gds
 	signoff run signoff/fdmd.toml -j $(THREADS) --record --out $(BUILD)/signoff/fdmd; verdict=$$?; \
-		$(MAKE) -k checks $(BASE_CHECKS); checks=$$?; \
-		exit $$(( verdict || checks ))
-
-signoff-change: gds
-	$(MAKE) check-base-digest
-	$(MAKE) eco-source check-eco-cases
-	$(MAKE) metal-eco ECO=$(RELEASE_ECO)
-	$(MAKE) eco-synth
-	signoff run signoff/fdmd_run_end.toml -j $(THREADS) --record --out $(BUILD)/signoff/fdmd_run_end; verdict=$$?; \
-		$(MAKE) -k checks $(CHANGE_CHECKS); checks=$$?; \
-		$(MAKE) views $(CHANGE_CHECKS); views=$$?; \
+		$(MAKE) -k checks; checks=$$?; \
+		$(MAKE) views; views=$$?; \
 		exit $$(( verdict || checks || views ))
 
 # PROJECT CHECKS

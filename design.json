@@ -69,7 +69,8 @@
       "+test=stalls",
       "+test=stop",
       "+test=phase",
-      "+test=config"
+      "+test=config",
+      "+test=run_end"
     ]
   },
   "spec": "doc/plan.rst",

@@ -364,7 +364,8 @@ def acquisition(slots, acq_en, stop_gap=8):
     acq_en(time) the enable as the core sees it. Returns every frame that enters the
     channelizer, in order, with kind 'line', 'history', 'flush' (after a disable) or 'stop'
     (the discarded partial frame and the flush after a stop), and each run's
-    [start, end of flush]."""
+    [start, end, how it ended]. A run ends at the end of its flush ('disable' or 'stop'),
+    or at the first slot in core reset ('reset')."""
     frames = []
     runs = []
     state = "idle"
@@ -375,15 +376,17 @@ def acquisition(slots, acq_en, stop_gap=8):
     frame_start = None
     last_sample = None
     for time, valid, word, cycle_count, in_reset in slots:
+        # A sample in the last cycle of the flush still finds RUNNING set and is dropped
+        if state == "flush" and time > flush_end:
+            state = "idle"
         if in_reset:
             if state in ("run", "flush"):
                 runs[-1][1] = time
+                runs[-1][2] = "reset"
             state = "idle"
             current = []
             last_sample = None
             continue
-        if state == "flush" and time >= flush_end:
-            state = "idle"
         if state == "run" and not valid and time - last_sample >= stop_gap:
             fill_start = last_sample + stop_gap
             fill_end = fill_start
@@ -398,6 +401,7 @@ def acquisition(slots, acq_en, stop_gap=8):
                 frames.append(Frame(run, frame_index + extra, start, start + 256, [0] * 64, "stop"))
             flush_end = fill_end + 512
             runs[-1][1] = flush_end
+            runs[-1][2] = "stop"
             state = "flush"
             current = []
         if not valid:
@@ -406,7 +410,7 @@ def acquisition(slots, acq_en, stop_gap=8):
             if 0 <= cycle_count <= 3 and acq_en(time):
                 state = "run"
                 run += 1
-                runs.append([time, None])
+                runs.append([time, None, None])
                 frame_index = 0
                 current = []
             else:
@@ -429,5 +433,6 @@ def acquisition(slots, acq_en, stop_gap=8):
                     frames.append(Frame(run, frame_index + extra, start, start + 256, [0] * 64, "flush"))
                 flush_end = end + 512
                 runs[-1][1] = flush_end
+                runs[-1][2] = "disable"
                 state = "flush"
     return frames, runs

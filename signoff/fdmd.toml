@@ -57,7 +57,8 @@ plusargs = [
   "+test=stalls",
   "+test=stop",
   "+test=phase",
-  "+test=config"
+  "+test=config",
+  "+test=run_end"
 ]
 
 [[crossing]]

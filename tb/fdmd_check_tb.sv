@@ -6,7 +6,7 @@ module fdmd_check_tb;
 
   localparam int GATES = 5;
   localparam int MACROS = 10;
-  localparam int UNIT_CHECKS = 6;
+  localparam int UNIT_CHECKS = 7;
   localparam logic [11:0] CTRL_ADDRESS = 12'h004;
 
   // REGISTRY
@@ -708,6 +708,149 @@ module fdmd_readout_checks;
 
 endmodule
 
+// RUN END
+// RUN_END is set at the first ctl_clk edge after the core edge at which running_mirror falls
+// with core_rst_n_sync high, provided core_clr_n is high and IRQ_STATUS is out of reset at that
+// edge, and it rises at no other edge. A fall that a core reset causes sets nothing. A clear
+// in the set cycle leaves it set. The run_end case must reach a single-cycle low of RUNNING at
+// both ctl_clk parities and a clear in the set cycle.
+module fdmd_run_end_checks;
+
+  bit sampled = 1'b0;
+  bit running;
+  bit core_running_free;             // core_rst_n_sync high before the core edge
+  bit core_clear_n;
+  bit control_reset;
+  bit clear_written;
+  bit set_term;
+  bit status;
+
+  bit pending;                       // run end waiting for its ctl_clk edge
+  bit expect_set;
+  bit judge;
+  bit status_before;
+  bit meeting;
+  int meetings;
+  int run_ends;
+  int sets_checked;
+
+  bit high_before;
+  bit low_valid;
+  bit low_at_control_edge;
+  int low_cycles;
+  int shortest;
+  int lows;
+  int short_at_edge;
+  int short_between;
+
+  initial begin
+    pending = 1'b0;
+    expect_set = 1'b0;
+    judge = 1'b0;
+    meeting = 1'b0;
+    meetings = 0;
+    run_ends = 0;
+    sets_checked = 0;
+    high_before = 1'b0;
+    low_valid = 1'b0;
+    shortest = 1 << 30;
+    lows = 0;
+    short_at_edge = 0;
+    short_between = 0;
+    fdmd_check_tb.unit_checks++;
+  end
+
+  always @(negedge fdmd_tb.core_clk) begin
+    #(fdmd_tb.period_ns / 4.0);
+
+    // Run ends at the core edge just passed
+    if (sampled && running && !fdmd_csr.running_mirror && core_running_free) begin
+      if (pending) fdmd_tb.fail("two run ends before one ctl_clk edge");
+      pending = 1'b1;
+      run_ends++;
+    end
+
+    running = fdmd_csr.running_mirror;
+    core_running_free = fdmd_csr.core_rst_n;
+    core_clear_n = fdmd_csr.core_clr_n;
+    control_reset = !fdmd_csr.ctl_rst_n;
+    clear_written = fdmd_csr.write_irq_status && fdmd_csr.write_data[3];
+    set_term = fdmd_csr.run_end;
+    status = fdmd_csr.irq_status[3];
+    sampled = 1'b1;
+
+    // Bit 3 after the ctl_clk edge just passed
+    if (judge) begin
+      if (meeting && status !== 1'b1) fdmd_tb.fail("RUN_END cleared in the cycle that sets it");
+      if (expect_set && !control_reset) begin
+        sets_checked++;
+        if (status !== 1'b1) fdmd_tb.fail("RUN_END not set at the first ctl_clk edge after running_mirror fell");
+      end
+      if (!expect_set && !status_before && status === 1'b1)
+        fdmd_tb.fail("RUN_END set at a ctl_clk edge that follows no run end");
+      judge = 1'b0;
+    end
+  end
+
+  // Low time of RUNNING between a flush end and the next start
+  always @(posedge fdmd_tb.core_clk) begin
+    if (sampled) begin
+      if (!core_clear_n) begin
+        low_valid = 1'b0;
+        high_before = 1'b0;
+      end else if (running) begin
+        if (low_valid) begin
+          lows++;
+          if (low_cycles < shortest) shortest = low_cycles;
+          if (low_cycles == 1 && low_at_control_edge) short_at_edge++;
+          if (low_cycles == 1 && !low_at_control_edge) short_between++;
+          if (low_cycles == 1 && fdmd_tb.trace && low_at_control_edge)
+            $display("note   RUNNING low for one core cycle at %0d, across a ctl_clk edge", fdmd_tb.tick - fdmd_tb.epoch);
+          if (low_cycles == 1 && fdmd_tb.trace && !low_at_control_edge)
+            $display("note   RUNNING low for one core cycle at %0d, between ctl_clk edges", fdmd_tb.tick - fdmd_tb.epoch);
+        end
+        low_valid = 1'b0;
+        high_before = 1'b1;
+      end else begin
+        if (high_before) begin
+          low_valid = 1'b1;
+          low_cycles = 0;
+          low_at_control_edge = 1'b0;
+        end
+        high_before = 1'b0;
+        low_cycles++;
+        if (fdmd_tb.ctl_clk) low_at_control_edge = 1'b1;
+      end
+    end
+  end
+
+  // The set edge of each run end
+  always @(posedge fdmd_tb.ctl_clk) begin
+    if (sampled) begin
+      status_before = status;
+      meeting = set_term && clear_written && !control_reset;
+      if (meeting) meetings++;
+      expect_set = pending && core_clear_n && !control_reset;
+      pending = 1'b0;
+      judge = !control_reset;
+    end
+  end
+
+  initial begin
+    wait (fdmd_tb.planned_end > 0 && fdmd_tb.epoch > 0);
+    while (fdmd_tb.tick - fdmd_tb.epoch < fdmd_tb.planned_end - 20) @(posedge fdmd_tb.core_clk);
+    if (run_ends > 0)
+      $display("note   %0d run ends, RUN_END checked at %0d set edges", run_ends, sets_checked);
+    if (lows > 0)
+      $display("note   RUNNING low for at least %0d core cycles between a flush end and the next start (%0d starts, %0d and %0d single cycles across and between ctl_clk edges)",
+               shortest, lows, short_at_edge, short_between);
+    if (fdmd_tb.test_name == "run_end" && (short_at_edge == 0 || short_between == 0 || meetings == 0))
+      fdmd_tb.fail($sformatf("run_end: %0d and %0d single-cycle lows of RUNNING across and between ctl_clk edges, %0d clears of RUN_END in its set cycle",
+                             short_at_edge, short_between, meetings));
+  end
+
+endmodule
+
 // BINDINGS
 // The checks are bound into module types, since the bench must not reach inside dut. The
 // probes bind to the kit's cells and macros, which the mutant netlist keeps, and the unit
@@ -729,3 +872,4 @@ bind fdmd_fft fdmd_fft_checks fft_checks ();
 bind fdmd_carrier fdmd_table_checks table_checks ();
 bind fdmd_tile fdmd_tile_checks tile_checks ();
 bind fdmd_readout fdmd_readout_checks readout_checks ();
+bind fdmd_csr fdmd_run_end_checks run_end_checks ();

@@ -1,5 +1,10 @@
 `timescale 1ns / 1ps
 
+// The change's bench runs from a patched copy, so its cases folder is given at build time.
+`ifndef FDMD_CASES
+`define FDMD_CASES "tests/cases/"
+`endif
+
 module fdmd_tb;
 
   // OPERATION CODES
@@ -169,14 +174,15 @@ module fdmd_tb;
   end
 
   // SAMPLE STREAM
+  // A slot's sample comes 0 to 3 cycles after the slot, as its delay field says.
   always @(negedge core_clk) begin
     int relative;
     int slot;
     relative = tick - epoch;
     smp_valid <= 1'b0;
-    if (epoch > 0 && relative >= 1 && (relative - 1) % 4 == 0) begin
+    if (epoch > 0 && relative >= 1) begin
       slot = (relative - 1) / 4;
-      if (slot < sample_count && samples[slot + 1][48]) begin
+      if (slot < sample_count && samples[slot + 1][48] && int'(samples[slot + 1][50:49]) == (relative - 1) % 4) begin
         smp_valid <= 1'b1;
         smp_data <= samples[slot + 1][47:0];
       end
@@ -699,11 +705,11 @@ module fdmd_tb;
     if (!$value$plusargs("errors=%d", error_prints)) error_prints = 20;
     trace = $test$plusargs("trace");
     foreach (samples[i]) samples[i] = '0;
-    path = {"tests/cases/", test_name, ".samples.hex"};
+    path = {`FDMD_CASES, test_name, ".samples.hex"};
     $readmemh(path, samples);
-    path = {"tests/cases/", test_name, ".tiles.hex"};
+    path = {`FDMD_CASES, test_name, ".tiles.hex"};
     $readmemh(path, expected);
-    path = {"tests/cases/", test_name, ".script.hex"};
+    path = {`FDMD_CASES, test_name, ".script.hex"};
     $readmemh(path, script);
     sample_count = int'(samples[0]);
     word_count = int'(expected[0]);

@@ -1,16 +1,15 @@
 # PROJECT CHECKS
-# By default they judge the release's layout, which is the metal-only change's result, with the
-# netlist of the patched copy. make signoff runs them once on release 1.3's build and once on the
-# change's, each with its own folder (CHECKS_OUT) and sign-off results (SIGNOFF_OUT).
+# By default they judge the final layout and the synthesized netlist. A metal-only change is judged
+# by giving its database, netlist and folders (CHECK_ODB, CHECK_NETLIST, CHECKS_OUT, SIGNOFF_OUT).
 .PHONY: checks check-rules check-skew check-power check-scan check-xprop check-bad-inputs
 
 CHECK := tests/signoff/run.sh
-CHECK_ODB ?= $(RELEASE_OUT)/6_final.odb
-CHECK_SPARES ?= $(RELEASE_OUT)/6_final_spares.csv
-CHECK_NETLIST ?= $(ECO_SYNTH)
-CHECKS_OUT ?= $(BUILD)/checks/fdmd_run_end
-SIGNOFF_OUT ?= $(BUILD)/signoff/fdmd_run_end
-BENCH_ROOT ?= $(ECO_SOURCE)
+CHECK_ODB ?= $(PNR)/6_final.odb
+CHECK_SPARES ?= $(PNR)/6_final_spares.csv
+CHECK_NETLIST ?= $(SYNTH_OUT)/fdmd.v
+CHECKS_OUT ?= $(BUILD)/checks
+SIGNOFF_OUT ?= $(BUILD)/signoff/fdmd
+BENCH_ROOT ?= .
 
 export CHECKS_OUT SIGNOFF_OUT BENCH_ROOT
 

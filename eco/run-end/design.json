@@ -1,102 +1,0 @@
-{
-  "top": "fdmd",
-  "files": [
-    "build/eco/run-end/source/rtl/fdmd_tables_pkg.sv",
-    "build/eco/run-end/source/rtl/fdmd_clkgate.sv",
-    "build/eco/run-end/source/rtl/fdmd_rst_sync.sv",
-    "build/eco/run-end/source/rtl/fdmd_sync.sv",
-    "build/eco/run-end/source/rtl/fdmd_sram_2p256x32.sv",
-    "build/eco/run-end/source/rtl/fdmd_sram_2p256x16.sv",
-    "build/eco/run-end/source/rtl/fdmd_sram_1p256x64.sv",
-    "build/eco/run-end/source/rtl/fdmd_sram_1p512x64.sv",
-    "build/eco/run-end/source/rtl/fdmd_smp_in.sv",
-    "build/eco/run-end/source/rtl/fdmd_chan.sv",
-    "build/eco/run-end/source/rtl/fdmd_fft_bf1.sv",
-    "build/eco/run-end/source/rtl/fdmd_fft_bf2.sv",
-    "build/eco/run-end/source/rtl/fdmd_fft_rotator.sv",
-    "build/eco/run-end/source/rtl/fdmd_fft_delay.sv",
-    "build/eco/run-end/source/rtl/fdmd_fft.sv",
-    "build/eco/run-end/source/rtl/fdmd_carrier.sv",
-    "build/eco/run-end/source/rtl/fdmd_tile.sv",
-    "build/eco/run-end/source/rtl/fdmd_readout.sv",
-    "build/eco/run-end/source/rtl/fdmd_csr.sv",
-    "build/eco/run-end/source/rtl/fdmd.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 8.51,
-      "target_ns": 8.51
-    },
-    {
-      "port": "ctl_clk",
-      "period_ns": 17.02,
-      "target_ns": 17.02
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "ctl_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "fdmd_tb",
-    "files": [
-      "build/eco/run-end/source/tb/fdmd_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "build/eco/run-end/source/tests/cases"
-    ],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=binning",
-      "+test=core_reset",
-      "+test=ctl_reset",
-      "+test=table",
-      "+test=registers",
-      "+test=stalls",
-      "+test=stop",
-      "+test=phase",
-      "+test=config",
-      "+test=run_end"
-    ],
-    "defines": [
-      "FDMD_CASES=\"build/eco/run-end/source/tests/cases/\""
-    ]
-  },
-  "spec": "doc/plan.rst",
-  "model": "build/eco/run-end/source/model/fdmd_model.py",
-  "macros": [
-    "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_2P_256x16_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/fdmd_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_cycles_per_line",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

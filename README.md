@@ -8,6 +8,8 @@ The picture is the final database of run signoff-27 (`make signoff` from a clean
 
 ## Status
 
+Main is on its way to release 2.0, a 125 MHz speed grade. The run-end change of release 1.4.1 is now part of the tree: `rtl/`, `tb/`, `model/` and `tests/cases/` are the patched copy of release 1.4.1 byte for byte, and `eco/run-end` and its configuration are gone. The figures below are release 1.4.1's until the 2.0 runs land. Release 1.4.1 is built from its commit with `git checkout ddabd05 && make signoff THREADS=8` (release commit a43e770, tag v1.4.1).
+
 The signed-off design is release 1.4.1, build commit ddabd05, by run signoff-27, a `make signoff` at 8 threads from a clean checkout of that commit with an empty `build/` and an empty `signoff/pending`. It gives two verdicts, and both are SIGNOFF PASS:
 
 - Release 1.3, the frozen design, by `signoff/fdmd.toml`: SIGNOFF PASS (29 checks passed), with all five project checks passing on its layout.

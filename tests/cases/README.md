@@ -6,7 +6,7 @@ Each run of `tb/fdmd_tb.sv` (`+test=NAME`) reads three files. Each one begins wi
 
 | File | Record | Fields |
 |---|---|---|
-| `NAME.samples.hex` | 13 digits | One ADC slot every four core cycles from epoch cycle 1: bit 48 is `smp_valid`, bits 47:0 are `smp_data` |
+| `NAME.samples.hex` | 13 digits | One ADC slot every four core cycles from epoch cycle 1: bits 50:49 are the delay of the sample within its slot (0 to 3 cycles), bit 48 is `smp_valid`, bits 47:0 are `smp_data` |
 | `NAME.script.hex` | 40 digits | Bench operation: bits 159:152 code, 151:120 epoch cycle (all ones for as soon as possible), 119:104 address, 103:72 data, 71:40 expected value or argument, 39:8 mask or watchdog, 7:0 flags and expected response |
 | `NAME.tiles.hex` | 25 digits | Expected tile word: bit 97 set on every word of a tile that a core reset cuts, bit 96 `tile_tlast`, bits 95:64 `tile_tuser`, bits 63:0 `tile_tdata` |
 
