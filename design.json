@@ -26,13 +26,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 8.51,
-      "target_ns": 8.51
+      "period_ns": 8.0,
+      "target_ns": 8.0
     },
     {
       "port": "ctl_clk",
-      "period_ns": 17.02,
-      "target_ns": 17.02
+      "period_ns": 16.0,
+      "target_ns": 16.0
     }
   ],
   "reset": {

@@ -1,9 +1,9 @@
 # CLOCKS
-create_clock -name core_clk -period 8.51 [get_ports core_clk]
+create_clock -name core_clk -period 8.0 [get_ports core_clk]
 
 # The SoC divides ctl_clk from core_clk by two and delivers it with its rising edges on every second
 # core edge, so both clocks start at zero and are timed together. Every crossing gets one core period.
-create_clock -name ctl_clk -period 17.02 [get_ports ctl_clk]
+create_clock -name ctl_clk -period 16.0 [get_ports ctl_clk]
 
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -72,6 +72,6 @@ set_output_delay {*}$control_outside -min 0.0 [get_ports {scan_out[7]}]
 # release is bounded to one core period, so that it reaches the synchronizers within a cycle.
 set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
 set_input_delay {*}$control_outside 0.0 [get_ports ctl_rst_n]
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports {core_rst_n ctl_rst_n}]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n ctl_rst_n}]
 # An asynchronous reset has no defined hold time against the clock.
 set_false_path -hold -from [get_ports {core_rst_n ctl_rst_n}]

@@ -70,6 +70,6 @@ set_output_delay {*}$control_outside -min 0.0 $control_outputs
 # the clock's insertion delay that the other port budgets start from.
 set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 set_input_delay -clock ctl_clk 0.0 [get_ports ctl_rst_n]
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports {core_rst_n ctl_rst_n}]
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n ctl_rst_n}]
 # An asynchronous reset has no defined hold time against the clock.
 set_false_path -hold -from [get_ports {core_rst_n ctl_rst_n}]

@@ -98,3 +98,8 @@ max = 18.0
 [[goal]]
 figure = "clock_latency_ns"
 max = 3.0
+
+# Speed grade of release 2.0: core_clk at 125 MHz in func.
+[[goal]]
+figure = "period_ns"
+max = 8.0
