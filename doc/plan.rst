@@ -1,7 +1,7 @@
 Cauca-FDMD specification
 ========================
 
-The block is the acquisition DSP of the analyzer. It takes four 12-bit photodetector streams, splits each into 64 frequency bins with a polyphase channelizer and a shared streaming FFT, projects every carrier bin onto its reference phase, unmixes the four colors of each pixel with a 4x4 spillover matrix, and assembles the pixels of an event into tiles that leave on a 64-bit AXI4-Stream. Firmware sets it up over AXI4-Lite. The block is closed as one flat level, ``fdmd``, on IHP SG13G2 at 117.5 MHz with our own Yosys and OpenROAD flow.
+The block is the acquisition DSP of the analyzer. It takes four 12-bit photodetector streams, splits each into 64 frequency bins with a polyphase channelizer and a shared streaming FFT, projects every carrier bin onto its reference phase, unmixes the four colors of each pixel with a 4x4 spillover matrix, and assembles the pixels of an event into tiles that leave on a 64-bit AXI4-Stream. Firmware sets it up over AXI4-Lite. The block is closed as one flat level, ``fdmd``, on IHP SG13G2 at 125 MHz with our own Yosys and OpenROAD flow. This is release 2.0, the 125 MHz speed grade. It is a drop-in for release 1.4.1, which was closed at the 117.5 MHz of the first grade, and every constraint at 125 MHz is at least as tight as at 117.5 MHz (Speed grade).
 
 Ports, registers and everything seen at them are in the interface description (Interface of fdmd). This document gives the data path, its arithmetic, the control rules, clocking, reset and the physical plan.
 
@@ -16,12 +16,12 @@ Clocks and resets
      - Period
      - Role
    * - ``core_clk``
-     - 117.5 MHz
-     - 8.51 ns
+     - 125 MHz
+     - 8.0 ns
      - Data path, tile memories, readout
    * - ``ctl_clk``
-     - 58.75 MHz
-     - 17.02 ns
+     - 62.5 MHz
+     - 16.0 ns
      - AXI4-Lite slave, registers, counters, interrupt
 
 ``ctl_clk`` is ``core_clk`` divided by two in the SoC clock controller, and its rising edges coincide with every second rising edge of ``core_clk`` at the ports. The constraints time both clocks together, so every path between the domains gets one core period. The chip must deliver the two ports balanced. There is no asynchronous clock inside the block.
@@ -328,7 +328,7 @@ Every root gate is also open while the core domain is in reset, so that the sync
 Scan
 ----
 
-Every flop of the function is a scan flop. The spare flops (Spare cells) are on no chain, except the four that release 1.4 takes into the function, which are on chains of their clocks. There are eight chains, stitched by placement, seven on ``core_clk`` and one on ``ctl_clk``, so no chain changes clock. ``test_mode`` bypasses both reset synchronizers and holds the SRAMs idle. No chain ends on a synchronizer's first stage.
+Every flop of the function is a scan flop. The spare flops (Spare cells) are on no chain. There are eight chains, stitched by placement, seven on ``core_clk`` and one on ``ctl_clk``, so no chain changes clock. ``test_mode`` bypasses both reset synchronizers and holds the SRAMs idle. No chain ends on a synchronizer's first stage.
 
 Units and their boundaries
 --------------------------
@@ -431,12 +431,78 @@ Every unit boundary below is registered on the sending side. Widths are in bits.
 
 The tile assembly returns ``event_open`` to the carrier stage, passes each closed tile's header fields and event number to the readout, and serves the readout's reads of the closed tile's macros with a fixed latency of four cycles. The readout returns ``tile_release`` when the last word of a tile is accepted.
 
+Speed grade
+-----------
+
+Release 2.0 runs ``core_clk`` at 8.0 ns (125 MHz) and ``ctl_clk`` at 16.0 ns (62.5 MHz), still divided by two from ``core_clk`` and synchronous to it. The ADC delivers a sample set every fourth core cycle, 31.25 MS/s per stream, and the data path still takes one bin value a cycle, so a line takes 256 core cycles (2.048 us). Scan shift stays at 20 MHz. The uncertainty (0.26 ns setup, 50 ps hold), the 5% derates, the corners and the external port delays are those of the first grade in absolute nanoseconds, so the port paths lose the whole 0.51 ns of the shorter period inside the block. The locked limits give the longest allowed period, 8.51 ns, and the constraints at 8.0 ns pass them unchanged. The sign-off configuration adds the goal ``period_ns`` at most 8.0 for ``core_clk`` in ``func``.
+
+Time inside the block. Each port path gets the period less the external delay and the setup uncertainty, counted from the mean clock arrival at the registers. The 5% late derate then acts on the block's own share of the path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Clock
+     - External delay
+     - Inside at 8.51 ns
+     - Inside at 8.0 ns
+   * - ``smp_*`` to the sample registers
+     - ``core_clk``
+     - 3.4 ns
+     - 4.85 ns
+     - 4.34 ns
+   * - ``tile_tready`` to the skid buffer and the readout's enables
+     - ``core_clk``
+     - 4.3 ns
+     - 3.95 ns
+     - 3.44 ns
+   * - tile stream outputs from their flops
+     - ``core_clk``
+     - 4.3 ns
+     - 3.95 ns
+     - 3.44 ns
+   * - ``axil_*`` inputs and outputs, ``ctl_irq``
+     - ``ctl_clk``
+     - 7.7 ns
+     - 9.06 ns
+     - 8.04 ns
+   * - ``scan_in[6:0]``, ``scan_en``, ``test_mode``, ``scan_out[6:0]`` in ``func``
+     - ``core_clk``
+     - 4.3 ns
+     - 3.95 ns
+     - 3.44 ns
+   * - ``scan_in[7]``, ``scan_out[7]`` in ``func``
+     - ``ctl_clk``
+     - 4.3 ns
+     - 12.46 ns
+     - 11.44 ns
+   * - ``core_rst_n``, ``ctl_rst_n`` release, from the port
+     - set_max_delay
+     - 0
+     - 8.51 ns
+     - 8.0 ns
+   * - every path between ``core_clk`` and ``ctl_clk``
+     - one core period
+     -
+     - 8.25 ns
+     - 7.74 ns
+
+Every input still goes into a flop beside its edge through at most its handshake logic, and every output comes from a flop, so the port paths are short. The longest of them is ``tile_tready``, which enables the skid buffer, the readout's word counters and the clock gate of the readout's output registers. A clock gate's enable must arrive before the gate's own clock, which is early in the tree, so this path has the least time of any.
+
+Register to register. Of the 8.0 ns period, 0.26 ns is uncertainty, about 0.4 ns goes to clock-to-output and 0.1 to 0.2 ns to the setup of a scan flop, and the 5% late derate takes about 0.35 ns, which leaves about 6.8 ns of logic and wire a stage. The RTL was pipelined for 6.5 ns at 8.51 ns. A 512x64 SRAM gives its read data 6.6 ns after its clock at the slow corner, or 6.93 ns with the derate, so with the flop's setup and the uncertainty about 0.6 ns remains for the wire to the capture flop and the clock spread, of which the SRAM clock's lead of 0.15 ns pays part. The 256-word SRAMs give 5.1 ns and have about 2 ns left.
+
+Line-end window. The window between the last pixel word of a line and the first write of the next stays four core cycles (Tile assembly), which is 32 ns at 125 MHz. It is set in cycles, and each of its stages (energy sum, threshold compare, event state, row pointer and tile choice, macro addresses) gets one full period, so it holds if those stages meet the period.
+
+Latency freedom. The specification fixes, in core or control cycles, what is seen at the ports and registers: the effect of a register write at its ``ctl_clk`` edge, the edge rule for ``CTRL.ACQ_EN``, the start and end of a run and ``RUNNING``, the run-end toggle and the edge at which ``RUN_END`` sets, the handshakes, and the bound of 256 core cycles on a table access. It also fixes when each SRAM is selected (Data path), the table's read two edges after a value reaches the carrier stage, the readout's four-cycle read latency and the gate rules (Clock gating), which the testbench checks inside the design. It does not fix the latency from a sample to its tile word, so a stage can be added inside the channelizer, the FFT, the carrier stage after the table read, or the tile write path, provided that the four-cycle line-end window and the 64 cycles for which the carrier gate stays open after a run still cover the data path.
+
+Area. The start utilization is counted on the synthesized netlist with scan flops and must stay at most 52%, the floorplan check's bound. Of the 4,227,080 um2 core, 52% is 2,198,082 um2, and the macros take 1,243,849 um2, so the standard cells may cover at most 954,233 um2. Release 2.0's netlist covers 949,149 um2 (51.88%), which leaves about 5,080 um2, or 80 scan flops of 63.5 um2. A timing fix that adds registers must recover its area elsewhere in the netlist, and no function or precision is cut for it. ``CHAN_WIDTH`` stays within 14 to 16.
+
 Physical plan
 -------------
 
 The plan follows the architecture's floorplan. The outline is a 1.6:1 rectangle sized for a starting utilization of 52%, counted as the standard cells of the floorplanned netlist (scan flops included) plus the ten macros over the core area, without padding. The macros cover 1.244 mm^2. The outline is fixed at RTL freeze.
 
-The RTL is frozen as of the RTL of commit f367369 (``CHAN_WIDTH`` 14), which the first routed database and the sign-off runs in ``runs/`` were built from. No run called for a later RTL change: functional timing closed at both corners after the ECO stage, and the bench reaches 100% of lines and 99.3% of branches. With it the outline is fixed at a core of 2600.64 by 1625.40 um (4.227 mm2) and a die of 2631.36 by 1655.64 um (4.357 mm2). These figures stand in the flow's settings, the floorplan only reports the utilization that the netlist reaches in them, and the floorplan check fails when the outline differs from them or the utilization exceeds 52%. A later RTL change goes in as an ECO on the frozen design, whose RTL, bench and scripts stay as they are. Release 1.4.1 is the first. ``rtl/`` keeps the RTL of release 1.3, and the ``RUN_END`` interrupt that this specification describes comes with the metal-only change ``eco/run-end``, whose RTL, bench and cases are patches that make applies to a copy (integration notes, Metal-only changes). The outline and every base layer stay those of release 1.3.
+The outline was fixed at the first RTL freeze (commit f367369, ``CHAN_WIDTH`` 14) at a core of 2600.64 by 1625.40 um (4.227 mm2) and a die of 2631.36 by 1655.64 um (4.357 mm2), and release 2.0 keeps it. These figures stand in the flow's settings, the floorplan only reports the utilization that the netlist reaches in them, and the floorplan check fails when the outline differs from them or the utilization exceeds 52%. The RTL of release 2.0 is release 1.4.1's, with the ``RUN_END`` interrupt in ``rtl/`` rather than in spare cells. It is frozen as it stands, because the placed trial at 8.0 ns met setup at the slow corner without an RTL change (Speed grade). A later RTL change goes in as an ECO on the frozen design, whose RTL, bench and scripts stay as they are (integration notes, Metal-only changes).
 
 The SRAMs are never rotated by 90 degrees, since their supply pins run upright on Metal4 and must be crossed by horizontal Metal5 straps, and all their signal pins lie on one long edge on Metal2. Every macro faces its pins into a logic channel.
 
@@ -566,14 +632,6 @@ Connections. Every spare input is tied to one of its cluster's ties, never to a 
 
 Scan. The rule that every flop is a scan flop applies to the flops of the function. A spare flop is a scan flop cell that holds no state of the function, so the scan check counts a flop as spare only when its name is a spare's, its clock and reset are driven by ties and its output is open, and every other scan flop must be on a chain. A spare flop keeps SCD and SCE for the chain: a flop with an enable is made with one of the cluster's multiplexers in front of D (D = enable ? data : Q). A fix that brings a spare flop into use puts it on the nearest chain of its clock, between two flops of that chain, in the same metal change, so that scan stays complete.
 
-The metal-only change of release 1.4.1 takes four spare flops for ``RUN_END``:
-
-- ``run_toggle`` on the free ``core_clk`` branch, stitched into a ``core_clk`` chain. It has no asynchronous reset, like the other toggles, and is cleared synchronously by ``core_clr_n``.
-- ``run_seen`` on ``ctl_clk``, stitched into the ``ctl_clk`` chain. It has no reset, like the other copies.
-- Bit 3 of ``IRQ_STATUS`` and bit 3 of ``IRQ_ENABLE`` on ``ctl_clk``, stitched into the ``ctl_clk`` chain and reset by ``ctl_rst_n_sync``.
-
-The other spare flops stay on no chain.
-
 Protection. The spares are named ``spare_cNN_CELL_N``, with the cluster number NN. Every spare and every tie net of a cluster is marked dont_touch when the cluster is made, so that no repair sizes, buffers, removes or reuses them. Every spare is given placement status FIRM (FIXED in the DEF) after the first legalization, so that no later legalization moves it, antenna rounds included. The tree builder runs with the spare flops marked, since their clock pins are on tie nets and so are no sinks. The placement stage writes a table of every spare with its cell, place, orientation and pin connections, and the final stage stops when any line of it differs on the final database. The final table is handed over with the views.
 
 Rules. The padding rule applies to spares as to any cell, so the two flops and the ``sg13g2_a22oi_1`` of each cluster get one site on each side. Tie nets are routed like any signal net and keep the reserved Metal5 tracks clear. The outline and die are the frozen ones. The placement stage reports the utilization with and without the spares.
@@ -587,7 +645,7 @@ Channels. The south and second rows leave CH0 190 um high between the tile macro
 
 Metal5 over the SRAMs. A 512x64 macro is 191.34 um high, which is 455 Metal5 tracks. One in four (114) is reserved. Each 1.0 um Metal5 strap sits between two reserved tracks and takes the three free tracks of its 1.68 um period, one period in twelve (20.16 um pitch), so about 28 more are lost. About 313 tracks remain for signals across each tile macro.
 
-Timing. Of the 8.51 ns period, 0.26 ns is uncertainty, about 0.4 ns goes to clock-to-output and 0.1 to 0.2 ns to setup of the scan flops, and the 5% late derate takes another 0.4 ns. The RTL was therefore pipelined for about 6.5 ns of logic and wire per stage. A 512x64 SRAM gives its read data 6.6 ns after its clock at the slow corner, so its data goes straight into a flop, and the SRAM clocks arrive up to 0.30 ns before the mean register arrival to give that path room (Clock tree).
+Timing. The budgets at 8.0 ns are in Speed grade. A 512x64 SRAM gives its read data 6.6 ns after its clock at the slow corner, so its data goes straight into a flop, and the SRAM clocks arrive up to 0.30 ns before the mean register arrival to give that path room (Clock tree).
 
 IR drop. 3% of the 1.20 V typical supply is 36 mV on each rail, from the TopMetal1 pins to the farthest cell.
 
@@ -600,7 +658,7 @@ Targets
    * - Target
      - Value
    * - Clock
-     - 117.5 MHz, uncertainty 0.26 ns setup and 50 ps hold, 5% OCV, slow and fast corners, both modes
+     - 125 MHz (8.0 ns), which also meets the 117.5 MHz of the first grade, uncertainty 0.26 ns setup and 50 ps hold, 5% OCV, slow and fast corners, both modes
    * - Size
      - about 49,500 cells (corrected from the planned 32,000 at the first synthesis) and ten SRAMs
    * - Throughput

@@ -86,6 +86,7 @@ if {$worst < -$flow(global_setup_limit)} {
 hold_trunk_cells $trunk_cells 1
 repair_antennas $flow(antenna_diode) -iterations 5 -ratio_margin $flow(antenna_margin)
 hold_trunk_cells $trunk_cells 0
+part_overlapping_cells $block $trunk_nets $flow(link_clearance)
 check_antennas -report_file $reports/5_1_antenna.rpt
 global_connect
 check_placement -verbose

@@ -197,6 +197,50 @@ proc clear_trunk_pins {block trunk_nets clearance} {
   return $moved
 }
 
+# OVERLAPPING TRUNK CELLS
+# Two held trunk cells can come out of the antenna repair on the same sites (signoff-28's first
+# route, two pairs of abutting clock buffers), and a legalization that holds both cannot part them.
+# The later cell of each overlapping pair is freed, the rest stay held, and the freed cells are then
+# taken clear of the supply links again. Nothing is done when no cell overlaps.
+proc part_overlapping_cells {block trunk_nets clearance} {
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set freed {}
+  dict for {row entries} $rows {
+    set right ""
+    foreach entry [lsort -integer -index 0 $entries] {
+      lassign $entry x0 x1 inst
+      if {$right ne "" && $x0 < $right} {
+        lappend freed $inst
+        puts "route: [$inst getName] overlaps a cell to its left and is placed again"
+      }
+      if {$right eq "" || $x1 > $right} {
+        set right $x1
+      }
+    }
+  }
+  if {[llength $freed] == 0} {
+    return 0
+  }
+  global_route -start_incremental
+  set cells [trunk_cells $trunk_nets 1]
+  hold_trunk_cells $cells 1
+  foreach inst $freed {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  hold_trunk_cells $cells 0
+  clear_trunk_pins $block $trunk_nets $clearance
+  global_route -end_incremental
+  return [llength $freed]
+}
+
 # Longest piece of the span x0 to x1 that no blocked interval covers.
 proc clear_length {x0 x1 blocked} {
   set longest 0
