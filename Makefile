@@ -299,7 +299,9 @@ $(PNR)/6_final.gds: $(DIGEST)/gds
 VIEWS_FROM ?= $(PNR)
 VIEWS ?= $(VIEWS_FROM)/views
 VIEW_SCRIPTS := flow/views.tcl flow/lef_reserved.py flow/views_lef_check.tcl flow/views_sdc.tcl \
-	flow/views_sdc_check.tcl flow/views_power.tcl
+	flow/views_sdc_check.tcl flow/views_power.tcl flow/lef_compare.py
+# The abstract must keep release 1.4.1's outline and pins, so that the block drops into its place.
+DROPIN_TABLE := flow/abstract_1.4.1.json
 RULE_REPORT = $(CHECKS_OUT)/rules/report.txt
 ACTIVITY = $(CHECKS_OUT)/power
 
@@ -316,6 +318,7 @@ views: $(VIEWS_FROM)/6_final.odb $(VIEWS_FROM)/6_final.gds $(VIEWS_FROM)/6_final
 	CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_FROM)/logs/6_views_slow.log
 	CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_FROM)/logs/6_views_fast.log
 	VIEWS_LEF=$(VIEWS)/fdmd.lef $(OPENROAD) flow/views_lef_check.tcl 2>&1 | tee $(VIEWS_FROM)/logs/6_views_lef.log
+	$(PYTHON_EXE) flow/lef_compare.py $(DROPIN_TABLE) $(VIEWS)/fdmd.lef 2>&1 | tee $(VIEWS_FROM)/logs/6_views_dropin.log
 	MODE=func $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_FROM)/logs/6_views_sdc_func.log
 	MODE=func $(OPENROAD) flow/views_sdc_check.tcl 2>&1 | tee -a $(VIEWS_FROM)/logs/6_views_sdc_func.log
 	MODE=shift $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_FROM)/logs/6_views_sdc_shift.log
@@ -328,6 +331,25 @@ views: $(VIEWS_FROM)/6_final.odb $(VIEWS_FROM)/6_final.gds $(VIEWS_FROM)/6_final
 		grep -q '^check-power: FAIL idle' $(CHECKS_OUT)/check-power.log
 	CORNER=typ POWER_ACTIVITY=$(ACTIVITY) $(OPENROAD) flow/views_power.tcl 2>&1 | tee $(VIEWS_FROM)/logs/6_views_power_typ.log
 	CORNER=slow POWER_ACTIVITY=$(ACTIVITY) $(OPENROAD) flow/views_power.tcl 2>&1 | tee $(VIEWS_FROM)/logs/6_views_power_slow.log
+
+# The drop-in comparison must fail on an abstract one row taller, on one with a sample pin moved by
+# one Metal3 track along its edge, and on one with a pin left out.
+.PHONY: check-lef-dropin-bad
+LEF_BAD := $(BUILD)/checks/lef_dropin_bad
+
+check-lef-dropin-bad: $(VIEWS)/fdmd.lef
+	mkdir -p $(LEF_BAD)
+	sed 's/^  SIZE \([0-9.]*\) BY 1655.64 ;/  SIZE \1 BY 1659.42 ;/' $< > $(LEF_BAD)/taller.lef
+	awk '/PIN smp_data\[0\]$$/ {pin = 1} pin && /^ *RECT / {$$3 += 0.42; $$5 += 0.42; pin = 0} {print}' $< > $(LEF_BAD)/moved.lef
+	awk '/PIN tile_tlast$$/ {skip = 1} !skip {print} /END tile_tlast$$/ {skip = 0}' $< > $(LEF_BAD)/missing.lef
+	for bad in taller moved missing; do \
+		! $(PYTHON_EXE) flow/lef_compare.py $(DROPIN_TABLE) $(LEF_BAD)/$$bad.lef > $(LEF_BAD)/$$bad.log 2>&1 || exit 1; \
+		grep -h "^FAIL" $(LEF_BAD)/$$bad.log; \
+	done
+	grep -q "^FAIL size" $(LEF_BAD)/taller.log
+	grep -q "^FAIL pin smp_data\[0\]: shapes differ" $(LEF_BAD)/moved.log
+	grep -q "^FAIL pin tile_tlast: only in the reference" $(LEF_BAD)/missing.log
+	@echo "check-lef-dropin-bad: the drop-in comparison fails on every bad abstract, as it must"
 
 # METAL-ONLY CHANGES
 # make metal-eco ECO=eco/NAME makes the change described in eco/NAME/change.txt on the routed
