@@ -426,3 +426,53 @@ From release 1.4.1 the frozen bench and cases are release 1.3's, so ``test=run_e
      - low
      - The specification gives the rule once, in Acquisition. A write that takes effect at ``ctl_clk`` edge C counts for every sample registered at core edge C+2 or later, and the start or flush follows one core edge after the sample.
      - No test at the edge
+
+Speed grade review
+------------------
+
+The plan of release 2.0 (specification, Speed grade) was reviewed before the trial's results were read by one reviewer who had no part in it and worked from the requirements and the plan only, with the kit's Liberty files for cell and SRAM figures. It reported seven faults. The plan was fixed as listed, and no target was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The stage budget of 6.8 ns left out skew and clock OCV. A stage of 6.5 ns whose capture register arrives 0.53 ns before its launch register, with 0.1 ns of OCV on the unshared clock paths, misses 8.0 ns by 0.29 ns after the tree, though it meets it with the ideal clocks of the placed trial.
+     - high
+     - The plan gives the budget with skew and OCV (6.2 ns for registers that far apart in the tree) and says that the trial judges placement with ideal clocks, and the routed database decides closure.
+     - Setup at the slow corner after the clock tree, at global route and on the routed and extracted database (``runs/speed-grade.rst``), and the sign-off timing check
+   * - S2
+     - The window of four cycles cannot hold if the energy is squared, summed, compared and only then turned into the event state, row pointer and addresses, one stage each, since that chain is seven stages long.
+     - high
+     - The plan gives the chain of the RTL. The energy is kept as its distance to each threshold from the line start, so the line end reads two sign bits, and the state and row pointer are registered at the edge after the decision, the addresses one edge later.
+     - ``test=workload``, ``test=binning`` and ``test=config`` (tile words checked against the model). No assertion counts the cycles from the last color to the address registers, and no case combines stream select 3, first carrier 16 and 48 pixels with an event that closes on the next line.
+   * - S3
+     - The port table gave ``scan_en`` and ``test_mode`` 3.44 ns in ``func``. ``scan_en`` also drives the test enables of the root gates, whose clocks are early, and ``test_mode`` the reset bypass of every flop, so both paths would miss by up to 0.3 ns.
+     - medium
+     - Both ports are held at 0 by case analysis in ``func``, as the constraints already did. The table now says so, and both are timed in ``shift`` at 50 ns.
+     - ``constraints/fdmd_func.sdc`` (case analysis), sign-off ``sdc`` and ``exceptions`` checks, ``shift`` setup and hold
+   * - S4
+     - The interface description still gave 117.5 MHz and 58.75 MHz, so a bench written from it would give activity 6% low for power and IR drop.
+     - medium
+     - The interface description gives 125 MHz (8.0 ns) and 62.5 MHz (16.0 ns).
+     - design.json gives the bench 8.0 ns, and the sign-off bench, power and IR runs use it
+   * - S5
+     - About 5,080 um2 (80 scan flops) is left at 52%. Two extra stages on the 42-bit boundary between the FFT and the carrier stage would reach 52.006%, and ``CHAN_WIDTH`` is already at 14.
+     - medium
+     - The plan states the headroom and that a larger fix must restructure logic within its stages. The trial needed no register.
+     - Floorplan check in CI (utilization of the synthesized netlist at most 52%)
+   * - S6
+     - The latency freedom named the tile write path, but the SRAM select rules fix its write edge, and the check bench would fail on an added stage.
+     - low
+     - The tile write path is taken out of the list.
+     - Check bench SRAM select rules
+   * - S7
+     - IR drop and power were not derived at 125 MHz, though the dynamic current rises by 1.064 on a frozen grid.
+     - low
+     - The plan gives release 1.4.1's drop (0.204% on VSS) and about 0.22% expected.
+     - Sign-off ``ir`` and ``power`` with the bench's activity at 8.0 ns

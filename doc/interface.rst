@@ -19,12 +19,12 @@ Ports
      - in
      -
      - north
-     - Core clock, 117.5 MHz (8.51 ns)
+     - Core clock, 125 MHz (8.0 ns)
    * - ``ctl_clk``
      - in
      -
      - north
-     - Control clock, 58.75 MHz, core clock divided by two in the SoC clock controller. Its rising edges coincide with every second rising edge of ``core_clk``.
+     - Control clock, 62.5 MHz (16.0 ns), core clock divided by two in the SoC clock controller. Its rising edges coincide with every second rising edge of ``core_clk``.
    * - ``core_rst_n``
      - in
      - async

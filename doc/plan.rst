@@ -466,7 +466,7 @@ Time inside the block. Each port path gets the period less the external delay an
      - 7.7 ns
      - 9.06 ns
      - 8.04 ns
-   * - ``scan_in[6:0]``, ``scan_en``, ``test_mode``, ``scan_out[6:0]`` in ``func``
+   * - ``scan_in[6:0]``, ``scan_out[6:0]`` in ``func``
      - ``core_clk``
      - 4.3 ns
      - 3.95 ns
@@ -487,15 +487,17 @@ Time inside the block. Each port path gets the period less the external delay an
      - 8.25 ns
      - 7.74 ns
 
-Every input still goes into a flop beside its edge through at most its handshake logic, and every output comes from a flop, so the port paths are short. The longest of them is ``tile_tready``, which enables the skid buffer, the readout's word counters and the clock gate of the readout's output registers. A clock gate's enable must arrive before the gate's own clock, which is early in the tree, so this path has the least time of any.
+``scan_en`` and ``test_mode`` are held at 0 by case analysis in ``func``, so their paths to the root gates' test enables and to the reset bypass are timed in ``shift`` only, at 50 ns. Every input still goes into a flop beside its edge through at most its handshake logic, and every output comes from a flop, so the port paths are short. The longest of them is ``tile_tready``, which enables the skid buffer, the readout's word counters and the clock gate of the readout's output registers. A clock gate's enable must arrive before the gate's own clock, which is early in the tree, so this path has the least time of any.
 
-Register to register. Of the 8.0 ns period, 0.26 ns is uncertainty, about 0.4 ns goes to clock-to-output and 0.1 to 0.2 ns to the setup of a scan flop, and the 5% late derate takes about 0.35 ns, which leaves about 6.8 ns of logic and wire a stage. The RTL was pipelined for 6.5 ns at 8.51 ns. A 512x64 SRAM gives its read data 6.6 ns after its clock at the slow corner, or 6.93 ns with the derate, so with the flop's setup and the uncertainty about 0.6 ns remains for the wire to the capture flop and the clock spread, of which the SRAM clock's lead of 0.15 ns pays part. The 256-word SRAMs give 5.1 ns and have about 2 ns left.
+Register to register. Of the 8.0 ns period, 0.26 ns is uncertainty, about 0.4 ns goes to clock-to-output and 0.15 ns to the setup of a scan flop. The clock tree then costs a path up to the 0.53 ns by which the tree lets a capture register arrive before its launch register, and the 5% derates on the unshared clock paths about 0.1 ns more. With the 5% late derate on the data, about (8.0 - 0.26 - 0.15 - 0.53 - 0.1) / 1.05 - 0.4 = 6.2 ns of logic and wire is left for a stage whose registers are that far apart in the tree. The RTL was pipelined for 6.5 ns at 8.51 ns, so such a stage misses by about 0.3 ns unless its registers sit on nearby branches, which most pipeline stages do. The trial therefore judges the design at placement, where the clocks are ideal, against -0.4 ns, and the stages left over are closed by the clock tree's balance and the repair stages, judged on the routed database. A 512x64 SRAM gives its read data 6.6 ns after its clock at the slow corner, or 6.93 ns with the derate, so with the flop's setup and the uncertainty about 0.6 ns remains for the wire to the capture flop and the clock spread, of which the SRAM clock's lead of 0.15 ns pays part. The 256-word SRAMs give 5.1 ns and have about 2 ns left.
 
-Line-end window. The window between the last pixel word of a line and the first write of the next stays four core cycles (Tile assembly), which is 32 ns at 125 MHz. It is set in cycles, and each of its stages (energy sum, threshold compare, event state, row pointer and tile choice, macro addresses) gets one full period, so it holds if those stages meet the period.
+Line-end window. The window between the last pixel word of a line and the first write of the next stays four core cycles (Tile assembly), which is 32 ns at 125 MHz. It is set in cycles, and its chain of registers is the same as at 117.5 MHz. The tile assembly keeps the line energy as its distance to each threshold, each loaded with the negated threshold at the line start and added to with every square. The square takes two stages and the sum one, so the distances are complete three edges after the last color of the stream select. At the line end the event decision reads only the two sign bits, and the event state, row pointer, line count and write tile are registered at the edge after the decision stage (``eol_decide``), with the macro addresses one edge later. Each stage of that chain gets one full period, so the window holds when those stages meet the period.
 
-Latency freedom. The specification fixes, in core or control cycles, what is seen at the ports and registers: the effect of a register write at its ``ctl_clk`` edge, the edge rule for ``CTRL.ACQ_EN``, the start and end of a run and ``RUNNING``, the run-end toggle and the edge at which ``RUN_END`` sets, the handshakes, and the bound of 256 core cycles on a table access. It also fixes when each SRAM is selected (Data path), the table's read two edges after a value reaches the carrier stage, the readout's four-cycle read latency and the gate rules (Clock gating), which the testbench checks inside the design. It does not fix the latency from a sample to its tile word, so a stage can be added inside the channelizer, the FFT, the carrier stage after the table read, or the tile write path, provided that the four-cycle line-end window and the 64 cycles for which the carrier gate stays open after a run still cover the data path.
+Latency freedom. The specification fixes, in core or control cycles, what is seen at the ports and registers: the effect of a register write at its ``ctl_clk`` edge, the edge rule for ``CTRL.ACQ_EN``, the start and end of a run and ``RUNNING``, the run-end toggle and the edge at which ``RUN_END`` sets, the handshakes, and the bound of 256 core cycles on a table access. It also fixes when each SRAM is selected (Data path), the table's read two edges after a value reaches the carrier stage, the readout's four-cycle read latency and the gate rules (Clock gating), which the testbench checks inside the design. It does not fix the latency from a sample to its tile word, so a stage can be added inside the channelizer, the FFT or the carrier stage after the table read, provided that the four-cycle line-end window and the 64 cycles for which the carrier gate stays open after a run still cover the data path. The tile write path has no such freedom, because the SRAM select rules fix its write edge.
 
-Area. The start utilization is counted on the synthesized netlist with scan flops and must stay at most 52%, the floorplan check's bound. Of the 4,227,080 um2 core, 52% is 2,198,082 um2, and the macros take 1,243,849 um2, so the standard cells may cover at most 954,233 um2. Release 2.0's netlist covers 949,149 um2 (51.88%), which leaves about 5,080 um2, or 80 scan flops of 63.5 um2. A timing fix that adds registers must recover its area elsewhere in the netlist, and no function or precision is cut for it. ``CHAN_WIDTH`` stays within 14 to 16.
+Area. The start utilization is counted on the synthesized netlist with scan flops and must stay at most 52%, the floorplan check's bound. Of the 4,227,080 um2 core, 52% is 2,198,082 um2, and the macros take 1,243,849 um2, so the standard cells may cover at most 954,233 um2. Release 2.0's netlist covers 949,149 um2 (51.88%), which leaves about 5,080 um2, or 80 scan flops of 63.5 um2. A timing fix that adds registers must recover its area elsewhere in the netlist, and no function or precision is cut for it. ``CHAN_WIDTH`` is already at 14, the least the requirements allow, so a fix that needs more than about 80 flops has to be made by restructuring the logic within its stages.
+
+Power and IR drop. At the same activity per cycle, dynamic power and current rise by 8.51 / 8.0 = 1.064 on the frozen grid. Release 1.4.1 dropped 0.204% of the supply on VSS (2.4 mV of the 36 mV limit), so about 0.22% is expected. Idle and load dynamic power rise alike and leakage does not, so the idle ratio falls slightly.
 
 Physical plan
 -------------
