@@ -172,7 +172,7 @@ $(DIGEST)/cts: flow/cts.tcl $(STAGE) $(FLOW) $(RULES) $(SDC) $(PNR)/3_place.odb 
 $(DIGEST)/route: flow/route.tcl flow/route_trunks.tcl flow/route_detail.tcl flow/route_antennas.tcl flow/route_finish.tcl flow/route_procs.tcl $(STAGE) $(FLOW) $(RULES) $(SDC) $(PNR)/4_cts.odb FORCE
 	@$(call digest,THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME))
 
-$(DIGEST)/eco: flow/eco.tcl flow/eco_skew.tcl flow/eco_routed.tcl flow/eco_electrical.tcl flow/extract.tcl flow/route_trunks.tcl flow/route_detail.tcl flow/route_antennas.tcl flow/route_finish.tcl flow/route_procs.tcl $(STAGE) $(FLOW) $(RULES) $(SDC) $(PNR)/5_route.odb FORCE
+$(DIGEST)/eco: flow/eco.tcl flow/eco_skew.tcl flow/eco_skew_trim.tcl flow/eco_routed.tcl flow/eco_electrical.tcl flow/extract.tcl flow/route_trunks.tcl flow/route_detail.tcl flow/route_antennas.tcl flow/route_finish.tcl flow/route_procs.tcl $(STAGE) $(FLOW) $(RULES) $(SDC) $(PNR)/5_route.odb FORCE
 	@$(call digest,THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME))
 
 $(DIGEST)/final: flow/finish.tcl flow/final_sta.tcl flow/route_procs.tcl flow/picture.py $(STAGE) $(FLOW) $(RULES) \

@@ -189,6 +189,14 @@ dict for {driver slew} [clock_pin_slews] {
   incr clock_resized
 }
 puts "eco: $clock_resized clock drivers resized for their clock pin slew"
+
+source flow/eco_skew_trim.tcl
+foreach inst $trim_resized {
+  if {$inst ni $resized} {
+    lappend resized $inst
+  }
+  incr clock_resized
+}
 report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical_after.rpt
 set_case_analysis 0 $scan_enable
 
@@ -232,6 +240,12 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $torn] cells resized or moved"
 set changed 0
+foreach net $trim_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr changed
+  }
+}
 foreach inst $torn {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

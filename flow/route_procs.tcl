@@ -198,8 +198,8 @@ proc clear_trunk_pins {block trunk_nets clearance} {
 }
 
 # OVERLAPPING TRUNK CELLS
-# Two held trunk cells can come out of the antenna repair on the same sites (signoff-28's first
-# route, two pairs of abutting clock buffers), and a legalization that holds both cannot part them.
+# Two held trunk cells can come out of the antenna repair on the same sites (run speed-1, two pairs
+# of abutting clock buffers), and a legalization that holds both cannot part them.
 # The later cell of each overlapping pair is freed, the rest stay held, and the freed cells are then
 # taken clear of the supply links again. Nothing is done when no cell overlaps.
 proc part_overlapping_cells {block trunk_nets clearance} {
