@@ -359,8 +359,7 @@ check-lef-dropin-bad: $(VIEWS)/fdmd.lef
 # compared with the input's below Metal1, and the mask record in reports/mask_layers.txt lists every
 # layer that differs from the input's GDS and fails if one is outside the metal stack.
 # make metal-eco-synth ECO=eco/NAME synthesizes a copy of the RTL with eco/NAME/rtl.patch applied,
-# without memory widening so that register names stay those of the frozen netlist, for the
-# equivalence check of the changed netlist. A patch that does not apply exactly stops it.
+# for the equivalence check of the changed netlist. A patch that does not apply exactly stops it.
 .PHONY: metal-eco metal-eco-synth
 
 ECO ?=
@@ -395,7 +394,7 @@ metal-eco-synth: $(ECO)/rtl.patch $(RTL) $(wildcard flow/synth*.tcl) design.json
 	mkdir -p $(ECO_OUT)/source $(ECO_OUT)/synth
 	cp -r rtl design.json $(ECO_OUT)/source
 	patch -d $(ECO_OUT)/source -p1 -N --fuzz=0 --no-backup-if-mismatch -r - < $(ECO)/rtl.patch
-	cd $(ECO_OUT)/source && SYNTH_OUT=$(abspath $(ECO_OUT)/synth) $(YOSYS) -c $(abspath flow/synth_eco.tcl) \
+	cd $(ECO_OUT)/source && SYNTH_OUT=$(abspath $(ECO_OUT)/synth) $(YOSYS) -c $(abspath flow/synth.tcl) \
 		> $(abspath $(ECO_OUT)/synth/synth.log) 2>&1 || { tail -20 $(abspath $(ECO_OUT)/synth/synth.log); exit 1; }
 
 # CONTINUOUS INTEGRATION

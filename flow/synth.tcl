@@ -5,7 +5,29 @@ file mkdir $out/reports
 source [file join [file dirname [info script]] synth_read.tcl]
 
 # GENERIC SYNTHESIS
-synth -top $top -flatten -booth -run :fine
+# The coarse steps are those of Yosys's own synth script, with memory -nowiden. With widening on,
+# the run-end logic in fdmd_csr made Yosys pair the six words of u_tile.ram_addr into three of 18
+# bits (run speed-1), so the address registers took names that the RTL does not have and the
+# sign-off rtl check failed on them.
+synth -top $top -flatten -booth -run :coarse
+yosys proc
+yosys check
+yosys flatten
+yosys opt_expr
+yosys opt_clean
+yosys check
+yosys opt -nodffe -nosdff
+yosys fsm
+yosys opt
+yosys wreduce
+yosys peepopt
+yosys opt_clean
+yosys booth
+yosys alumacc
+yosys share
+yosys opt
+yosys memory -nomap -nowiden
+yosys opt_clean
 synth -top $top -run fine:check -noabc
 
 # CLOCK GATES
