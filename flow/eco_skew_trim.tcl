@@ -155,7 +155,7 @@ if {$latest - $earliest > $trim_spread} {
   # A late branch with no such buffer, such as a gap buffer fed from a stage that other loads share,
   # is fed from the net above that stage instead, which saves the stage and the wire to it.
   dict for {name above} $bypasses {
-    set stage [$block findInst $name]
+    set late_stage [$block findInst $name]
     set driver [$block findInst $above]
     set feed [[trim_input $driver] getNet]
     set loads 0
@@ -169,7 +169,7 @@ if {$latest - $earliest > $trim_spread} {
     if {$loads >= $flow(cts_cluster_size) || [lindex $::trim_range($name) 0] - $delay < $earliest} {
       continue
     }
-    set iterm [trim_input $stage]
+    set iterm [trim_input $late_stage]
     set old [$iterm getNet]
     $iterm disconnect
     $iterm connect $feed
