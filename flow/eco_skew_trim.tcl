@@ -7,7 +7,10 @@
 # later than that after the earliest pin loses its lowest delay buffer with one load and a short
 # wire, where no pin below would then come before the earliest, and every weaker buffer that only
 # late pins hang from gets the strongest clock buffer. Each change is made once, on the extraction,
-# and the nets that it touches are routed again with the round's others.
+# and the nets that it touches are routed again with the round's others. Feeding a late stage from
+# the net above the stage that it shares, tried in run signoff-28, is not done: judged on the
+# estimate, it moved 15 leaf buffers of the tile capture subtree and left the spread at 0.709 ns
+# once routed, against 0.585 ns before.
 set trim_spread 0.53                      ;# core-domain spread aimed at, slow corner
 set trim_length 200.0                     ;# um, longest output wire of a buffer that is taken out
 set slow [lindex [dict keys $flow(corners)] 0]
@@ -77,7 +80,6 @@ if {$latest - $earliest > $trim_spread} {
   trim_range [[$block findBTerm core_clk] getNet] $arrivals
   set removals [dict create]
   set upsizes [dict create]
-  set bypasses [dict create]
   dict for {pin time} $arrivals {
     if {$time <= $earliest + $trim_spread} {
       continue
@@ -85,7 +87,6 @@ if {$latest - $earliest > $trim_spread} {
     set inst [pin_inst $pin]
     set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
     set taken 0
-    set top ""
     while {[set driver [net_driver $net]] ne "" && [clock_stage $driver]} {
       set input [trim_input $driver]
       if {$input eq ""} {
@@ -94,12 +95,8 @@ if {$latest - $earliest > $trim_spread} {
       set name [$driver getName]
       set master [[$driver getMaster] getName]
       if {![info exists ::trim_range($name)] || [lindex $::trim_range($name) 0] <= $earliest + $trim_spread} {
-        if {!$taken && $top ne "" && [single_stage [$driver getMaster]]} {
-          dict set bypasses $top $name
-        }
         break
       }
-      set top $name
       if {$master in $flow(cts_buffers) && $master ne $strongest} {
         dict set upsizes $name 1
       }
@@ -152,31 +149,6 @@ if {$latest - $earliest > $trim_spread} {
     lappend trim_nets $input
     puts [format "eco: %s taken out of a late clock branch, %.3f ns over %.0f um" $name $delay $length]
   }
-  # A late branch with no such buffer, such as a gap buffer fed from a stage that other loads share,
-  # is fed from the net above that stage instead, which saves the stage and the wire to it.
-  dict for {name above} $bypasses {
-    set late_stage [$block findInst $name]
-    set driver [$block findInst $above]
-    set feed [[trim_input $driver] getNet]
-    set loads 0
-    foreach iterm [$feed getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} {
-        incr loads
-      }
-    }
-    set delay [expr {[pin_arrival "$above/[[[trim_output $driver] getMTerm] getName]" $slow] -
-                     [pin_arrival "$above/[[[trim_input $driver] getMTerm] getName]" $slow]}]
-    if {$loads >= $flow(cts_cluster_size) || [lindex $::trim_range($name) 0] - $delay < $earliest} {
-      continue
-    }
-    set iterm [trim_input $late_stage]
-    set old [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $feed
-    lappend trim_nets $old $feed
-    lappend trim_removed "$above for $name"
-    puts [format "eco: %s fed from the input of %s, which it skips (%.3f ns)" $name $above $delay]
-  }
   foreach name [dict keys $upsizes] {
     if {[dict exists $removals $name]} {
       continue
@@ -191,4 +163,4 @@ if {$latest - $earliest > $trim_spread} {
   puts [format "eco: core_clk spread %.3f ns estimated after the trim, new wires not yet extracted" \
     [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]]
 }
-puts "eco: [llength $trim_removed] clock buffers taken out or skipped and [llength $trim_resized] resized in late branches"
+puts "eco: [llength $trim_removed] clock buffers taken out and [llength $trim_resized] resized in late branches"
