@@ -190,6 +190,95 @@ dict for {driver slew} [clock_pin_slews] {
 }
 puts "eco: $clock_resized clock drivers resized for their clock pin slew"
 
+# LONG CLOCK LEAVES
+# A long leaf wire's slew grows less from the typical to the slow corner than a cell's. In
+# signoff-28 the leaf net of u_tile.ram_addr[2] ran from its sg13g2_buf_16 to a register 810 um and a
+# gap buffer 1,120 um away, and its far register read 0.208 ns at the slow corner, under the step
+# above, but 157.6 ps at the typical corner against sign-off's 150 ps. A driver that already has the
+# strongest cell of its family and still has a clock pin over split_slew at the slow corner therefore
+# hands its loads beyond half its farthest load's distance to a second buffer at their centre, where
+# they arrive early enough to take that buffer's delay.
+set flow(split_slew) 0.190
+set flow(split_buffer) sg13g2_buf_8
+set flow(split_delay) 0.15                ;# ns added by the second buffer, slow corner, with margin
+set slow [lindex [dict keys $flow(corners)] 0]
+set split_arrivals [dict create]
+foreach clock {core_clk ctl_clk} {
+  set split_arrivals [dict merge $split_arrivals [dict get [clock_arrivals] $slow $clock]]
+}
+set split_latest [tcl::mathfunc::max {*}[dict values [dict get [clock_arrivals] $slow core_clk]]]
+set splits 0
+dict for {driver slew} [clock_pin_slews] {
+  if {$slew <= $flow(split_slew)} {
+    continue
+  }
+  set inst [$block findInst [get_name [get_cells -of_objects [get_pins $driver]]]]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_)([0-9]+)$} $master -> family drive]} {
+    continue
+  }
+  set sizes [lmap cell [get_lib_cells */${family}*] {
+    expr {[regexp "^${family}(\[0-9\]+)\$" [get_name $cell] -> size] ? $size : [continue]}}]
+  if {$drive < [tcl::mathfunc::max {*}$sizes]} {
+    continue
+  }
+  set net [[clock_stage_output $inst] getNet]
+  lassign [[clock_stage_output $inst] getAvgXY] found x0 y0
+  set loads {}
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    lappend loads [list $iterm $distance $x $y]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  set moved {}
+  set late 0
+  foreach load $loads {
+    lassign $load iterm distance x y
+    if {$distance <= $farthest / 2} {
+      continue
+    }
+    set load_inst [$iterm getInst]
+    if {[clock_stage $load_inst]} {
+      set pins [tree_sinks [[clock_stage_output $load_inst] getNet]]
+    } else {
+      set pins [list "[$load_inst getName]/[[$iterm getMTerm] getName]"]
+    }
+    foreach pin $pins {
+      if {[dict exists $split_arrivals $pin] &&
+          [dict get $split_arrivals $pin] + $flow(split_delay) > $split_latest - $flow(balance_margin)} {
+        set late 1
+      }
+    }
+    lappend moved $load
+  }
+  if {[llength $moved] == 0 || [llength $moved] == [llength $loads] || $late} {
+    puts [format "eco: %s has a clock pin at %.3f ns, and no split of its loads is early enough" $driver $slew]
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $moved {
+    set sum_x [expr {$sum_x + [lindex $load 2]}]
+    set sum_y [expr {$sum_y + [lindex $load 3]}]
+  }
+  set centre [list [um [expr {$sum_x / [llength $moved]}]] [um [expr {$sum_y / [llength $moved]}]]]
+  set split [buffer_loads $net [lmap load $moved {lindex $load 0}] $flow(split_buffer) clkbuf_leaf_split_$splits $centre]
+  lappend resized $split
+  if {$inst ni $resized} {
+    lappend resized $inst
+  }
+  incr clock_resized
+  puts [format "eco: %s at %.3f ns hands %d of its %d loads to %s at (%.1f %.1f)" $driver $slew \
+    [llength $moved] [llength $loads] [$split getName] {*}$centre]
+  incr splits
+}
+puts "eco: $splits long clock leaves split"
+
 source flow/eco_skew_trim.tcl
 foreach inst $trim_resized {
   if {$inst ni $resized} {
