@@ -222,8 +222,12 @@ dict for {driver slew} [clock_pin_slews] {
   if {$drive < [tcl::mathfunc::max {*}$sizes]} {
     continue
   }
-  set net [[clock_stage_output $inst] getNet]
-  lassign [[clock_stage_output $inst] getAvgXY] found x0 y0
+  set net [clock_stage_output $inst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $net} {
+      lassign [$iterm getAvgXY] found x0 y0
+    }
+  }
   set loads {}
   set farthest 0
   foreach iterm [$net getITerms] {
@@ -244,7 +248,7 @@ dict for {driver slew} [clock_pin_slews] {
     }
     set load_inst [$iterm getInst]
     if {[clock_stage $load_inst]} {
-      set pins [tree_sinks [[clock_stage_output $load_inst] getNet]]
+      set pins [tree_sinks [clock_stage_output $load_inst]]
     } else {
       set pins [list "[$load_inst getName]/[[$iterm getMTerm] getName]"]
     }
