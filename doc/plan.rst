@@ -566,13 +566,13 @@ Balance is reached by construction, with delay added low in the tree:
 - Each root gate drives its trunk through its ``sg13g2_buf_16``. The subtrees are then matched to the slowest one by chains between the faster gates and their drivers, so that a chain stops with its gate.
 - Inside each clock, every highest branch whose registers all fit within 0.40 ns below the latest register, and some of which arrive earlier, is delayed at its input by a chain. Such a branch is mostly the subtree of an inferred gate, which stops it when its registers are idle.
 - Every SRAM clock pin is a cluster of its own and arrives about 1 ns early without padding. A chain in front of each early pin brings it to 0.15 ns ahead of the mean register arrival at the slow corner. With 0.13 ns a stage that puts the lead between 0.08 and 0.22 ns, inside the 0.30 ns limit. A lead beyond 0.30 ns, or more than 0.45 ns below the latest register, is taken back by tapping the pin higher up its chain. The lead pays part of the SRAMs' input hold time.
-- The ``ctl_clk`` tree, with 439 registers against 6,851 ``core_clk`` pins, gets a chain at its root that brings its mean arrival to that of ``core_clk`` within half a chain stage, since every crossing between the two domains is timed in one core period. The chain is trimmed again after legalization, and once more on the extraction of the first routed ECO round, because its route through the root cluster can add more delay than the tree's estimate shows. These counts are those of release 1.3, to which release 1.4 adds three ``ctl_clk`` clock pins and one ``core_clk`` pin (Spare cells).
+- The ``ctl_clk`` tree, with 442 registers against 6,852 ``core_clk`` pins, gets a chain at its root that brings its mean arrival to that of ``core_clk`` within half a chain stage, since every crossing between the two domains is timed in one core period. The chain is trimmed again after legalization, and once more on the extraction of the first routed ECO round, because its route through the root cluster can add more delay than the tree's estimate shows.
 
 Metal4, the only upright trunk layer, is blocked over the SRAMs, and the tree builder's wire estimate knows nothing of them. The tile address, enable and read registers of rows 0 and 1 sit in CH0 under the stacks, and a branch that the builder joins to them straight across a stack is routed round it, up to four times its estimated length. After the tree is built we therefore drive every clock load that its driver can reach only across a stack from a buffer in the gap between the T_A and T_B columns, at the height of the loads, so that the estimate follows the route. The branch balance above follows the gap buffers.
 
 Scan shift uses the same tree, with every gate opened by ``scan_en``, so shift sees the functional skew at a 50 ns period.
 
-Skew is the spread of propagated arrivals, as our skew check measures it, and the 5% OCV of sign-off acts on each path's own clock and data delays, not on this figure. The tree is balanced on placement estimates, so the first ECO round takes short repeaters out of branches that the extraction shows late, and then delays every clock cluster with a pin more than 0.53 ns before the latest one by the fewest buffers in front of its sinks that close the gap.
+Skew is the spread of propagated arrivals, as our skew check measures it, and the 5% OCV of sign-off acts on each path's own clock and data delays, not on this figure. The tree is balanced on placement estimates, so the first ECO round takes short repeaters out of branches that the extraction shows late, and then delays every clock cluster with a pin more than 0.53 ns before the latest one by the fewest buffers in front of its sinks that close the gap. The routing rounds after the first can move a branch again, so the last ECO round takes branches that are still more than 0.53 ns after the earliest pin back on its own extraction, by the same two rules (the lowest single-load buffer over a short wire out, weaker buffers up to ``sg13g2_buf_8``).
 
 In idle the front, tile and carrier gates are closed, and only the root cluster, the free ``core_clk`` branch, the ``ctl_clk`` tree with its root chain, and the readout and table subtrees while they are open take clock.
 

@@ -8,6 +8,10 @@ load_window="2048 40960"                  # epoch cycles of the workload, frames
 mkdir -p $out
 rm -f $out/*.saif $out/*.log $out/fdmd.v $out/design.odb
 
+# The bench runs at the core period of design.json, as the sign-off bench does.
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
+  || { echo "check-power: FAIL no core period in design.json"; exit 1; }
+
 # NETLIST
 # The final netlist is written from the routed database. Until that exists, the synthesized netlist
 # stands in, without wire loads.
@@ -40,7 +44,7 @@ for run in idle workload; do
   window=$([ $run = idle ] && echo $idle_window || echo $load_window)
   set -- $window
   for stop in $1 $2; do
-    $out/obj/power_tb +test=$run +saif=$out/${run}_$stop.saif +stop=$stop +period_ns=8.51 > $out/sim_${run}_$stop.log 2>&1 &
+    $out/obj/power_tb +test=$run +saif=$out/${run}_$stop.saif +stop=$stop +period_ns=$period > $out/sim_${run}_$stop.log 2>&1 &
   done
 done
 wait

@@ -3,7 +3,7 @@
 
 module xprop_tb;
 
-  localparam real PERIOD_NS = 8.51;
+  localparam real PERIOD_NS = 8.0;
   localparam int RESET_CYCLES = 40;
   localparam int QUIET_CYCLES = 2000;
 
