@@ -430,7 +430,7 @@ From release 1.4.1 the frozen bench and cases are release 1.3's, so ``test=run_e
 Speed grade review
 ------------------
 
-The plan of release 2.0 (specification, Speed grade) was reviewed before the trial's results were read by one reviewer who had no part in it and worked from the requirements and the plan only, with the kit's Liberty files for cell and SRAM figures. It reported seven faults. The plan was fixed as listed, and no target was eased.
+The plan of release 2.0 (specification, Speed grade) was reviewed, before the trial's results were read, by one reviewer who had no part in it and worked from the requirements and the plan only, with the kit's Liberty files for cell and SRAM figures. It reported seven faults. The plan was fixed as listed, and no target was eased.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +445,7 @@ The plan of release 2.0 (specification, Speed grade) was reviewed before the tri
      - The stage budget of 6.8 ns left out skew and clock OCV. A stage of 6.5 ns whose capture register arrives 0.53 ns before its launch register, with 0.1 ns of OCV on the unshared clock paths, misses 8.0 ns by 0.29 ns after the tree, though it meets it with the ideal clocks of the placed trial.
      - high
      - The plan gives the budget with skew and OCV (6.2 ns for registers that far apart in the tree) and says that the trial judges placement with ideal clocks, and the routed database decides closure.
-     - Setup at the slow corner after the clock tree, at global route and on the routed and extracted database (``runs/speed-grade.rst``), and the sign-off timing check
+     - Setup at the slow corner after the clock tree (-0.048 ns in speed-1, +0.017 ns in signoff-28), at global route (-0.136 ns in speed-1) and in sign-off on the routed database (+0.162 ns in signoff-28b, ``slack`` passing) (``runs/speed-grade.rst``)
    * - S2
      - The window of four cycles cannot hold if the energy is squared, summed, compared and only then turned into the event state, row pointer and addresses, one stage each, since that chain is seven stages long.
      - high
@@ -475,4 +475,4 @@ The plan of release 2.0 (specification, Speed grade) was reviewed before the tri
      - IR drop and power were not derived at 125 MHz, though the dynamic current rises by 1.064 on a frozen grid.
      - low
      - The plan gives release 1.4.1's drop (0.204% on VSS) and about 0.22% expected.
-     - Sign-off ``ir`` and ``power`` with the bench's activity at 8.0 ns
+     - Sign-off ``ir`` and ``power`` with the bench's activity at 8.0 ns: 0.214% on VDD in signoff-28b. The project's power check ran the bench at 8.51 ns until 40e2b19, which this row did not catch.

@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-``fdmd`` is a hard block with ten SRAMs, closed flat at 117.5 MHz on IHP SG13G2. These notes list what the chip must provide and what it can rely on. Ports, registers and behaviour are in the interface description (Interface of fdmd), and the design itself in the specification (Cauca-FDMD specification).
+``fdmd`` is a hard block with ten SRAMs, closed flat at 125 MHz on IHP SG13G2. Release 2.0 is the 125 MHz speed grade and a drop-in for release 1.4.1: the same outline, die area, pin sides and pin positions, macro places and function, and it meets the 117.5 MHz of release 1.4.1 as well, since every constraint at 125 MHz is tighter. These notes list what the chip must provide and what it can rely on. Ports, registers and behaviour are in the interface description (Interface of fdmd), and the design itself in the specification (Cauca-FDMD specification).
 
 Clocks
 ------
 
-- ``core_clk`` runs at 117.5 MHz. ``ctl_clk`` is ``core_clk`` divided by two in the SoC clock controller, with its rising edges on every second rising edge of ``core_clk`` at the block's ports. The block times every path between the two clocks with one core period, so the chip must deliver the two ports balanced, with their skew at the ports counted against the block's clock uncertainty.
+- ``core_clk`` runs at 125 MHz (8.0 ns), or at any lower frequency down to the 117.5 MHz of release 1.4.1. ``ctl_clk`` is ``core_clk`` divided by two in the SoC clock controller, with its rising edges on every second rising edge of ``core_clk`` at the block's ports. The block times every path between the two clocks with one core period, so the chip must deliver the two ports balanced, with their skew at the ports counted against the block's clock uncertainty.
 - There is no clock divider, multiplexer or asynchronous clock inside the block. Five root clock gates sit beside the clock pins at the middle of the north edge.
 - The two clock pins are on Metal4, 4.8 um apart at the middle of the north edge, so that the clock trunks start on their own layers. Every other signal pin is on Metal2 (north edge) or Metal3 (west and east edges).
 - In scan shift both clock ports run at 20 MHz.
@@ -21,24 +21,24 @@ Interrupt
 ---------
 
 - ``ctl_irq`` is high while a bit of ``IRQ_STATUS`` is set whose bit of ``IRQ_ENABLE`` is set, and it comes straight from a flop on ``ctl_clk``.
-- Release 1.4 adds bit 3 ``RUN_END`` to both registers. It is set when a run and its flush end, that is when ``STATUS.RUNNING`` falls, and a fall caused by ``core_rst_n`` sets nothing. Firmware that waited for the end of a run by polling ``STATUS`` can now enable bit 3 and wait for ``ctl_irq``. Software written for release 1.3 that writes all ones to ``IRQ_ENABLE`` also enables the new bit. The interface description (Registers, Requests that can meet) gives every case.
+- Since release 1.4, bit 3 of both registers is ``RUN_END``. It is set when a run and its flush end, that is when ``STATUS.RUNNING`` falls, and a fall caused by ``core_rst_n`` sets nothing. Firmware that waited for the end of a run by polling ``STATUS`` can now enable bit 3 and wait for ``ctl_irq``. Software written for release 1.3 that writes all ones to ``IRQ_ENABLE`` also enables the new bit. The interface description (Registers, Requests that can meet) gives every case.
 
 Test
 ----
 
 - ``test_mode`` is held high for the whole of scan test. It bypasses both reset synchronizers and holds the SRAMs idle. ``scan_en`` selects shift.
-- There are eight scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are clocked by ``core_clk`` and chain 7 by ``ctl_clk``. Release 1.4 puts one spare flop on the ``core_clk`` chain that holds ``u_csr.running_mirror_reg`` and three on chain 7, which then holds 442 flops, so test patterns of release 1.3 do not apply to it.
+- There are eight scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are clocked by ``core_clk`` and chain 7 by ``ctl_clk``. In release 2.0 they hold 977, 977, 976, 978, 976, 977, 978 and 442 flops. The netlist and the chains are new, so test patterns of release 1.4.1 do not apply to it.
 - The SRAMs' BIST ports are tied inactive inside the block.
 
 Spare cells
 -----------
 
-The block carries 56 clusters of spare cells, 1,400 cells in all (19,813 um2), for functional fixes made in metal and vias alone. Each cluster holds two ``sg13g2_sdfrbpq_1`` flops, two ``sg13g2_mux2_1``, two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xnor2_1`` and ``sg13g2_inv_2``, one each of ``sg13g2_nand3_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``, ``sg13g2_xor2_1`` and ``sg13g2_buf_4``, one ``sg13g2_tiehi`` and six ``sg13g2_tielo``. The clusters lie on a 250 um grid over the logic, two in the densest bins, so every standard cell is within 250 um of one along each axis, and none sits within 25 um of an SRAM.
+The block carries 59 clusters of spare cells, 1,475 cells in all (20,875 um2), for functional fixes made in metal and vias alone. Each cluster holds two ``sg13g2_sdfrbpq_1`` flops, two ``sg13g2_mux2_1``, two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xnor2_1`` and ``sg13g2_inv_2``, one each of ``sg13g2_nand3_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``, ``sg13g2_xor2_1`` and ``sg13g2_buf_4``, one ``sg13g2_tiehi`` and six ``sg13g2_tielo``. The clusters lie on a 250 um grid over the logic, two in the densest bins, so every standard cell is within 250 um of one along each axis, and none sits within 25 um of an SRAM.
 
 - ``fdmd_spares.csv`` in the views lists every spare with its cell, cluster, position in um (lower left corner), orientation and pin connections. It is written from the final database, and the final stage stops if any line differs from the placement stage's.
 - Every spare input is on a tie net of its cluster (``spare_cNN_low_N`` or ``spare_cNN_high_0``), and every output is open. Each tie drives at most seven inputs, so a fix can take one more constant of either level.
 - Free spare flops have their clock and reset tied low. They are on no scan chain and load no clock net. A fix that uses one wires an enable through one of the cluster's multiplexers in front of D, takes its clock from a leaf clock net with a free load, and puts it on a chain of its clock (Metal-only changes below).
-- Release 1.4 takes 19 spares of clusters c26 and c27, four flops and fifteen gates (``runs/run-end.rst``). 1,381 spares are left: 108 flops, 881 other logic cells and the 392 ties. ``fdmd_spares.csv`` of release 1.4 lists the taken ones with their new connections.
+- Release 2.0 has every spare free: 118 flops, 944 other logic cells and the 413 ties. The clusters follow the placement by rule, so their number and places differ from release 1.4.1's (56 clusters).
 - A fix unbinds a spare from its ties and rewires it. Cells cannot be added or sized, so a fix on a path with less than about 1 ns of slack at the slow corner, or one that needs more than a few clusters, is a base-layer change. The metal-only stage (``make metal-eco``, Metal-only changes below) binds a change description to the nearest free spares and checks the base layers of its GDS against the release.
 
 Power and metal
@@ -52,12 +52,12 @@ Ports
 -----
 
 - The sample bus and the test ports are on the west edge, the tile stream on the east edge, and the AXI4-Lite port, the interrupt, the clocks and the resets on the north edge.
-- Input and output budgets, counted from the mean clock arrival at the block's registers, are 3.4 ns for the sample bus, 4.3 ns for the tile stream and 7.7 ns of the 17.0 ns control period for the AXI4-Lite port and the interrupt. Inputs are assumed to be driven by ``sg13g2_buf_4`` and outputs to drive 10 fF (sample bus) or 20 fF (all others).
+- Input and output budgets, counted from the mean clock arrival at the block's registers, are 3.4 ns for the sample bus, 4.3 ns for the tile stream and 7.7 ns of the 16.0 ns control period for the AXI4-Lite port and the interrupt. These are the same absolute budgets as in release 1.4.1, so the chip's side of every port path is unchanged, and the block has 0.51 ns less inside it on each (specification, Speed grade). Inputs are assumed to be driven by ``sg13g2_buf_4`` and outputs to drive 10 fF (sample bus) or 20 fF (all others).
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off set into ``build/eco/run-end/views`` from the release's final database, which is the metal-only change's result in ``build/eco/run-end``, and ``make signoff`` builds it after the change's sign-off run and the project's checks on the change. Nothing of it is committed.
+``make views`` writes the hand-off set into ``build/pnr/views`` from the final database, and ``make signoff`` builds it after the sign-off run and the project's checks. It fails unless the abstract has release 1.4.1's outline and pins, every pin with its direction, use, layer and shapes, as ``flow/abstract_1.4.1.json`` lists them from release 1.4.1's abstract. Nothing of it is committed.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +96,7 @@ Hand-off views
      - ``fdmd_power_typ.rpt``, ``fdmd_power_slow.rpt``
      - idle and sustained-load power from the bench's activity on the final netlist, standard cells and SRAMs apart, with the idle ratio; SRAM figures are estimates, because the kit's SRAM models give each pin one energy per toggle
 
-Release 1.4.1 is the set that ``make signoff`` built in run signoff-27 at commit ddabd05 (SIGNOFF PASS for both configurations), and every figure below is from that run. It equals release 1.4's set of signoff-26 in every figure, and the files differ only in dates and in the paths named in the power reports (``runs/release.rst``, release 1.4.1). The set holds 16 files, with these sizes as built:
+Release 2.0's set is the one that ``make views`` wrote in run signoff-28b, from its final database, and every figure below is from that run. It is not signed off (README, Status). The set holds 16 files, with these sizes as built:
 
 .. list-table::
    :header-rows: 1
@@ -136,11 +136,11 @@ Release 1.4.1 is the set that ``make signoff`` built in run signoff-27 at commit
    * - ``fdmd_spares.csv``
      - 145,566
 
-Against release 1.3 the pins and the outline are unchanged (the sign-off command's ``frozen`` check), and the abstract differs only in its obstructions, which follow the new wires. The timing models' values at the ports moved by at most 30 ps at the slow corner and 9 ps at the fast one: the largest are the constraint arcs of ``core_rst_n`` (30 ps) and the clock-to-output arcs of ``axil_rdata[21]`` (14 ps), on the ``ctl_clk`` tree, to which the change adds three sinks. A chip that integrated release 1.3 takes release 1.4's GDS, netlists, parasitics and timing models, times its boundary again, and must refresh its test patterns, since two scan chains are longer (Test).
+Against release 1.4.1 the outline and every pin, with its direction, layer and shapes, are unchanged (``flow/lef_compare.py``, which ``make views`` runs against ``flow/abstract_1.4.1.json``: 285 pins with 352 shapes, 2631.36 by 1655.64 um). Everything else is new: the netlist, the placement, the clock tree, the wires and so the obstructions of the abstract, the timing models and the scan chains. A chip that integrated release 1.4.1 keeps its floorplan and pin routes, takes every view of release 2.0, times its boundary again at 125 MHz, and must make new test patterns.
 
 The standalone SDCs reproduced the mode SDCs' worst setup and hold slack in both modes at both corners, and the abstract passed its reserved-track read-back.
 
-The clock arrives at the registers and SRAMs as follows, counted from the clock port on the sign-off parasitics (SPEF). The mean is the sign-off timing's mean over the clock's registers. Earliest and latest come from our skew check over every register and SRAM clock pin of the clock. The chip's clock tree must balance its two clock ports against these figures. Release 1.4 differs from release 1.3 by at most 7 ps in these figures (``ctl_clk`` latest 2.909 ns at the slow corner in release 1.3), and release 1.3 from release 1.2 by at most 0.06 ns (``core_clk`` mean 2.822 and 1.166 ns in release 1.2). A chip balanced to release 1.1 (4.195 and 1.905 ns) must be balanced again.
+The clock arrives at the registers and SRAMs as follows, counted from the clock port on the sign-off parasitics (SPEF). The mean is the sign-off timing's mean over the clock's registers. Earliest and latest come from our skew check over every register and SRAM clock pin of the clock. The chip's clock tree must balance its two clock ports against these figures. Against release 1.4.1 the mean of ``core_clk`` is 10 ps earlier at the slow corner and that of ``ctl_clk`` 54 ps later (2.791 and 2.774 ns in release 1.4.1).
 
 .. list-table::
    :header-rows: 1
@@ -152,26 +152,26 @@ The clock arrives at the registers and SRAMs as follows, counted from the clock 
      - Latest (ns)
    * - ``core_clk``
      - slow
-     - 2.791
-     - 2.665
-     - 3.174
+     - 2.781
+     - 2.517
+     - 3.101
    * - ``core_clk``
      - fast
-     - 1.155
-     - 1.085
-     - 1.304
+     - 1.149
+     - 0.999
+     - 1.275
    * - ``ctl_clk``
      - slow
-     - 2.774
-     - 2.472
-     - 2.916
+     - 2.828
+     - 2.570
+     - 3.012
    * - ``ctl_clk``
      - fast
-     - 1.132
-     - 1.019
-     - 1.185
+     - 1.150
+     - 1.058
+     - 1.216
 
-The static IR drop was 0.204% (2.45 mV) on VSS and 0.199% (2.39 mV) on VDD. Power from the bench's activity on the final netlist was:
+The static IR drop was 0.214% (2.57 mV) on VDD and 0.213% (2.55 mV) on VSS. Power from the bench's activity on the final netlist was:
 
 .. list-table::
    :header-rows: 1
@@ -199,29 +199,7 @@ Metal-only changes
 
 A small functional fix can be made after release in the metal and via layers alone, so that the chip keeps the released base layers. The fix takes free cells from the spare clusters (specification, Spare cells) and rewires them on the routed database. ``make metal-eco ECO=eco/NAME`` makes the change that ``eco/NAME/change.txt`` describes on ``build/pnr/6_final.odb`` (``ECO_ODB`` and ``ECO_GDS`` name another routed database and its GDS) and writes the database, DEF, netlist, parasitics, timing reports and GDS to ``build/eco/NAME`` with the final stage's own scripts. The change carries the RTL patch that it implements as ``eco/NAME/rtl.patch``.
 
-Release 1.4.1 is such a change, ``eco/run-end``, made on release 1.3. The frozen design stays as release 1.3 left it: ``rtl/``, ``tb/``, ``model/``, ``tests/cases/``, ``design.json`` and the scripts of the base stages are those of commit 53a1dcb, so make rebuilds release 1.3's database from them, and ``signoff/fdmd.toml`` signs it off. ``make check-base-digest`` holds the rebuilt GDS to ``eco/run-end/base-1.3.digest``, the shape count and content hash of each base layer of release 1.3's GDS as signoff-24 built it, and stops the build if one differs.
-
-The change keeps everything it adds to the frozen tree as patches in ``eco/run-end``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - Contents
-   * - ``change.txt``
-     - the netlist change in the spare cells, for ``make metal-eco``
-   * - ``rtl.patch``
-     - ``RUN_END`` in ``rtl/fdmd_csr.sv``
-   * - ``tests.patch``
-     - both benches, the reference model, the case generator and the case notes, with the bench's cases folder given by ``FDMD_CASES``
-   * - ``cases.patch``
-     - the new case ``run_end`` and the changed cases, as the patched generator writes them
-   * - ``design.json``
-     - the design description of the patched copy, with the new bench run ``test=run_end``
-   * - ``base-1.3.digest``
-     - the digest of release 1.3's base layers
-
-``make eco-source`` copies ``rtl/``, ``tb/``, ``model/``, ``tests/cases/`` and ``design.json`` to ``build/eco/run-end/source`` and applies the three patches there with ``patch --fuzz=0``. A patch that does not apply exactly stops the build, and ``make eco-source-bad`` shows ``rtl.patch`` refused on a copy with one of its context lines changed. The cases travel in the patch, so the bench's inputs are fixed by the commit and do not depend on the Python that regenerates them. ``make check-eco-cases`` still runs the patched generator in a scratch folder and requires the same files. ``make eco-synth`` synthesizes the patched copy into ``build/eco/run-end/synth`` with ``flow/synth_eco.tcl``, the base synthesis without memory widening, and that netlist is the one that the changed layout must be equivalent to. ``signoff/fdmd_run_end.toml`` signs the change off. It includes the same locked limits, names ``eco/run-end/design.json``, reads the new netlist and the changed layout, holds the layout to the rebuilt release 1.3 database in its ``[frozen]`` table, and has goals of its own: ``clock_power_mw`` at most 18.0 and ``clock_latency_ns`` at most 3.0, as release 1.3 has, and no cell added, removed, resized or moved.
+Release 1.4.1 was such a change, ``eco/run-end``, made on release 1.3. Release 2.0 has its function in ``rtl/`` and was laid out anew, so a chip moving to release 2.0 takes all of its layers. A later change to release 2.0 is made on release 2.0's own routed database, which make builds again from the release commit. ``eco/base.digest`` holds the shape count and content hash of each base layer of release 2.0's GDS, and ``make check-base-digest`` compares a rebuilt GDS with it and fails on any difference, so a change is made only on the released base. ``make metal-eco-synth ECO=eco/NAME`` synthesizes a copy of ``rtl/`` with ``eco/NAME/rtl.patch`` applied, which gives the netlist that the changed layout must be equivalent to. ``eco/drop-saturate`` is a trial change on release 2.0, which is not released (``runs/metal-eco-2.0.rst``).
 
 The description is plain text with one statement a line. A ``#`` starts a comment.
 

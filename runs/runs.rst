@@ -607,3 +607,83 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      - 0
      - 1,085,597
      - ``release.rst``
+   * - speed-1
+     - 0674f8d (release 1.4.1's RTL folded into ``rtl/``, constraints at 8.0 ns)
+     - detailed placement, trial at 8.0 ns
+     - +0.061
+     - 0
+     - -0.700 (ideal clocks)
+     - 
+     -
+     - 949,149 (51.88%)
+     - ``speed-grade.rst``
+   * - speed-1
+     - 573ba1d (route stage parts overlapping trunk cells)
+     - GDS; final timing +0.077 ns slow, +0.037 ns fast, ``core_clk`` spread 0.610 ns; the first route attempt at 0674f8d stopped on DPL-0033
+     - +0.077
+     - 0
+     - +0.037 fast
+     - 0 (router)
+     - 0
+     - 1,078,700
+     - ``speed-grade.rst``
+   * - speed-1 sign-off
+     - 573ba1d build (``signoff run`` without ``--record``)
+     - sign-off, FAIL: ``rtl`` (widened ``ram_addr`` names), goal ``clock_latency_ns`` 3.010 against 3.0, and ``record`` (figures of 8.51 ns); 27 passed, DRC and LVS among them
+     - +0.194
+     - 0
+     - +0.062 fast
+     - 0
+     - 0
+     - 1,078,700
+     - ``speed-grade.rst``
+   * - speed-1b
+     - f964184 and 33d7d89 (last ECO round with the trim, on a copy of speed-1's build)
+     - last ECO round only; its route read an older database (variable clash), so no result
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``speed-grade.rst``
+   * - signoff-28
+     - 4628681 (``make signoff`` from a clean checkout, synthesis without memory widening), moved to ac8d6ba before the last ECO round
+     - sign-off, stopped in DRC; GDS with ``core_clk`` spread 0.709 ns after the trim's bypass; ``clocks`` failed (157.59 ps typical); placement -0.090 ns, 51.90% at the floorplan
+     - +0.049 (flow)
+     - 0
+     - +0.036 fast (flow)
+     - 0
+     -
+     - 1,078,093
+     - ``speed-grade.rst``
+   * - signoff-28b
+     - e4a70a4 (last ECO round of signoff-28 again, without the bypass, then ``make signoff``)
+     - sign-off, SIGNOFF FAIL on ``clocks`` only (one pin at 157.59 ps typical), 28 passed; every project check passing, skew 0.584 ns; views with the drop-in comparison passing
+     - +0.162
+     - 0
+     - +0.050 fast
+     - 0
+     - 0
+     - 1,078,093
+     - ``speed-grade.rst``, ``signoff.csv``
+   * - signoff-28c
+     - e9527dc (last ECO round with the split of long clock leaves)
+     - sign-off, stopped after ``clocks`` failed on four pins (161.33 ps typical); split taken out again (86dc080)
+     - +0.049 (flow)
+     - 0
+     - +0.035 fast (flow)
+     - 0
+     -
+     -
+     - ``speed-grade.rst``
+   * - metal-2.0
+     - e9527dc tree with ``eco/drop-saturate`` for release 2.0's names, on signoff-28b's database
+     - metal-only trial: 3 spares of c27, 0 routing violations, 7 of 34 GDS layers differ, all in the metal stack, rule check 0
+     - +0.049 (flow)
+     - 0
+     - +0.035 fast (flow)
+     - 0
+     -
+     -
+     - ``metal-eco-2.0.rst``
