@@ -366,7 +366,7 @@ Run end interrupt
 
 The ``RUN_END`` interrupt of release 1.4 (bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE``) was reviewed by one engineer who had no part in it and worked from the requirements, the specification and the RTL change, with short simulations of their own. There were two rounds. The first was on a first design that sampled ``RUNNING`` as a level on ``ctl_clk`` and gave rows E1 to E4. The second was on the toggle design as built and gave rows G1 to G6. The register behaviour (bits 31:4, reset values, a set and a clear of bit 3 in one cycle, an enable written at the set edge), a ``STATUS`` read of ``RUNNING`` low followed by an ``IRQ_STATUS`` read, ``ACQ_EN`` set again during the flush, a stopped and resumed stream, both reset release phases, the shortest core reset, ``test_mode`` and the flops that the other domain reads were worked through in the second round without a fault.
 
-From release 1.4.1 the frozen bench and cases are release 1.3's, so ``test=run_end``, the changed cases and the check bench's RUN_END rule named below are in the change's patches (``eco/run-end``), and ``signoff/fdmd_run_end.toml`` runs them on the patched copy.
+In release 1.4.1 ``test=run_end``, the changed cases and the check bench's RUN_END rule named below were patches of the change on a copy of release 1.3's tree. Release 2.0 has them in ``tb/`` and ``tests/cases/``, and ``signoff/fdmd.toml`` runs them.
 
 .. list-table::
    :header-rows: 1

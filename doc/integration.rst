@@ -104,37 +104,37 @@ Release 2.0's set is the one that ``make views`` wrote in run signoff-28b, from 
    * - File
      - Size (bytes)
    * - ``fdmd.odb``
-     - 158,239,252
+     - 153,527,207
    * - ``fdmd.gds``
-     - 75,770,752
+     - 75,239,758
    * - ``fdmd.v``
-     - 8,172,783
+     - 8,112,417
    * - ``fdmd_pwr.v``
-     - 20,098,137
+     - 20,041,062
    * - ``fdmd_slow.spef``
-     - 62,129,890
+     - 61,830,773
    * - ``fdmd_typ.spef``
-     - 62,129,887
+     - 61,830,770
    * - ``fdmd_fast.spef``
-     - 62,129,890
+     - 61,830,773
    * - ``fdmd_func.sdc``
-     - 126,954
+     - 129,026
    * - ``fdmd_shift.sdc``
-     - 127,371
+     - 129,435
    * - ``fdmd.lef``
-     - 2,369,171
+     - 2,079,515
    * - ``fdmd_slow.lib``
      - 225,423
    * - ``fdmd_fast.lib``
      - 225,424
    * - ``fdmd_rules.rpt``
-     - 1,097,788
+     - 1,104,792
    * - ``fdmd_power_typ.rpt``
-     - 957
+     - 915
    * - ``fdmd_power_slow.rpt``
-     - 961
+     - 919
    * - ``fdmd_spares.csv``
-     - 145,566
+     - 153,226
 
 Against release 1.4.1 the outline and every pin, with its direction, layer and shapes, are unchanged (``flow/lef_compare.py``, which ``make views`` runs against ``flow/abstract_1.4.1.json``: 285 pins with 352 shapes, 2631.36 by 1655.64 um). Everything else is new: the netlist, the placement, the clock tree, the wires and so the obstructions of the abstract, the timing models and the scan chains. A chip that integrated release 1.4.1 keeps its floorplan and pin routes, takes every view of release 2.0, times its boundary again at 125 MHz, and must make new test patterns.
 
@@ -182,15 +182,15 @@ The static IR drop was 0.214% (2.57 mV) on VDD and 0.213% (2.55 mV) on VSS. Powe
      - Idle ratio
      - SRAMs, load (mW, estimate)
    * - typical
-     - 1.04
-     - 54.94
-     - 1.89%
-     - 25.31
+     - 1.05
+     - 57.42
+     - 1.83%
+     - 26.92
    * - slow
-     - 0.89
-     - 45.93
-     - 1.94%
-     - 21.31
+     - 0.90
+     - 48.04
+     - 1.87%
+     - 22.66
 
 The timing models count their arcs from the clock ports and include the block's clock insertion delay, while the port budgets in the SDCs count from the mean register arrival. The supply pins appear in the models as plain inputs.
 

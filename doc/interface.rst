@@ -234,7 +234,7 @@ Registers
      - undefined
      - Bits 63:32 of table entry e. A write stores {this word, staged low word} into entry e as one 64-bit write. A read returns bits 63:32 of the entry.
 
-``RUN_END``, bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE``, comes with the metal-only change of release 1.4.1 and is in the patched RTL of ``eco/run-end``, not in the frozen RTL in ``rtl/``. In release 1.3 both bits read 0 and a write to them has no effect.
+``RUN_END``, bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE``, came with release 1.4 and is part of ``rtl/`` from release 2.0. In release 1.3 both bits read 0 and a write to them has no effect.
 
 The counters and ``IRQ_STATUS`` count core events that happen while both domains are out of reset. A core reset records nothing. The counters are cleared only by ``ctl_rst_n``.
 
