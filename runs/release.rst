@@ -8,7 +8,7 @@ Release 2.0 is the 125 MHz speed grade. It is not signed off: the sign-off comma
 
 Its best database comes from two runs. signoff-28 is ``make signoff THREADS=8`` of 4628681 from a fresh clone with an empty ``build/``, which reached GDS in 1 hour 26 minutes. Its checkout was moved to ac8d6ba before the last ECO round, whose trim then made the skew worse (0.709 ns), and its sign-off run was stopped. signoff-28b ran that last round again at e4a70a4 in a copy of signoff-28's build folder and continued with ``make signoff``: SIGNOFF FAIL on ``clocks`` alone (28 passed), then the project checks and the views. The flow scripts of e4a70a4 equal those of the build commit of these documents, which adds the project checks at the core period of ``design.json`` (40e2b19). We ran the power and four-state checks again with those, and the views after them, in signoff-28b's folder.
 
-What differs from a single clean run is written in ``runs/speed-grade.rst``. A clean ``make signoff`` of the build commit has not been made.
+With ``tb/pending`` listing the two slew items, ``signoff run signoff/fdmd.toml -j 8`` on the same database gave SIGNOFF OPEN: 29 passed, ``clocks`` open, ``record`` 16 of 16 against signoff-28b's recorded figures (run signoff-28b-open, 44 minutes). What differs from a single clean run is written in ``runs/speed-grade.rst``. A clean ``make signoff`` of the build commit has not been made.
 
 Release 1.4.1 (runs signoff-27, release-6 and release-7)
 --------------------------------------------------------

@@ -687,3 +687,13 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      -
      -
      - ``metal-eco-2.0.rst``
+   * - signoff-28b-open
+     - 40e2b19 checkout on signoff-28b's database, with ``tb/pending`` listing the slew items (``signoff run`` without ``--record``)
+     - sign-off, SIGNOFF OPEN: 29 passed, ``clocks`` open, ``record`` 16 of 16
+     - +0.162
+     - 0
+     - +0.050 fast
+     - 0
+     - 0
+     - 1,078,093
+     - ``release.rst``

@@ -10,7 +10,7 @@ The picture is the final database of run signoff-28b (release 2.0's best routed 
 
 **Release 2.0 is not signed off. Release 1.4.1 (build commit ddabd05) remains the signed-off release.**
 
-Release 2.0 meets setup and hold at 8.0 ns at every corner in both modes, and every project check passes on its best routed database, but the sign-off command fails one check: the clock pin slew at the typical corner. One register clock pin, `u_tile.ram_addr[2][5]_reg/CLK`, reads 157.59 ps against the limit of 150 ps, in `func` and in `shift`. Its leaf net runs 810 um from an `sg13g2_buf_16` across the tile stacks. The ECO stage judges clock pin slew at the slow corner against 0.210 ns, on the assumption that the slow corner's slew is at least 1.48 times the typical one; on this long wire the pin read 0.208 ns slow, a ratio of 1.32. A split of that leaf onto a second buffer (signoff-28c) brought the pin under the limit but pushed a neighbouring long leaf of the tile registers from 146 to 161 ps, and was taken out again. The miss is listed in `tb/pending` with its figure. `runs/speed-grade.rst` gives the runs, and the open items below give what is left.
+Release 2.0 meets setup and hold at 8.0 ns at every corner in both modes, and every project check passes on its best routed database, but the sign-off command fails one check: the clock pin slew at the typical corner. One register clock pin, `u_tile.ram_addr[2][5]_reg/CLK`, reads 157.59 ps against the limit of 150 ps, in `func` and in `shift`. Its leaf net runs 810 um from an `sg13g2_buf_16` across the tile stacks. The ECO stage judges clock pin slew at the slow corner against 0.210 ns, on the assumption that the slow corner's slew is at least 1.48 times the typical one; on this long wire the pin read 0.208 ns slow, a ratio of 1.32. A split of that leaf onto a second buffer (signoff-28c) brought the pin under the limit but pushed a neighbouring long leaf of the tile registers from 146 to 161 ps, and was taken out again. The miss is listed in `tb/pending` with its figure, and with that list the command gives SIGNOFF OPEN on signoff-28b's database (29 passed, `clocks` open, `record` 16 of 16; run signoff-28b-open). `runs/speed-grade.rst` gives the runs, and the open items below give what is left.
 
 Release 2.0 folds the run-end change of release 1.4.1 into `rtl/`, `tb/`, `model/` and `tests/cases/` (the bench and cases equal the locked copies), constrains `core_clk` at 8.0 ns and `ctl_clk` at 16.0 ns with the port budgets of release 1.4.1 in absolute nanoseconds, and keeps release 1.4.1's outline, die, pin positions and macro places. The placed trial at 8.0 ns met setup (+0.061 ns), so the RTL is release 1.4.1's without a change. Synthesis now runs without memory widening, which kept the RTL's register names. Release 1.4.1 is built from its commit with `git checkout ddabd05 && make signoff THREADS=8` (release commit a43e770).
 
@@ -70,7 +70,7 @@ Open items:
 
 | Version | Built commit | Clean run | Verdict |
 |---|---|---|---|
-| 2.0 | e4a70a4 flow (see Status) | signoff-28 and signoff-28b | **not signed off**: SIGNOFF FAIL on `clocks` (clock pin slew at the typical corner, 1 pin), 28 checks passed; every project check passing |
+| 2.0 | e4a70a4 flow (see Status) | signoff-28 and signoff-28b | **not signed off**: SIGNOFF FAIL on `clocks` (clock pin slew at the typical corner, 1 pin), 28 checks passed; SIGNOFF OPEN with `tb/pending` (29 passed); every project check passing |
 | 1.4.1 | ddabd05 | signoff-27, `make signoff THREADS=8` | release 1.3 (`signoff/fdmd.toml`): SIGNOFF PASS (29 passed); release 1.4.1 (`signoff/fdmd_run_end.toml`): SIGNOFF PASS (30 passed); every project check passing on both layouts; `signoff run --release`: SIGNOFF PASS on each (release-6, 30 passed; release-7, 31 passed) |
 | 1.4 | a5be3b1 | signoff-26, `make signoff THREADS=8` | SIGNOFF PASS (30 passed), every project check passing; `signoff run --release`: SIGNOFF PASS (31 passed) |
 | 1.3 | 53a1dcb | signoff-24, `make signoff THREADS=8` | SIGNOFF PASS (29 passed), every project check passing; `signoff run --release`: SIGNOFF PASS (30 passed) |
