@@ -52,7 +52,7 @@ Ports
 -----
 
 - The sample bus and the test ports are on the west edge, the tile stream on the east edge, and the AXI4-Lite port, the interrupt, the clocks and the resets on the north edge.
-- Input and output budgets, counted from the mean clock arrival at the block's registers, are 3.4 ns for the sample bus, 4.3 ns for the tile stream and 7.7 ns of the 16.0 ns control period for the AXI4-Lite port and the interrupt. These are the same absolute budgets as in release 1.4.1, so the chip's side of every port path is unchanged, and the block has 0.51 ns less inside it on each (specification, Speed grade). Inputs are assumed to be driven by ``sg13g2_buf_4`` and outputs to drive 10 fF (sample bus) or 20 fF (all others).
+- Input and output budgets, counted from the mean clock arrival at the block's registers, are 3.4 ns for the sample bus, 4.3 ns for the tile stream and 7.7 ns of the 16.0 ns control period for the AXI4-Lite port and the interrupt. These are the same absolute budgets as in release 1.4.1, so the chip's side of every port path is unchanged, and the block has 0.51 ns less inside it for the ``core_clk`` ports and 1.02 ns less for the ``ctl_clk`` ports (specification, Speed grade). Inputs are assumed to be driven by ``sg13g2_buf_4`` and outputs to drive 10 fF (sample bus) or 20 fF (all others).
 
 Hand-off views
 --------------

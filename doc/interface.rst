@@ -137,10 +137,11 @@ AXI4-Lite port
 The control port is an AXI4-Lite slave on ``ctl_clk`` with a 12-bit byte address and 32-bit data. Address bits 1:0 are ignored.
 
 - Write address and write data are accepted independently and in either order. A write is performed once both are held, and its response follows. A new write address or write data is not accepted until the response of the previous write has been transferred.
-- A read is accepted when no read is in progress, and its data follows. A new read is not accepted until the previous read data has been transferred.
+- A read is accepted when no read is in progress, and its data follows. A read returns the register as it stands before the ``ctl_clk`` edge at which ``axil_rvalid`` rises. A new read is not accepted until the previous read data has been transferred.
 - A read and a write may be in progress together. When they reach the same register in the same cycle, the read returns the value from before the write.
 - A write of a register at 0x000 to 0x030 takes effect at the ``ctl_clk`` edge at which ``axil_bvalid`` rises for it. A write of a table high word changes the entry in the core before its response (Table access).
 - A write whose ``axil_wstrb`` is not 4'b1111 changes nothing and gets SLVERR.
+- A write to a read-only register changes nothing and gets OKAY.
 - An address that names no register gets SLVERR, and a read of it returns 0.
 - While ``ctl_rst_n`` is asserted, ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are low. The port accepts its first transfer no earlier than the second ``ctl_clk`` edge after ``ctl_rst_n`` rises.
 
@@ -177,27 +178,27 @@ Registers
      - ``LINE_CFG``
      - RW
      - 0x00003002
-     - Bits 5:0 ``FIRST_CARRIER`` F (reset 2), bits 13:8 ``PIXEL_COUNT`` N (reset 48), bits 17:16 ``BINNING`` (0 to 3 for 1, 2, 4, 8 lines, reset 0), bits 21:20 ``STREAM_SEL`` (reset 0). A write with F < 2, N = 0, N > 48 or F + N > 64 changes nothing and gets SLVERR.
+     - Bits 5:0 ``FIRST_CARRIER`` F (reset 2), bits 13:8 ``PIXEL_COUNT`` N (reset 48), bits 17:16 ``BINNING`` (0 to 3 for 1, 2, 4, 8 lines, reset 0), bits 21:20 ``STREAM_SEL`` (reset 0). A write with F < 2, N = 0, N > 48 or F + N > 64 changes nothing and gets SLVERR. Bits outside the fields read 0 and are ignored on write.
    * - 0x010
      - ``OPEN_THR_LO``
      - RW
      - 0xFFFFFFFF
-     - Bits 31:0 of the open threshold. A write goes to a staging register. A read returns the committed value.
+     - Bits 31:0 of the open threshold. A write goes to a staging register, which resets to 0xFFFFFFFF with ``ctl_rst_n``. A read returns the committed value.
    * - 0x014
      - ``OPEN_THR_HI``
      - RW
      - 0xF
-     - Bits 35:32 of the open threshold in bits 3:0. A write commits these bits and the staged low word together.
+     - Bits 35:32 of the open threshold in bits 3:0. Bits outside the field read 0 and are ignored on write. A write commits these bits and the staged low word together.
    * - 0x018
      - ``CLOSE_THR_LO``
      - RW
      - 0
-     - Bits 31:0 of the close threshold, staged as ``OPEN_THR_LO``.
+     - Bits 31:0 of the close threshold, staged as ``OPEN_THR_LO``. The staging register resets to 0 with ``ctl_rst_n``.
    * - 0x01C
      - ``CLOSE_THR_HI``
      - RW
      - 0
-     - Bits 35:32 of the close threshold, committed as ``OPEN_THR_HI``.
+     - Bits 35:32 of the close threshold, committed as ``OPEN_THR_HI``. Bits outside the field read 0 and are ignored on write.
    * - 0x020
      - ``IRQ_STATUS``
      - RW1C
@@ -227,7 +228,7 @@ Registers
      - ``TBL[e]`` low
      - RW
      - undefined
-     - Bits 31:0 of table entry e (e = 0 to 255). A write goes to the table staging register. A read returns bits 31:0 of the entry.
+     - Bits 31:0 of table entry e (e = 0 to 255). A write goes to the table staging register, which resets to 0 with ``ctl_rst_n``. A read returns bits 31:0 of the entry.
    * - 0x804 + 8e
      - ``TBL[e]`` high
      - RW
@@ -247,7 +248,7 @@ The table (TBL) is in the core domain. A write of a high word or a read of eithe
 
 An entry is written as a whole, so a carrier never sees half an entry. A line that is in the carrier stage when an entry changes uses the old entry for the pixels already read and the new one afterwards. To change the table without such a line, firmware changes it while no event is open or while acquisition is off.
 
-While the core domain is in reset, a table access completes at once with SLVERR, and an access that is waiting when the core reset asserts completes at once with SLVERR. A write of a low word is a control-domain write and is not affected.
+While the core domain is in reset, a table access completes at once with SLVERR, and an access that is waiting when the core reset asserts completes at once with SLVERR. A read that completes this way returns 0. A write of a low word is a control-domain write and is not affected.
 
 Requests that can meet
 ----------------------
@@ -270,7 +271,7 @@ Requests that can meet
    * - Write to ``IRQ_ENABLE`` that takes effect at the ``ctl_clk`` edge at which ``RUN_END`` sets
      - The new enable and the new bit act together. ``ctl_irq`` rises at that edge if the write sets bit 3 of ``IRQ_ENABLE``. If it clears bit 3, ``ctl_irq`` follows the other enabled bits.
    * - Register write of ``LINE_CFG`` during acquisition
-     - Taken at the start of the first frame with no event open. A tile never mixes configurations.
+     - Taken at the start of the first frame with no event open. A tile never mixes configurations. Whether an event is open is taken at the frame's first value, before the decision on the line before. So the line after an event's opening line can take a new configuration, and the tile then closes with the opening line alone and the event continues in the other tile, with CONTINUED set in its header.
    * - Threshold write during acquisition
      - Taken at the start of the next line once its high word is written.
    * - Tile closed while the readout sends the other tile
@@ -280,7 +281,7 @@ Requests that can meet
    * - ``CTRL.ACQ_EN`` cleared during a line
      - The run ends at the first frame end at which the core sees ``CTRL.ACQ_EN`` at 0, by the edge rule in the specification, Acquisition, and every line up to it is processed. The flush follows, and ``RUN_END`` is set when it ends, once for the run. If a write sets ``CTRL.ACQ_EN`` again in time for sample 63 of that frame by the same rule, the run goes on and no run end is recorded.
    * - ``CTRL.ACQ_EN`` set again after the run has ended and before its flush ends
-     - The flush is not shortened. ``RUNNING`` falls at its end and ``RUN_END`` is set. A new run starts at the first sample after the flush whose ``cycle_count`` is 0 to 3, which can be in the next core cycle, and ``RUN_END`` is set even then.
+     - The flush is not shortened. ``RUNNING`` falls at its end and ``RUN_END`` is set. A new run starts at the first sample after the flush whose ``cycle_count`` is 0 to 3. A sample registered at the edge at which ``RUNNING`` falls can start the next run, and ``RUNNING`` is then low for one cycle. ``RUN_END`` is set even then.
    * - ``smp_valid`` stops during a line
      - The partial line is discarded, the open event ends with the tile marked aborted.
    * - ``smp_valid`` stops while ``CTRL.ACQ_EN`` stays 1

@@ -44,8 +44,8 @@ The free-running core counter ``cycle_count`` (8 bits) is cleared by ``core_rst_
 
 What a reset of one domain alone does:
 
-- ``core_rst_n`` alone clears all core state at once. Acquisition stops, both tiles are emptied and their contents are lost, the tile stream drops ``tile_tvalid`` (a tile in progress is cut short), and the event number restarts at 0. The table keeps its contents. In the control domain, ``STATUS.CORE_RESET`` reads 1, every table access completes at once with SLVERR, registers and counters keep their values, and no event, interrupt or count is recorded. ``RUNNING`` falls at once with ``core_rst_n_sync``, during a run or its flush, and that fall never sets ``RUN_END``, because the core flips the run-end toggle only while ``core_rst_n_sync`` is high. A run end whose toggle flipped just before the reset but that has not yet set ``RUN_END`` when ``core_clr_n`` falls is dropped, as any core event is. A ``STATUS`` read whose data is registered in the first two core cycles after ``core_rst_n`` asserts can return ``RUNNING`` at 0 with ``CORE_RESET`` at 0, because the copy of ``RUNNING`` falls at the first core edge after the assertion and ``core_clr_n`` at the second, and no ``RUN_END`` follows such a read. After the release, acquisition starts again if ``CTRL.ACQ_EN`` is still set, and the end of that run sets ``RUN_END`` as usual.
-- ``ctl_rst_n`` alone clears the control registers synchronously to their reset values. ``CTRL.ACQ_EN`` falls, so the run ends as for any disable, at the first frame end at which the core sees ``CTRL.ACQ_EN`` at 0, and the open event closes there. If firmware has set ``CTRL.ACQ_EN`` again in time for sample 63 of that frame (Acquisition), the run goes on. Tiles already closed are still read out. The AXI4-Lite port holds its ready and valid outputs low during the reset, and a transfer in progress is abandoned. ``IRQ_STATUS``, ``IRQ_ENABLE`` and the counters are reset by ``ctl_rst_n_sync``, and ``ctl_irq`` falls. If the ``ctl_clk`` edge at which a run end sets ``RUN_END`` (Acquisition) comes after the edge at which ``ctl_rst_n_sync`` rises (the second ``ctl_clk`` edge after ``ctl_rst_n`` rises), the bit is set as usual, and ``ctl_irq`` stays low unless firmware has set ``IRQ_ENABLE`` bit 3 again since the reset. If that edge comes while ``ctl_rst_n_sync`` is low, the run end is lost and does not show after the release either, because ``run_seen`` has no reset and follows the toggle throughout.
+- ``core_rst_n`` alone clears all core state at once. Acquisition stops, both tiles are emptied and their contents are lost, the tile stream drops ``tile_tvalid`` (a tile in progress is cut short), and the event number restarts at 0. The table keeps its contents. In the control domain, ``STATUS.CORE_RESET`` reads 1, every table access completes at once with SLVERR, registers and counters keep their values, and no event, interrupt or count is recorded. ``RUNNING`` falls at once with ``core_rst_n_sync``, during a run or its flush, and that fall never sets ``RUN_END``, because the core flips the run-end toggle only while ``core_rst_n_sync`` is high. A run end whose toggle flipped just before the reset but that has not yet set ``RUN_END`` when ``core_clr_n`` falls is dropped, as any core event is. A ``STATUS`` read whose data is registered in the first two core cycles after ``core_rst_n`` asserts can return ``RUNNING`` at 0 with ``CORE_RESET`` at 0, because the copy of ``RUNNING`` falls at the first core edge after the assertion and ``core_clr_n`` at the second, and no ``RUN_END`` follows such a read. After the release, acquisition starts again if ``CTRL.ACQ_EN`` is still set, and the end of that run sets ``RUN_END`` as usual. The core sees ``CTRL.ACQ_EN`` from the sample registered at E1+2, so a sample registered at E1+1 starts no run.
+- ``ctl_rst_n`` alone clears the control registers synchronously to their reset values. ``CTRL.ACQ_EN`` falls, so the run ends as for any disable, at the first frame end at which the core sees ``CTRL.ACQ_EN`` at 0, and the open event closes there. If firmware has set ``CTRL.ACQ_EN`` again in time for sample 63 of that frame (Acquisition), the run goes on. Tiles already closed are still read out. The AXI4-Lite port holds its ready and valid outputs low during the reset, and a transfer in progress is abandoned. A table high-word write whose address and data were both taken may or may not reach the entry, which is then old or new as a whole. ``IRQ_STATUS``, ``IRQ_ENABLE`` and the counters are reset by ``ctl_rst_n_sync``, and ``ctl_irq`` falls. If the ``ctl_clk`` edge at which a run end sets ``RUN_END`` (Acquisition) comes after the edge at which ``ctl_rst_n_sync`` rises (the second ``ctl_clk`` edge after ``ctl_rst_n`` rises), the bit is set as usual, and ``ctl_irq`` stays low unless firmware has set ``IRQ_ENABLE`` bit 3 again since the reset. If that edge comes while ``ctl_rst_n_sync`` is low, the run end is lost and does not show after the release either, because ``run_seen`` has no reset and follows the toggle throughout.
 
 Data path
 ---------
@@ -121,17 +121,17 @@ A run ends in one of two ways:
 
 The core judges ``CTRL.ACQ_EN`` sample by sample. A start is judged on a sample whose ``cycle_count`` is 0 to 3, and a disable on sample 63 of a frame. A change of ``CTRL.ACQ_EN`` at ``ctl_clk`` edge C, by a register write that takes effect there or by the clear of a control reset, counts for the sample registered at core edge C+2 (``smp_valid`` high in the core cycle from C+1 to C+2) and every later one. A sample registered at C+1 or earlier is judged with the old value. The start, or the flush of a disable, begins at the core edge after the sample is registered, so at C+3 at the earliest.
 
-At the end of a run the sample input fills the partial frame with zero samples and then feeds two more frames of zeros, at one sample every four cycles. These flush frames push the last complete frame through the FFT and are not lines. The sample input is then idle, and samples are dropped until the next start. A new run can start only after the flush has ended.
+At the end of a run the sample input fills the partial frame with zero samples and then feeds two more frames of zeros, at one sample every four cycles. ``RUNNING`` falls at core edge X + 517 after a disable judged on sample 63 registered at edge X, and at X + 522 + 4 (63 - b) after a stop whose last sample, of branch b, was registered at edge X. These flush frames push the last complete frame through the FFT and are not lines. The sample input is then idle, and samples are dropped until the next start. A new run can start only after the flush has ended.
 
 Frames 0 and 1 of a run fill the channelizer's history and are not lines. Frames 2 onwards are lines, numbered from line 0. A frame that is not a line produces no pixels and no table reads. When a frame that is not a line reaches the tile assembly while an event is open, the event ends there (see Events).
 
-The ``RUNNING`` status bit is 1 from the start of a run to the end of its flush. Its copy for the control domain follows one core cycle later, and a ``STATUS`` read returns the copy as it stands at the ``ctl_clk`` edge that registers the read data.
+The ``RUNNING`` status bit is 1 from the start of a run to the end of its flush. Its copy for the control domain follows one core cycle later, and a ``STATUS`` read returns the copy as it stands before the ``ctl_clk`` edge that registers the read data, at which ``axil_rvalid`` rises.
 
 A run end is a core event and crosses as a toggle (Clocks and resets). When ``RUNNING`` falls at core edge E, the core flips ``run_toggle`` at E+1 if ``core_rst_n_sync`` is still high at E+1. ``RUN_END`` in ``IRQ_STATUS`` is set at the first ``ctl_clk`` edge after E+1, at which ``run_toggle`` differs from the control domain's copy ``run_seen``, provided ``core_clr_n`` is high and ``IRQ_STATUS`` is out of reset at that edge. That is the next ``ctl_clk`` edge after the fall (E+2) when E is itself a ``ctl_clk`` edge, and the second one (E+3) otherwise. ``run_seen`` follows ``run_toggle`` at that edge in any case, so a run end that is not recorded there is not recorded later. A ``STATUS`` read that returns ``RUNNING`` at 0 for that run end registers its data at that edge or later, so once firmware has seen ``RUNNING`` low, ``RUN_END`` reads 1 until firmware clears it.
 
 A core reset that asserts before E+1 drops the run end, even though a ``STATUS`` read can already return ``RUNNING`` at 0 (Clocks and resets). Because ``core_rst_n`` asserts asynchronously, the outcome of a run end within one core cycle of a core reset assertion is free, and the run end can be recorded or dropped.
 
-Every run end is recorded, however short the low time of ``RUNNING`` before the next start. That time can be a single core cycle, for example when ``CTRL.ACQ_EN`` is set again during the flush and the next sample in a start slot comes in the cycle after the flush ends. The bit is sticky, so two run ends before firmware clears it read as one. This rule and the rule that ``RUN_END`` reads 1 once firmware has seen ``RUNNING`` low hold only while both domains are out of reset and ``core_rst_n_sync`` stays high through E+1. A reset of either domain can keep a run end from being recorded (Clocks and resets).
+Every run end is recorded, however short the low time of ``RUNNING`` before the next start. A sample registered at the edge at which ``RUNNING`` falls can start the next run, and ``RUNNING`` is then low for one cycle. The bit is sticky, so two run ends before firmware clears it read as one. This rule and the rule that ``RUN_END`` reads 1 once firmware has seen ``RUNNING`` low hold only while both domains are out of reset and ``core_rst_n_sync`` stays high through E+1. A reset of either domain can keep a run end from being recorded (Clocks and resets).
 
 Channelizer
 ~~~~~~~~~~~
@@ -226,7 +226,7 @@ Color j of the pixel (j = 0 to 3) is
 
 The stage emits the four colors of a pixel in consecutive cycles, color 0 first, for carrier 2k and then 2k + 1 of each slot. Two multipliers form the projections and four the colors. The stage reads TBL once per pixel carrier and stream, so it reads at most 8 entries per slot and never in slot 0, nor for a carrier outside the line's range, nor in a frame that is not a line.
 
-Line configuration. At the first value of each frame, the carrier stage loads the line configuration (first carrier, pixel count, binning and stream select) from the control registers if no event is open, and otherwise keeps the previous one. The configuration travels with the line to the tile assembly, so every line is processed with one configuration.
+Line configuration. At the first value of each frame, the carrier stage loads the line configuration (first carrier, pixel count, binning and stream select) from the control registers if no event is open, and otherwise keeps the previous one. Whether an event is open is taken at the frame's first value, before the decision on the line before, so the line after an event's opening line can take a new configuration. The configuration travels with the line to the tile assembly, so every line is processed with one configuration.
 
 Table access by firmware. The table port serves firmware in any cycle in which the carrier stage does not read the table. Slot 0 of every frame, every frame that is not a line, and every cycle with no frame in progress are free, so a firmware access waits at most 256 core cycles for the port. The table is clocked under its own gate, which opens for a firmware access even while acquisition is off.
 
@@ -235,7 +235,7 @@ Tile assembly
 
 A pixel word is {color3, color2, color1, color0}, 64 bits, color 0 in bits 15:0. Pixel P of row r of a tile lives in macro P mod 3 of that tile at word 16 r + P / 3, so a tile holds 32 rows of up to 48 pixels. Tile A is T_A0 to T_A2 and tile B is T_B0 to T_B2.
 
-Each tile is in one of three states: free (being filled or empty), closed (waiting for readout) or in readout. The write tile is the tile that takes lines. After a tile closes, the write tile becomes the other one. A line that starts while the write tile is not free is not stored.
+Each tile is in one of three states: free (being filled or empty), closed (waiting for readout) or in readout. The write tile is the tile that takes lines. After a core reset the write tile is tile A. After a tile closes, the write tile becomes the other one. A line that starts while the write tile is not free is not stored.
 
 Line energy. The energy of a line is the sum, over its pixels, of the square of color[SEL], where SEL is the line's stream select. It is unsigned and 36 bits wide (48 squares of at most 2^30).
 
@@ -251,7 +251,7 @@ Events. At the end of each line (after its last pixel), with E its energy:
 - A line that opens or belongs to an event is an event line. If it was stored, L increases by one. A line that is not an event line leaves L and R as they were, so the next line overwrites it.
 - When L reaches B, the row is committed: R increases by one and L returns to 0.
 - When a tile closes with L > 0, for any reason, the partial row is committed with its L lines.
-- The tile closes when R reaches 32, when the event ends, when a frame that is not a line arrives while an event is open (the event then ends, and the tile is marked aborted), or when a line arrives whose configuration differs from the tile's while the tile holds rows or event lines. A tile closes only if it holds at least one committed row. Otherwise it stays free and empty.
+- The tile closes when R reaches 32, when the event ends, when a frame that is not a line arrives while an event is open (the event then ends, and the tile is marked aborted), or when a line arrives whose configuration differs from the tile's while the tile holds rows or event lines. A tile closes only if it holds at least one committed row, counting the partial row that the close commits. Otherwise it stays free and empty.
 - An event line that is not stored (no free tile) is dropped and counted.
 
 The thresholds are 36 bits. Both are loaded at the start of each line from the committed threshold registers. A tile takes the configuration of its first line (first carrier, pixel count, binning, stream select) and keeps it until it closes.
@@ -294,7 +294,7 @@ The readout sends each closed tile on the tile stream, oldest first, as a header
 Throughput
 ~~~~~~~~~~
 
-The data path takes one bin value per cycle, so a line of up to 48 pixels is produced every 256 core cycles. The sustained workload of the testbench measures it as ``cycles_per_line``, which must be at most 256. Readout sends one word per cycle while ``tile_tready`` is high, so a full tile (1537 words) leaves in well under the 8,192 cycles that the next tile needs to fill.
+The data path takes one bin value per cycle, so a line of up to 48 pixels is produced every 256 core cycles. The sustained workload of the testbench measures it as ``cycles_per_line``, which must be at most 256. Readout sends one word per cycle while ``tile_tready`` is high. A full tile takes 1537 cycles, about six lines, to leave, so when the other tile closes sooner, event lines that start before a tile is free are dropped and counted.
 
 Clock gating
 ------------
@@ -434,7 +434,7 @@ The tile assembly returns ``event_open`` to the carrier stage, passes each close
 Speed grade
 -----------
 
-Release 2.0 runs ``core_clk`` at 8.0 ns (125 MHz) and ``ctl_clk`` at 16.0 ns (62.5 MHz), still divided by two from ``core_clk`` and synchronous to it. The ADC delivers a sample set every fourth core cycle, 31.25 MS/s per stream, and the data path still takes one bin value a cycle, so a line takes 256 core cycles (2.048 us). Scan shift stays at 20 MHz. The uncertainty (0.26 ns setup, 50 ps hold), the 5% derates, the corners and the external port delays are those of the first grade in absolute nanoseconds, so the port paths lose the whole 0.51 ns of the shorter period inside the block. The locked limits give the longest allowed period, 8.51 ns, and the constraints at 8.0 ns pass them unchanged. The sign-off configuration adds the goal ``period_ns`` at most 8.0 for ``core_clk`` in ``func``.
+Release 2.0 runs ``core_clk`` at 8.0 ns (125 MHz) and ``ctl_clk`` at 16.0 ns (62.5 MHz), still divided by two from ``core_clk`` and synchronous to it. The ADC delivers a sample set every fourth core cycle, 31.25 MS/s per stream, and the data path still takes one bin value a cycle, so a line takes 256 core cycles (2.048 us). Scan shift stays at 20 MHz. The uncertainty (0.26 ns setup, 50 ps hold), the 5% derates, the corners and the external port delays are those of the first grade in absolute nanoseconds, so the port paths lose the whole of the shorter period inside the block, 0.51 ns for the ``core_clk`` ports and 1.02 ns for the ``ctl_clk`` ports. The locked limits give the longest allowed period, 8.51 ns, and the constraints at 8.0 ns pass them unchanged. The sign-off configuration adds the goal ``period_ns`` at most 8.0 for ``core_clk`` in ``func``.
 
 Time inside the block. Each port path gets the period less the external delay and the setup uncertainty, counted from the mean clock arrival at the registers. The 5% late derate then acts on the block's own share of the path.
 
@@ -493,7 +493,7 @@ Register to register. Of the 8.0 ns period, 0.26 ns is uncertainty, about 0.4 ns
 
 Line-end window. The window between the last pixel word of a line and the first write of the next stays four core cycles (Tile assembly), which is 32 ns at 125 MHz. It is set in cycles, and its chain of registers is the same as at 117.5 MHz. The tile assembly keeps the line energy as its distance to each threshold, each loaded with the negated threshold at the line start and added to with every square. The square takes two stages and the sum one, so the distances are complete three edges after the last color of the stream select. At the line end the event decision reads only the two sign bits, and the event state, row pointer, line count and write tile are registered at the edge after the decision stage (``eol_decide``), with the macro addresses one edge later. Each stage of that chain gets one full period, so the window holds when those stages meet the period.
 
-Latency freedom. The specification fixes, in core or control cycles, what is seen at the ports and registers: the effect of a register write at its ``ctl_clk`` edge, the edge rule for ``CTRL.ACQ_EN``, the start and end of a run and ``RUNNING``, the run-end toggle and the edge at which ``RUN_END`` sets, the handshakes, and the bound of 256 core cycles on a table access. It also fixes when each SRAM is selected (Data path), the table's read two edges after a value reaches the carrier stage, the readout's four-cycle read latency and the gate rules (Clock gating), which the testbench checks inside the design. It does not fix the latency from a sample to its tile word, so a stage can be added inside the channelizer, the FFT or the carrier stage after the table read, provided that the four-cycle line-end window and the 64 cycles for which the carrier gate stays open after a run still cover the data path. The tile write path has no such freedom, because the SRAM select rules fix its write edge.
+Latency freedom. The specification fixes, in core or control cycles, what is seen at the ports and registers: the effect of a register write at its ``ctl_clk`` edge, the edge rule for ``CTRL.ACQ_EN``, the start and end of a run and ``RUNNING``, the run-end toggle and the edge at which ``RUN_END`` sets, the handshakes, and the bound of 256 core cycles on a table access. It also fixes when each SRAM is selected (Data path), the table's read two edges after a value reaches the carrier stage, the readout's four-cycle read latency and the gate rules (Clock gating), which the testbench checks inside the design. It does not fix the latency from a sample to its tile word, so a stage can be added inside the channelizer, the FFT or the carrier stage after the table read, provided that the four-cycle line-end window and the 64 cycles for which the carrier gate stays open after a run still cover the data path. Each latency that is left free is a fixed number of core cycles, the same for every line and run, and its value is free. The tile write path has no such freedom, because the SRAM select rules fix its write edge.
 
 Area. The start utilization is counted on the synthesized netlist with scan flops and must stay at most 52%, the floorplan check's bound. Of the 4,227,080 um2 core, 52% is 2,198,082 um2, and the macros take 1,243,849 um2, so the standard cells may cover at most 954,233 um2. Release 2.0's netlist covers 949,149 um2 (51.88%), which leaves about 5,080 um2, or 80 scan flops of 63.5 um2. A timing fix that adds registers must recover its area elsewhere in the netlist, and no function or precision is cut for it. ``CHAN_WIDTH`` is already at 14, the least the requirements allow, so a fix that needs more than about 80 flops has to be made by restructuring the logic within its stages.
 
