@@ -379,7 +379,7 @@ In release 1.4.1 ``test=run_end``, the changed cases and the check bench's RUN_E
    * - E1
      - With ``RUNNING`` sampled as a level on ``ctl_clk``, a run end is lost when its copy is low for one core cycle between two ``ctl_clk`` edges, as when ``ACQ_EN`` is set again during the flush and the next start comes in the cycle after it ends.
      - medium
-     - The run end crosses as a toggle like the other core events. ``run_toggle`` on ``core_clk`` flips when ``RUNNING`` has fallen with ``core_rst_n_sync`` high, and the control domain compares it with its copy ``run_seen``.
+     - The run end crosses as a toggle like the other core events. ``run_toggle`` on ``core_clk`` flips at the edge after a flush end, and the control domain compares it with its copy ``run_seen``.
      - ``test=run_end`` (two single-cycle lows of ``RUNNING``, one between and one across ``ctl_clk`` edges), check bench RUN_END rule
    * - E2
      - A short ``ctl_rst_n`` followed at once by a new enable does not end the run, since the core judges a disable only at a frame end, while the specification said the run ends at the next line end.
@@ -389,7 +389,7 @@ In release 1.4.1 ``test=run_end``, the changed cases and the check bench's RUN_E
    * - E3
      - In the first design a fall of ``RUNNING`` caused by a core reset set ``RUN_END`` when the reset reached ``running`` more than about one core period after ``core_rst_n_sync``, because the mask relied on ``core_clr_n`` being low already.
      - low
-     - The toggle design masks with ``core_rst_n_sync`` where the run end is made.
+     - The toggle flips only on ``run_done``, the flush end registered in a flop that ``core_rst_n_sync`` clears.
      - As G2
    * - E4
      - The collision rows and reset cases could not be checked at the ports, since neither the edge at which a register write takes effect, nor the first edge after ``ctl_rst_n``, nor the latency of ``RUN_END`` was given.
@@ -404,8 +404,8 @@ In release 1.4.1 ``test=run_end``, the changed cases and the check bench's RUN_E
    * - G2
      - The reset term masks a fall of ``RUNNING`` caused by a core reset only if ``core_rst_n_sync`` reaches its gate before the reset of ``running`` acts, and reset assertion is not timed. An assertion in the setup window of E+1 can leave ``run_toggle`` metastable, and it reaches ``IRQ_STATUS`` bit 3, ``ctl_irq`` and ``run_seen`` with no register between.
      - medium
-     - The term is taken from the second stage of the core reset synchronizer, ahead of the reset buffer tree, so its lead over the reset pin of ``running`` is structural. The metastability is that of every flop at a reset assertion and is not fixed. The specification leaves the outcome of a run end within one core cycle of a core reset assertion free.
-     - STA of the reset paths on the release 1.4 database (``runs/release.rst``, release 1.4)
+     - Since release 2.0 the toggle no longer reads ``RUNNING`` and the reset. It flips on ``run_done``, a flop that registers the flush end and is cleared by ``core_rst_n_sync``. A reset assertion only clears flops, so the flush end rises only by a clock edge. A one-cycle glitch that the flop might catch at the edge after an assertion is cleared by the same reset before ``run_toggle`` samples it, because the reset tree reaches every core flop within a core period (the recovery checks of sign-off). The guarantee therefore holds by construction, whatever the order of the reset tree. The metastability at an assertion close to a genuine run end is that of every flop at a reset assertion and is not fixed. The specification leaves the outcome of a run end within one core cycle of a core reset assertion free.
+     - Check bench RUN_END rule in ``test=core_reset`` and ``test=run_end``, which run the RTL without reset tree delays, and the recovery slack of sign-off on the release 2.0 layout
    * - G3
      - A ``STATUS`` read in the first one or two core cycles after ``core_rst_n`` asserts can show ``RUNNING`` 0 with ``CORE_RESET`` 0, because the copy of ``RUNNING`` falls one core edge after the assertion and ``core_clr_n`` two, and no ``RUN_END`` follows. ``STATUS`` behaves so in release 1.3 too.
      - low

@@ -44,7 +44,7 @@ The free-running core counter ``cycle_count`` (8 bits) is cleared by ``core_rst_
 
 What a reset of one domain alone does:
 
-- ``core_rst_n`` alone clears all core state at once. Acquisition stops, both tiles are emptied and their contents are lost, the tile stream drops ``tile_tvalid`` (a tile in progress is cut short), and the event number restarts at 0. The table keeps its contents. In the control domain, ``STATUS.CORE_RESET`` reads 1, every table access completes at once with SLVERR, registers and counters keep their values, and no event, interrupt or count is recorded. ``RUNNING`` falls at once with ``core_rst_n_sync``, during a run or its flush, and that fall never sets ``RUN_END``, because the core flips the run-end toggle only while ``core_rst_n_sync`` is high. A run end whose toggle flipped just before the reset but that has not yet set ``RUN_END`` when ``core_clr_n`` falls is dropped, as any core event is. A ``STATUS`` read whose data is registered in the first two core cycles after ``core_rst_n`` asserts can return ``RUNNING`` at 0 with ``CORE_RESET`` at 0, because the copy of ``RUNNING`` falls at the first core edge after the assertion and ``core_clr_n`` at the second, and no ``RUN_END`` follows such a read. After the release, acquisition starts again if ``CTRL.ACQ_EN`` is still set, and the end of that run sets ``RUN_END`` as usual. The core sees ``CTRL.ACQ_EN`` from the sample registered at E1+2, so a sample registered at E1+1 starts no run.
+- ``core_rst_n`` alone clears all core state at once. Acquisition stops, both tiles are emptied and their contents are lost, the tile stream drops ``tile_tvalid`` (a tile in progress is cut short), and the event number restarts at 0. The table keeps its contents. In the control domain, ``STATUS.CORE_RESET`` reads 1, every table access completes at once with SLVERR, registers and counters keep their values, and no event, interrupt or count is recorded. ``RUNNING`` falls at once with ``core_rst_n_sync``, during a run or its flush, and that fall never sets ``RUN_END``, because the core flips the run-end toggle only from ``run_done``, the flush end registered in a flop that the reset clears and never sets. A run end whose toggle flipped just before the reset but that has not yet set ``RUN_END`` when ``core_clr_n`` falls is dropped, as any core event is. A ``STATUS`` read whose data is registered in the first two core cycles after ``core_rst_n`` asserts can return ``RUNNING`` at 0 with ``CORE_RESET`` at 0, because the copy of ``RUNNING`` falls at the first core edge after the assertion and ``core_clr_n`` at the second, and no ``RUN_END`` follows such a read. After the release, acquisition starts again if ``CTRL.ACQ_EN`` is still set, and the end of that run sets ``RUN_END`` as usual. The core sees ``CTRL.ACQ_EN`` from the sample registered at E1+2, so a sample registered at E1+1 starts no run.
 - ``ctl_rst_n`` alone clears the control registers synchronously to their reset values. ``CTRL.ACQ_EN`` falls, so the run ends as for any disable, at the first frame end at which the core sees ``CTRL.ACQ_EN`` at 0, and the open event closes there. If firmware has set ``CTRL.ACQ_EN`` again in time for sample 63 of that frame (Acquisition), the run goes on. Tiles already closed are still read out. The AXI4-Lite port holds its ready and valid outputs low during the reset, and a transfer in progress is abandoned. A table high-word write whose address and data were both taken may or may not reach the entry, which is then old or new as a whole. ``IRQ_STATUS``, ``IRQ_ENABLE`` and the counters are reset by ``ctl_rst_n_sync``, and ``ctl_irq`` falls. If the ``ctl_clk`` edge at which a run end sets ``RUN_END`` (Acquisition) comes after the edge at which ``ctl_rst_n_sync`` rises (the second ``ctl_clk`` edge after ``ctl_rst_n`` rises), the bit is set as usual, and ``ctl_irq`` stays low unless firmware has set ``IRQ_ENABLE`` bit 3 again since the reset. If that edge comes while ``ctl_rst_n_sync`` is low, the run end is lost and does not show after the release either, because ``run_seen`` has no reset and follows the toggle throughout.
 
 Data path
@@ -127,7 +127,7 @@ Frames 0 and 1 of a run fill the channelizer's history and are not lines. Frames
 
 The ``RUNNING`` status bit is 1 from the start of a run to the end of its flush. Its copy for the control domain follows one core cycle later, and a ``STATUS`` read returns the copy as it stands before the ``ctl_clk`` edge that registers the read data, at which ``axil_rvalid`` rises.
 
-A run end is a core event and crosses as a toggle (Clocks and resets). When ``RUNNING`` falls at core edge E, the core flips ``run_toggle`` at E+1 if ``core_rst_n_sync`` is still high at E+1. ``RUN_END`` in ``IRQ_STATUS`` is set at the first ``ctl_clk`` edge after E+1, at which ``run_toggle`` differs from the control domain's copy ``run_seen``, provided ``core_clr_n`` is high and ``IRQ_STATUS`` is out of reset at that edge. That is the next ``ctl_clk`` edge after the fall (E+2) when E is itself a ``ctl_clk`` edge, and the second one (E+3) otherwise. ``run_seen`` follows ``run_toggle`` at that edge in any case, so a run end that is not recorded there is not recorded later. A ``STATUS`` read that returns ``RUNNING`` at 0 for that run end registers its data at that edge or later, so once firmware has seen ``RUNNING`` low, ``RUN_END`` reads 1 until firmware clears it.
+A run end is a core event and crosses as a toggle (Clocks and resets). When ``RUNNING`` falls at core edge E at the end of a flush, ``run_done`` is registered high at E, and the core flips ``run_toggle`` at E+1 if ``core_rst_n_sync`` is still high at E+1. ``RUN_END`` in ``IRQ_STATUS`` is set at the first ``ctl_clk`` edge after E+1, at which ``run_toggle`` differs from the control domain's copy ``run_seen``, provided ``core_clr_n`` is high and ``IRQ_STATUS`` is out of reset at that edge. That is the next ``ctl_clk`` edge after the fall (E+2) when E is itself a ``ctl_clk`` edge, and the second one (E+3) otherwise. ``run_seen`` follows ``run_toggle`` at that edge in any case, so a run end that is not recorded there is not recorded later. A ``STATUS`` read that returns ``RUNNING`` at 0 for that run end registers its data at that edge or later, so once firmware has seen ``RUNNING`` low, ``RUN_END`` reads 1 until firmware clears it.
 
 A core reset that asserts before E+1 drops the run end, even though a ``STATUS`` read can already return ``RUNNING`` at 0 (Clocks and resets). Because ``core_rst_n`` asserts asynchronously, the outcome of a run end within one core cycle of a core reset assertion is free, and the run end can be recorded or dropped.
 

@@ -140,6 +140,7 @@ module fdmd #(
 
   logic        acq_enable;
   logic        running;
+  logic        flush_end;
 
   logic        smp_out_valid;
   logic [1:0]  smp_out_stream;
@@ -158,6 +159,7 @@ module fdmd #(
     .front_busy  (front_busy),
     .pipe_busy   (pipe_busy),
     .running     (running),
+    .flush_end   (flush_end),
     .out_valid   (smp_out_valid),
     .out_stream  (smp_out_stream),
     .out_branch  (smp_out_branch),
@@ -401,6 +403,7 @@ module fdmd #(
     .tbl_addr          (tbl_addr),
     .tbl_wdata         (tbl_wdata),
     .running           (running),
+    .flush_end         (flush_end),
     .tile_busy         (tile_busy),
     .event_opened      (event_opened),
     .tile_closed       (tile_closed),

@@ -41,6 +41,7 @@ module fdmd_csr (
   output logic [63:0] tbl_wdata,
 
   input  logic        running,
+  input  logic        flush_end,
   input  logic [1:0]  tile_busy,
   input  logic        event_opened,
   input  logic        tile_closed,
@@ -74,11 +75,16 @@ module fdmd_csr (
   logic       running_mirror;
   logic [1:0] tile_busy_mirror;
 
-  // RUNNING falls at once when core_rst_n asserts, and core_rst_n keeps that fall from counting as a run end.
+  // The run end is registered from the flush end, which a core reset never raises, so the fall of
+  // RUNNING that a reset causes is never counted.
   logic run_done;
 
-  always_comb begin
-    run_done = running_mirror && !running && core_rst_n;
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      run_done <= 1'b0;
+    end else begin
+      run_done <= flush_end;
+    end
   end
 
   always_ff @(posedge core_clk) begin

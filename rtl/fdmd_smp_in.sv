@@ -12,6 +12,7 @@ module fdmd_smp_in (
   output logic        front_busy,
   output logic        pipe_busy,
   output logic        running,
+  output logic        flush_end,         // RUNNING falls at the next edge
 
   output logic        out_valid,
   output logic [1:0]  out_stream,
@@ -70,7 +71,6 @@ module fdmd_smp_in (
   logic frame_last;
   logic disable_end;
   logic stop;
-  logic flush_end;
   logic running_next;
 
   always_comb begin
