@@ -201,9 +201,13 @@ dict for {net kind} [clock_tree_nets $block] {
   buffer_loads $net $blocked $flow(gap_buffer) clkbuf_gap_$detours $waypoint
   incr detours
 }
+
+# A net whose far loads moved to a gap buffer still drives the near ones, and in signoff-28b such a
+# net ran 810 um across the stacks to three registers. Its clock pins get a leaf buffer of their own.
+set mixed [split_mixed_nets $block $flow(cts_leaf_buffer) clkbuf_leaf]
 detailed_placement
 estimate_parasitics -placement
-puts "cts: $detours clock nets routed through the tile gap, $stranded left across a stack"
+puts "cts: $detours clock nets routed through the tile gap, $stranded left across a stack, $mixed leaf buffers for their near loads"
 
 # BRANCH BALANCE
 # The subtrees are built for their least delay, and the buffers in the gap make the branches under
@@ -363,6 +367,14 @@ set control_root [list [um [expr {([[$port getBBox] xMin] + [[$port getBBox] xMa
 balance_control_clock $slow $control_root
 
 # TRUNKS
+# The balance chains are placed in front of whole branches and every early pin of a net, so no net
+# should drive both a stage and clock pins again. Any that does is split as above.
+set mixed [split_mixed_nets $block $flow(cts_leaf_buffer) clkbuf_leaf_late]
+if {$mixed} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $mixed clock nets drove both a stage and clock pins after the balance"
 set tree [clock_tree_nets $block]
 set trunks 0
 set widest 0

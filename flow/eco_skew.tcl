@@ -2,7 +2,8 @@
 # The gap detours leave the tile address and capture registers in channel CH0 later than any other
 # core_clk pin. A buffer that drives a single load over a short wire adds only its own delay, so in
 # every branch that is still late the lowest such buffer is taken out, unless a pin below it would
-# then come before the earliest pin of the tree. Long-wire buffers stay, because the wire would move
+# then come before the earliest pin of the tree, or its input net would then drive both a clock stage
+# and clock pins. Long-wire buffers stay, because the wire would move
 # to the stage above. Nets that the step above changed keep their old extracted parasitics, so the
 # pins they gained are timed without wire and look early.
 proc clock_stage_input {inst} {
@@ -60,7 +61,7 @@ dict for {pin time} $arrivals {
       }
       set delay [expr {[pin_arrival "$name/[[$output getMTerm] getName]" $slow] -
                        [pin_arrival "$name/[[$input getMTerm] getName]" $slow]}]
-      if {$length <= $repeat_length && $low - $delay >= $earliest} {
+      if {$length <= $repeat_length && $low - $delay >= $earliest && ![removal_mixes $driver]} {
         dict set repeaters $name [list $delay $length]
         break
       }

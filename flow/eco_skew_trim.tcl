@@ -5,9 +5,10 @@
 # registers sit in channel CH0 and are reached through the tile gap, ended 0.61 ns after the
 # earliest core_clk pin. While the spread is over trim_spread, every branch whose pins all arrive
 # later than that after the earliest pin loses its lowest delay buffer with one load and a short
-# wire, where no pin below would then come before the earliest, and every weaker buffer that only
-# late pins hang from gets the strongest clock buffer. Each change is made once, on the extraction,
-# and the nets that it touches are routed again with the round's others. Feeding a late stage from
+# wire, where no pin below would then come before the earliest and its input net would not drive
+# both a clock stage and clock pins. Every weaker buffer that only late pins hang from gets the
+# strongest clock buffer. Each change is made once, on the extraction, and the nets that it
+# touches are routed again with the round's others. Feeding a late stage from
 # the net above the stage that it shares, tried in run signoff-28, is not done: judged on the
 # estimate, it moved 15 leaf buffers of the tile capture subtree and left the spread at 0.709 ns
 # once routed, against 0.585 ns before.
@@ -111,7 +112,7 @@ if {$latest - $earliest > $trim_spread} {
         set output [trim_output $driver]
         set delay [expr {[pin_arrival "$name/[[$output getMTerm] getName]" $slow] -
                          [pin_arrival "$name/[[$input getMTerm] getName]" $slow]}]
-        if {$length <= $trim_length && [lindex $::trim_range($name) 0] - $delay >= $earliest} {
+        if {$length <= $trim_length && [lindex $::trim_range($name) 0] - $delay >= $earliest && ![removal_mixes $driver]} {
           dict set removals $name [list $delay $length]
           set taken 1
         }

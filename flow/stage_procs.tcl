@@ -1,6 +1,7 @@
 # Walks the clock network from the clock ports through buffers, inverters and clock gates. A net
-# that reaches a register or SRAM clock pin is a leaf net, every other net of the tree is a trunk.
-# An antenna diode loads a net but does not make it a leaf.
+# that reaches only register or SRAM clock pins is a leaf net. Every other net of the tree is a
+# trunk, a net that also drives a clock stage among them. An antenna diode loads a net but does not
+# make it a leaf.
 proc clock_tree_nets {block} {
   global flow
   set kinds [dict create]
@@ -13,7 +14,8 @@ proc clock_tree_nets {block} {
     if {$net eq "NULL" || [dict exists $kinds $net]} {
       continue
     }
-    set kind trunk
+    set sinks 0
+    set stages 0
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} {
         continue
@@ -25,17 +27,19 @@ proc clock_tree_nets {block} {
       }
       if {[$master getName] eq $flow(clock_gate_master) && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend queue [[$inst findITerm GCLK] getNet]
+        incr stages
       } elseif {[single_stage $master]} {
         foreach pin [$inst getITerms] {
           if {[$pin getIoType] eq "OUTPUT"} {
             lappend queue [$pin getNet]
           }
         }
+        incr stages
       } else {
-        set kind leaf
+        incr sinks
       }
     }
-    dict set kinds $net $kind
+    dict set kinds $net [expr {$sinks && !$stages ? "leaf" : "trunk"}]
   }
   return $kinds
 }
@@ -439,4 +443,67 @@ proc buffer_loads {net iterms master name location} {
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
   return $inst
+}
+
+# Register and SRAM clock pins of a clock net, without clock stages and antenna diodes.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL" && ![clock_stage $inst]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# A clock net that drives a further clock stage is a trunk and is routed on the trunk layers, so
+# clock pins on such a net would hang from a trunk wire. They get a leaf buffer of their own at
+# their centre instead, which also keeps a long trunk's slew off the register pins.
+proc split_mixed_nets {block master prefix} {
+  set split 0
+  dict for {net kind} [clock_tree_nets $block] {
+    set sinks [clock_sinks $net]
+    if {$kind ne "trunk" || [llength $sinks] == 0} {
+      continue
+    }
+    set sx 0
+    set sy 0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      incr sx $x
+      incr sy $y
+    }
+    buffer_loads $net $sinks $master ${prefix}_$split \
+      [list [um [expr {$sx / [llength $sinks]}]] [um [expr {$sy / [llength $sinks]}]]]
+    incr split
+  }
+  return $split
+}
+
+# Whether taking a buffer with one load out would leave its input net driving both a clock stage and
+# clock pins.
+proc removal_mixes {inst} {
+  set stages 0
+  set sinks 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set other [$load getInst]
+      if {[$load getIoType] ne "INPUT" || $other eq $inst || [[$other getMaster] getType] eq "CORE_ANTENNACELL"} {
+        continue
+      }
+      if {[clock_stage $other]} {
+        incr stages
+      } else {
+        incr sinks
+      }
+    }
+  }
+  return [expr {$stages && $sinks}]
 }

@@ -14,7 +14,7 @@ if [ ! -f $rules_source ]; then
   status=1
 elif SOURCE_ODB=$rules_source openroad -no_init -exit -threads 1 tests/signoff/rules_bad_inputs.tcl \
      > build/checks/rules/bad_inputs.log 2>&1; then
-  for case in track padding trunk; do
+  for case in track padding trunk mixed; do
     RULES_ODB=build/checks/rules/bad_$case.odb \
       $run --bad $case check-rules 1800 openroad -no_init -exit -threads 1 tests/signoff/check_rules.tcl || status=1
   done

@@ -127,8 +127,9 @@ proc wire_shapes {wire body} {
 
 # CLOCK NETWORK
 # Nets are followed from the clock ports through buffers, inverters and clock gates. A net that
-# drives a register or macro clock pin is a leaf net, unless it is a root net or the output of a
-# root gate. Every other net of the network is a trunk net.
+# drives only register or macro clock pins is a leaf net, unless it is a root net or the output of a
+# root gate. Every other net of the network is a trunk net, a net that drives a further buffer or
+# gate besides clock pins among them.
 set root_gate_pattern {u_cg_*}
 proc plain_name {name} {
   return [string map {\\ {}} $name]
@@ -148,6 +149,7 @@ proc signal_pins {inst direction} {
 
 set trunk {}
 set leaf_count 0
+set mixed_count 0
 set queue {}
 foreach port $clock_ports {
   set bterm [$block findBTerm $port]
@@ -165,6 +167,7 @@ while {[llength $queue]} {
   }
   dict set seen [$net getName] 1
   set drives_sink 0
+  set drives_stage 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -182,21 +185,26 @@ while {[llength $queue]} {
       if {[$gate_output getNet] ne "NULL"} {
         lappend queue [list [$gate_output getNet] $next_kind]
       }
+      set drives_stage 1
     } elseif {[llength [signal_pins $inst in]] == 1 && [llength $outputs] == 1 && ![[$inst getMaster] isBlock]} {
       if {[[lindex $outputs 0] getNet] ne "NULL"} {
         lappend queue [list [[lindex $outputs 0] getNet] buffer]
       }
+      set drives_stage 1
     } else {
       set drives_sink 1
     }
   }
-  if {$kind in {root "root gate"} || !$drives_sink} {
+  if {$kind in {root "root gate"} || !$drives_sink || $drives_stage} {
     lappend trunk [list $net $kind]
+    if {$drives_sink && $drives_stage} {
+      incr mixed_count
+    }
   } else {
     incr leaf_count
   }
 }
-note "clock network: [dict size $seen] nets, [llength $trunk] trunk nets, $leaf_count leaf nets"
+note "clock network: [dict size $seen] nets, [llength $trunk] trunk nets ($mixed_count of them also drive clock pins), $leaf_count leaf nets"
 
 # TRUNK LAYERS
 # Cell pins are on Metal1, so a trunk reaches each of its cell pins through a via stack. The landing

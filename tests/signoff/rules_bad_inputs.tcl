@@ -74,6 +74,49 @@ $second setOrient [lindex $saved 0]
 $second setLocation [lindex $saved 1] [lindex $saved 2]
 puts "bad_padding.odb: [$second getName] abuts [$first getName]"
 
+# LEAF NET THAT ALSO DRIVES A BUFFER
+# A clock buffer's input is moved onto a routed leaf net, which then drives a buffer level and still
+# has its wire on the signal layers.
+proc clock_stage_master {name} {
+  return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name] || [string match sg13g2_slgcp_* $name]}]
+}
+set leaf ""
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set loads 0
+  set stages 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      incr stages [clock_stage_master [[[$iterm getInst] getMaster] getName]]
+    }
+  }
+  if {$loads >= 4 && $stages == 0} {
+    set leaf $net
+    break
+  }
+}
+set moved ""
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  if {[$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK" && [$input getNet] ne $leaf} {
+    set moved $input
+    break
+  }
+}
+set old_net [$moved getNet]
+$moved disconnect
+$moved connect $leaf
+write_db $out_dir/bad_mixed.odb
+$moved disconnect
+$moved connect $old_net
+puts "bad_mixed.odb: [[$moved getInst] getName] fed from leaf net [$leaf getName]"
+
 # CLOCK ROOT ON METAL2
 set root [[$block findBTerm core_clk] getNet]
 draw $root [list layer Metal2 point [list $centre_x $centre_y] point [list $centre_x [expr {$centre_y + 10000}]] rect {-300 -300 300 300}]
