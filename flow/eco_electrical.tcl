@@ -132,11 +132,13 @@ puts "eco: [llength $resized] drivers over a limit resized"
 # CLOCK PIN SLEW
 # Sign-off holds every register clock pin to 150 ps at the typical corner, which this session does
 # not load. Over the clock pins of signoff-23 the slow corner's slew was at least 1.48 times the
-# typical one, so a pin over 210 ps at the slow corner can be over 142 ps at the typical one. Its
-# driver gets the next stronger buffer until the net's clock pins are within that. In signoff-23 the
-# leaf net clknet_3_4__leaf_core_clk_regs ran 1.1 mm from its sg13g2_buf_8 to two registers of the
-# free core clock, which read 172 ps at the typical corner. An sg13g2_buf_16 there gave 136 ps.
-set flow(clock_pin_slew) 0.210
+# typical one, but on a long leaf wire the ratio falls: a pin that read 0.208 ns at the slow corner in
+# signoff-28b read 157.6 ps at the typical one, a ratio of 1.32. A net with a clock pin over 195 ps at
+# the slow corner, 148 ps at that ratio, has its driver resized to the next stronger buffer until its
+# pins are within that. In signoff-23 the leaf net clknet_3_4__leaf_core_clk_regs ran 1.1 mm from its
+# sg13g2_buf_8 to two registers, which read 172 ps at the typical corner, and an sg13g2_buf_16 there
+# gave 136 ps.
+set flow(clock_pin_slew) 0.195
 
 proc clock_pin_slews {} {
   set worst [dict create]
