@@ -134,7 +134,10 @@ write_db $::env(PNR_DIR)/4_0_tree.odb
 # the gap between the tile columns. The tree builder ignores this and joins the channel under the
 # stacks straight to the rows above them, and the router then takes those wires round the stacks.
 # Every load that its driver can reach only across a stack gets a buffer in the gap, so that the
-# tree's estimate follows the route.
+# tree's estimate follows the route. So does every clock pin in the gap whose driver sits above or
+# below a stack, since its leaf wire would run along the channel and down the gap. In the first run of
+# the registered run end, one such leaf ran 1 mm from CH1 to four tile registers in the gap beside
+# CH0 and arrived 0.5 ns after the rest once globally routed.
 set boxes {}
 set tile_a_right 0
 set tile_b_left inf
@@ -169,7 +172,9 @@ dict for {net kind} [clock_tree_nets $block] {
       continue
     }
     lassign [$iterm getAvgXY] found x y
-    if {[upright_blocked $dx $dy $x $y $boxes]} {
+    set down_gap [expr {$x > $tile_a_right && $x < $tile_b_left && ![clock_stage [$iterm getInst]] &&
+                        [upright_blocked $dx $dy $dx $y $boxes]}]
+    if {$down_gap || [upright_blocked $dx $dy $x $y $boxes]} {
       lappend blocked $iterm
       incr sum_y $y
     }

@@ -15,8 +15,8 @@ read_sdc $::env(SDC)
 set_wire_rc -clock -layers [join $rule(clock_trunk_layers)]
 
 # LAYERS
-# Trunk nets, the clock nets that drive no register or SRAM, are held to the trunk layers. Leaf nets
-# route as signals.
+# Trunk nets, the clock nets that drive a further clock stage or no register or SRAM, are held to
+# the trunk layers. Leaf nets route as signals.
 set_routing_layers -signal [join $flow(signal_layers) -] -clock [join $rule(clock_trunk_layers) -]
 dict for {layer adjustment} $flow(layer_adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -69,6 +69,20 @@ hold_trunk_cells $trunk_cells 1
 detailed_placement
 hold_trunk_cells $trunk_cells 0
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_trunks.rpt
+
+# SECOND REPAIR
+# The incremental routes above give each net that the repair changed whatever tracks are left, and
+# where the tile gap is full that is a detour round a stack. One more repair on the new routes
+# buffers or resizes the nets that came back long.
+estimate_parasitics -global_routing
+report_stage 5_1_global_first_repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $flow(setup_margin)
+hold_trunk_cells $trunk_cells 1
+detailed_placement
+hold_trunk_cells $trunk_cells 0
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_second.rpt
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap input_pins fanout} \
   -digits 3 > $reports/5_1_global_timing.rpt
