@@ -391,8 +391,9 @@ proc early_branches {net floor ceiling} {
 proc balance_control_clock {corner location} {
   global flow
   set block [ord::get_db_block]
-  set root [[$block findBTerm ctl_clk] getNet]
   for {set round 0} {$round < 4} {incr round} {
+    # Taking out the first buffer of the chain can delete the port's net, so it is found again.
+    set root [[$block findBTerm ctl_clk] getNet]
     set gap [expr {[mean_register_arrival core_clk $corner] - [mean_register_arrival ctl_clk $corner]}]
     set count [expr {round($gap / $flow(balance_step))}]
     puts [format "cts: ctl_clk %.3f ns from core_clk, %+d buffers at its root" [expr {-$gap}] $count]
