@@ -568,7 +568,9 @@ Balance is reached by construction, with delay added low in the tree:
 - Every SRAM clock pin is a cluster of its own and arrives about 1 ns early without padding. A chain in front of each early pin brings it to 0.15 ns ahead of the mean register arrival at the slow corner. With 0.13 ns a stage that puts the lead between 0.08 and 0.22 ns, inside the 0.30 ns limit. A lead beyond 0.30 ns, or more than 0.45 ns below the latest register, is taken back by tapping the pin higher up its chain. The lead pays part of the SRAMs' input hold time.
 - The ``ctl_clk`` tree, with 442 registers against 6,852 ``core_clk`` pins, gets a chain at its root that brings its mean arrival to that of ``core_clk`` within half a chain stage, since every crossing between the two domains is timed in one core period. The chain is trimmed again after legalization, and once more on the extraction of the first routed ECO round, because its route through the root cluster can add more delay than the tree's estimate shows.
 
-Metal4, the only upright trunk layer, is blocked over the SRAMs, and the tree builder's wire estimate knows nothing of them. The tile address, enable and read registers of rows 0 and 1 sit in CH0 under the stacks, and a branch that the builder joins to them straight across a stack is routed round it, up to four times its estimated length. After the tree is built we therefore drive every clock load that its driver can reach only across a stack from a buffer in the gap between the T_A and T_B columns, at the height of the loads, so that the estimate follows the route. The branch balance above follows the gap buffers.
+Metal4, the only upright trunk layer, is blocked over the SRAMs, and the tree builder's wire estimate knows nothing of them. The tile address, enable and read registers of rows 0 and 1 sit in CH0 under the stacks, and a branch that the builder joins to them straight across a stack is routed round it, up to four times its estimated length. After the tree is built we therefore drive every clock load that its driver can reach only across a stack from a buffer in the gap between the T_A and T_B columns, at the height of the loads, so that the estimate follows the route. A clock pin in the gap itself whose driver sits above or below a stack gets a gap buffer too, since its leaf wire would otherwise run along the channel and down the gap. The branch balance above follows the gap buffers.
+
+A net that drives a further clock stage is a trunk. Where the tree builder or the gap step leaves a net that drives both a stage and clock pins, those pins get a leaf buffer of their own at their centre, so every clock pin hangs from a leaf net and every trunk is routed and checked on Metal4 and Metal5. The ECO rounds keep a single-load clock buffer whose removal would make such a net.
 
 Scan shift uses the same tree, with every gate opened by ``scan_en``, so shift sees the functional skew at a 50 ns period.
 

@@ -139,6 +139,7 @@ write_db $::env(PNR_DIR)/4_0_tree.odb
 # the registered run end, one such leaf ran 1 mm from CH1 to four tile registers in the gap beside
 # CH0 and arrived 0.5 ns after the rest once globally routed.
 set boxes {}
+set tile_a_rows {}
 set tile_a_right 0
 set tile_b_left inf
 foreach inst [$block getInsts] {
@@ -149,12 +150,16 @@ foreach inst [$block getInsts] {
   lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   if {[string match $flow(tile_a_macros) [$inst getName]]} {
     set tile_a_right [expr {max($tile_a_right, [$box xMax])}]
+    lappend tile_a_rows [list [$box yMin] [$box yMax]]
   }
   if {[string match $flow(tile_b_macros) [$inst getName]]} {
     set tile_b_left [expr {min($tile_b_left, [$box xMin])}]
   }
 }
 set gap_x [expr {($tile_a_right + $tile_b_left) / 2}]
+set tile_a_rows [lsort -integer -index 0 $tile_a_rows]
+set stack_bottom [lindex $tile_a_rows 1 0]
+set stack_top [lindex $tile_a_rows 2 1]
 set detours 0
 set stranded 0
 dict for {net kind} [clock_tree_nets $block] {
@@ -166,7 +171,6 @@ dict for {net kind} [clock_tree_nets $block] {
   set dx [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
   set dy [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
   set blocked {}
-  set sum_y 0
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
       continue
@@ -175,36 +179,44 @@ dict for {net kind} [clock_tree_nets $block] {
     set down_gap [expr {$x > $tile_a_right && $x < $tile_b_left && ![clock_stage [$iterm getInst]] &&
                         [upright_blocked $dx $dy $dx $y $boxes]}]
     if {$down_gap || [upright_blocked $dx $dy $x $y $boxes]} {
-      lappend blocked $iterm
-      incr sum_y $y
+      set side [expr {$y < $stack_bottom ? "below" : $y > $stack_top ? "above" : "beside"}]
+      dict lappend blocked $side $iterm
     }
-  }
-  if {[llength $blocked] == 0} {
-    continue
   }
 
-  # The buffer sits in the gap at the height of its loads, or else at the height of the driver.
-  set waypoint ""
-  foreach wy [list [expr {$sum_y / [llength $blocked]}] $dy] {
-    set clear [expr {![upright_blocked $dx $dy $gap_x $wy $boxes]}]
-    foreach iterm $blocked {
+  # Loads below, beside and above the stacked rows get a gap buffer each. A buffer for loads on both
+  # sides of the stacked rows would sit between them, and its leaf wire would run along the gap past
+  # a stack, where the crossing buses leave no room (signoff-29, gap-2).
+  dict for {side loads} $blocked {
+    set sum_y 0
+    foreach iterm $loads {
       lassign [$iterm getAvgXY] found x y
-      if {[upright_blocked $gap_x $wy $x $y $boxes]} {
-        set clear 0
+      incr sum_y $y
+    }
+
+    # The buffer sits in the gap at the height of its loads, or else at the height of the driver.
+    set waypoint ""
+    foreach wy [list [expr {$sum_y / [llength $loads]}] $dy] {
+      set clear [expr {![upright_blocked $dx $dy $gap_x $wy $boxes]}]
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        if {[upright_blocked $gap_x $wy $x $y $boxes]} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        set waypoint [list [um $gap_x] [um $wy]]
+        break
       }
     }
-    if {$clear} {
-      set waypoint [list [um $gap_x] [um $wy]]
-      break
+    if {$waypoint eq ""} {
+      incr stranded
+      puts "cts: no route through the gap for [llength $loads] loads of [$net getName]"
+      continue
     }
+    buffer_loads $net $loads $flow(gap_buffer) clkbuf_gap_$detours $waypoint
+    incr detours
   }
-  if {$waypoint eq ""} {
-    incr stranded
-    puts "cts: no route through the gap for [llength $blocked] loads of [$net getName]"
-    continue
-  }
-  buffer_loads $net $blocked $flow(gap_buffer) clkbuf_gap_$detours $waypoint
-  incr detours
 }
 
 # A net whose far loads moved to a gap buffer still drives the near ones, and in signoff-28b such a

@@ -156,12 +156,6 @@ set lower [$tile_a(1) getBBox]
 set upper [$tile_a(2) getBBox]
 create_blockage -region [list [um [$lower xMin]] [um [$lower yMax]] $core_x1 [um [$upper yMin]]]
 
-# The gap between the tile columns beside the two stacked rows carries every bus and clock trunk
-# between CH0 and CH1 on Metal2 and Metal4. Global placement keeps out of it, so that the crossing
-# wires have its tracks, while legalization may still put repair and clock buffers there.
-set stack_b [$tile_b(1) getBBox]
-create_blockage -region [list [um [$lower xMax]] [um [$lower yMin]] [um [$stack_b xMin]] [um [$upper yMax]]] -soft
-
 # PINS
 set_io_pin_constraint -pin_names [ports_matching $block [dict get $flow(pin_side) west]] \
   -region [format "left:%.2f-%.2f" [expr {$die_y1 / 2 - $flow(west_span) / 2}] [expr {$die_y1 / 2 + $flow(west_span) / 2}]]

@@ -110,7 +110,11 @@ set flow(setup_margin) 0.0
 set flow(hold_margin) 0.06
 
 # ROUTING
-set flow(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The tile logic between the six tile SRAMs sits in the gap beside the stacked rows, and every wire
+# between CH0 and CH1 passes it upright on Metal2 or Metal4. With 65% of Metal2 held back, Metal4
+# there was full in every placement, and the clock trunks, which have Metal4 alone, went round the
+# stacks (gap-1, gap-4). Holding back 45% gives the gap's wires Metal2 and leaves Metal4 to the trunks.
+set flow(layer_adjustments) {Metal2 0.45 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set flow(global_setup_limit) 0.3           ;# ns of setup still open at global route
 set flow(antenna_diode) sg13g2_antennanp
 set flow(antenna_margin) 10
