@@ -75,8 +75,8 @@ $second setLocation [lindex $saved 1] [lindex $saved 2]
 puts "bad_padding.odb: [$second getName] abuts [$first getName]"
 
 # LEAF NET THAT ALSO DRIVES A BUFFER
-# A clock buffer's input is moved onto a routed leaf net, which then drives a buffer level and still
-# has its wire on the signal layers.
+# A new clock buffer beside the driver of a routed leaf net takes its input from that net, which then
+# drives a buffer level and still has its wire on the signal layers.
 proc clock_stage_master {name} {
   return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name] || [string match sg13g2_slgcp_* $name]}]
 }
@@ -87,35 +87,27 @@ foreach net [$block getNets] {
   }
   set loads 0
   set stages 0
+  set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       incr loads
       incr stages [clock_stage_master [[[$iterm getInst] getMaster] getName]]
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
     }
   }
-  if {$loads >= 4 && $stages == 0} {
+  if {$loads >= 4 && $stages == 0 && $driver ne ""} {
     set leaf $net
     break
   }
 }
-set moved ""
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set input [$inst findITerm A]
-  if {[$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK" && [$input getNet] ne $leaf} {
-    set moved $input
-    break
-  }
-}
-set old_net [$moved getNet]
-$moved disconnect
-$moved connect $leaf
+set extra [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] bad_mixed_buffer]
+$extra setLocation {*}[$driver getLocation]
+$extra setPlacementStatus PLACED
+[$extra findITerm A] connect $leaf
 write_db $out_dir/bad_mixed.odb
-$moved disconnect
-$moved connect $old_net
-puts "bad_mixed.odb: [[$moved getInst] getName] fed from leaf net [$leaf getName]"
+odb::dbInst_destroy $extra
+puts "bad_mixed.odb: bad_mixed_buffer fed from leaf net [$leaf getName] beside [$driver getName]"
 
 # CLOCK ROOT ON METAL2
 set root [[$block findBTerm core_clk] getNet]
