@@ -197,3 +197,10 @@ Not checked here
 
 - The trials were run on signoff-24's database. The release runs the same description on the base that its own clean run rebuilt, and ``release.rst`` has its figures.
 - The order of the reset paths (row G2 of the design review) was measured on the released database only.
+
+Registered run end in release 2.0
+---------------------------------
+
+After the fold into ``rtl/``, the run-end term was ordinary synthesized logic, ``run_done = running_mirror && !running && core_rst_n``, with ``core_rst_n`` the synchronized reset and ``running`` cleared asynchronously by the same reset through its buffer tree. Nothing held the order in which an assertion reaches the two, and the mode SDC does not time assertion, so a core reset could flip ``run_toggle`` and set ``RUN_END`` (design review G2). ``runs/reset_lead.tcl`` measures that order only on release 1.4's database (a5be3b1), where the term was the spare gate ``spare_c27_nor2_1_0``.
+
+Commit ebc05ae registers the flush end instead. ``fdmd_smp_in`` gives ``flush_end`` as a port, and ``fdmd_csr`` registers it in ``run_done``, which ``core_rst_n_sync`` clears and nothing but a clock edge sets. The toggle flips at E+1 for a fall of ``RUNNING`` at E, as before, so the specification's edges and the check bench's run-end rule are unchanged. ``signoff run --only lock,design,bench,mutants,coverage`` passed on the new RTL (16 of 16 bench items, coverage and mutants passing). The check bench first failed to build on a version that took ``core_rst_n`` off ``fdmd_csr``, since its run-end checks read ``fdmd_csr.core_rst_n``, so the port stays and drives the new flop's clear.

@@ -697,3 +697,123 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      - 0
      - 1,078,093
      - ``release.rst``
+   * - signoff-29
+     - 511a0a7 (registered run end, clock nets that drive a stage are trunks), ``make signoff`` from a clean checkout
+     - global route, stopped at its gate; placement +0.065 ns; ``core_clk`` spread 1.110 ns
+     - -3.364
+     - -8.541
+     - +0.090
+     - 0 (router)
+     -
+     -
+     - ``tile-gap-route.rst``
+   * - gap-ref
+     - 047cc9c tree again, fresh build folder (release 2.0's placement)
+     - global route; spread 0.606 ns
+     - -0.181
+     - -0.281
+     - +0.041 fast
+     - 0 (router)
+     -
+     -
+     - ``tile-gap-route.rst``
+   * - gap-0
+     - signoff-29's tree, ``-critical_nets_percentage 10``
+     - global route, no change
+     - -3.364
+     - -8.541
+     - +0.090
+     - 0 (router)
+     -
+     -
+     - ``tile-gap-route.rst``
+   * - gap-1
+     - signoff-29's placement, down-gap rule of the tree stage (4 threads)
+     - global route; spread 1.073 ns
+     - -0.552
+     - -10.188
+     - +0.030
+     - 0 (router)
+     -
+     -
+     - ``tile-gap-route.rst``
+   * - gap-2
+     - gap-1's tree, second repair at global route
+     - global route; spread 1.073 ns
+     - -0.011
+     -
+     - +0.030
+     - 0 (router)
+     -
+     -
+     - ``tile-gap-route.rst``
+   * - gap-3
+     - gap-1's tree, region adjustment on Metal2 in the gap
+     - global route before repair, stopped
+     - -12.239 (before repair)
+     - -325.122
+     -
+     - 0 (router)
+     -
+     -
+     - ``tile-gap-route.rst``
+   * - signoff-30
+     - 0b723ba (soft blockage in the tile gap), ``make signoff`` from a clean checkout
+     - clock tree, stopped on RSZ-3001 in the ``ctl_clk`` root balance; placement +0.192 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``tile-gap-route.rst``
+   * - signoff-31
+     - 5e82398, ``make signoff`` from a clean checkout
+     - global route, GRT-0116 congestion over the T_B stack
+     -
+     -
+     -
+     - congested
+     -
+     -
+     - ``tile-gap-route.rst``
+   * - gap-5
+     - signoff-31's synthesis, blockage with ``-max_density 25`` (4 threads)
+     - detailed placement; the band empty as in signoff-31
+     - -1.723
+     -
+     - -0.701 (ideal clocks)
+     -
+     -
+     -
+     - ``tile-gap-route.rst``
+   * - gap-4
+     - signoff-29's placement, gap buffers per side, second repair (8 threads)
+     - global route; spread 0.791 ns
+     - -0.049
+     - -0.049
+     - -0.025
+     - 0 (router)
+     -
+     -
+     - ``tile-gap-route.rst``
+   * - gap-6
+     - gap-4's tree, Metal2 at 0.45 with region adjustments outside the gap
+     - global route, GRT-0116
+     -
+     -
+     -
+     - 75 (router)
+     -
+     -
+     - ``tile-gap-route.rst``
+   * - gap-7
+     - gap-4's tree, Metal2 held back 45%
+     - global route; spread 0.610 ns
+     - +0.007
+     - 0
+     - +0.182
+     - 0 (router)
+     -
+     -
+     - ``tile-gap-route.rst``
