@@ -27,7 +27,10 @@ report_stage ${stage}_before
 # The buffers in the tile gap make a few branches under the tile stacks later than the tree's
 # estimate showed. Where every clock pin below a single-fanout delay buffer arrives later than the
 # spread allows, and would still be no earlier than the earliest pin without it, that buffer is
-# taken out.
+# taken out, unless its input net would then drive both a clock stage and clock pins. In signoff-32
+# this step took two gap buffers out and left their registers, in CH0 and in the gap, on the net
+# above them in CH1, which also drove a leaf buffer, and their pin slew was 0.305 ns at the slow
+# corner.
 # Earliest and latest arrival of every register and SRAM clock pin below a clock net. Every clock
 # stage on the way is recorded in ::sink_range with its own range.
 proc sink_range {net arrivals} {
@@ -94,7 +97,7 @@ dict for {pin time} $arrivals {
         }
       }
       set delay [expr {[pin_arrival "$name/[[$output getMTerm] getName]" $slow] - [pin_arrival "$name/[[$input getMTerm] getName]" $slow]}]
-      if {$low - $delay >= $earliest} {
+      if {$low - $delay >= $earliest && ![removal_mixes $driver]} {
         dict set removals $name $delay
         break
       }
