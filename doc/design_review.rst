@@ -404,8 +404,8 @@ In release 1.4.1 ``test=run_end``, the changed cases and the check bench's RUN_E
    * - G2
      - The reset term masks a fall of ``RUNNING`` caused by a core reset only if ``core_rst_n_sync`` reaches its gate before the reset of ``running`` acts, and reset assertion is not timed. An assertion in the setup window of E+1 can leave ``run_toggle`` metastable, and it reaches ``IRQ_STATUS`` bit 3, ``ctl_irq`` and ``run_seen`` with no register between.
      - medium
-     - Since release 2.0 the toggle no longer reads ``RUNNING`` and the reset. It flips on ``run_done``, a flop that registers the flush end and is cleared by ``core_rst_n_sync``. A reset assertion only clears flops, so the flush end rises only by a clock edge. A one-cycle glitch that the flop might catch at the edge after an assertion is cleared by the same reset before ``run_toggle`` samples it, because the reset tree reaches every core flop within a core period (the recovery checks of sign-off). The guarantee therefore holds by construction, whatever the order of the reset tree. The metastability at an assertion close to a genuine run end is that of every flop at a reset assertion and is not fixed. The specification leaves the outcome of a run end within one core cycle of a core reset assertion free.
-     - Check bench RUN_END rule in ``test=core_reset`` and ``test=run_end``, which run the RTL without reset tree delays, and the recovery slack of sign-off on the release 2.0 layout
+     - Since release 2.0 the toggle no longer reads ``RUNNING`` and the reset. It flips on ``run_done``, a flop that registers the flush end and is cleared by ``core_rst_n_sync``. A reset assertion only clears flops, so the flush end rises only by a clock edge. A value that the flop might catch from the flush-end logic at the edge after an assertion is cleared by the same reset before ``run_toggle`` samples it, because the reset tree reaches every core flop within a core period (the recovery checks of sign-off). The guarantee therefore holds by construction, whatever the order of the reset tree. The metastability at an assertion close to a genuine run end is that of every flop at a reset assertion and is not fixed. The specification leaves the outcome of a run end within one core cycle of a core reset assertion free.
+     - Check bench RUN_END rule in ``test=core_reset`` and ``test=run_end``, which run the RTL without reset tree delays, and the recovery slack of sign-off on the release 2.0 layout (signoff-32: +2.895 ns from ``u_core_rst.stage2_reg`` at the slow corner, so the reset tree settles well within a period)
    * - G3
      - A ``STATUS`` read in the first one or two core cycles after ``core_rst_n`` asserts can show ``RUNNING`` 0 with ``CORE_RESET`` 0, because the copy of ``RUNNING`` falls one core edge after the assertion and ``core_clr_n`` two, and no ``RUN_END`` follows. ``STATUS`` behaves so in release 1.3 too.
      - low

@@ -27,18 +27,18 @@ Test
 ----
 
 - ``test_mode`` is held high for the whole of scan test. It bypasses both reset synchronizers and holds the SRAMs idle. ``scan_en`` selects shift.
-- There are eight scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are clocked by ``core_clk`` and chain 7 by ``ctl_clk``. In release 2.0 they hold 977, 977, 976, 978, 976, 977, 978 and 442 flops. The netlist and the chains are new, so test patterns of release 1.4.1 do not apply to it.
+- There are eight scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are clocked by ``core_clk`` and chain 7 by ``ctl_clk``. In release 2.0 they hold 977, 977, 977, 976, 978, 977, 978 and 442 flops. The netlist and the chains are new, so test patterns of release 1.4.1 do not apply to it.
 - The SRAMs' BIST ports are tied inactive inside the block.
 
 Spare cells
 -----------
 
-The block carries 59 clusters of spare cells, 1,475 cells in all (20,875 um2), for functional fixes made in metal and vias alone. Each cluster holds two ``sg13g2_sdfrbpq_1`` flops, two ``sg13g2_mux2_1``, two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xnor2_1`` and ``sg13g2_inv_2``, one each of ``sg13g2_nand3_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``, ``sg13g2_xor2_1`` and ``sg13g2_buf_4``, one ``sg13g2_tiehi`` and six ``sg13g2_tielo``. The clusters lie on a 250 um grid over the logic, two in the densest bins, so every standard cell is within 250 um of one along each axis, and none sits within 25 um of an SRAM.
+The block carries 62 clusters of spare cells, 1,550 cells in all (21,936 um2), for functional fixes made in metal and vias alone. Each cluster holds two ``sg13g2_sdfrbpq_1`` flops, two ``sg13g2_mux2_1``, two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xnor2_1`` and ``sg13g2_inv_2``, one each of ``sg13g2_nand3_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a22oi_1``, ``sg13g2_xor2_1`` and ``sg13g2_buf_4``, one ``sg13g2_tiehi`` and six ``sg13g2_tielo``. The clusters lie on a 250 um grid over the logic, two in the densest bins, so every standard cell is within 250 um of one along each axis, and none sits within 25 um of an SRAM.
 
 - ``fdmd_spares.csv`` in the views lists every spare with its cell, cluster, position in um (lower left corner), orientation and pin connections. It is written from the final database, and the final stage stops if any line differs from the placement stage's.
 - Every spare input is on a tie net of its cluster (``spare_cNN_low_N`` or ``spare_cNN_high_0``), and every output is open. Each tie drives at most seven inputs, so a fix can take one more constant of either level.
 - Free spare flops have their clock and reset tied low. They are on no scan chain and load no clock net. A fix that uses one wires an enable through one of the cluster's multiplexers in front of D, takes its clock from a leaf clock net with a free load, and puts it on a chain of its clock (Metal-only changes below).
-- Release 2.0 has every spare free: 118 flops, 944 other logic cells and the 413 ties. The clusters follow the placement by rule, so their number and places differ from release 1.4.1's (56 clusters).
+- Release 2.0 has every spare free: 124 flops, 992 other logic cells and the 434 ties. The clusters follow the placement by rule, so their number and places differ from release 1.4.1's (56 clusters).
 - A fix unbinds a spare from its ties and rewires it. Cells cannot be added or sized, so a fix on a path with less than about 1 ns of slack at the slow corner, or one that needs more than a few clusters, is a base-layer change. The metal-only stage (``make metal-eco``, Metal-only changes below) binds a change description to the nearest free spares and checks the base layers of its GDS against the release.
 
 Power and metal
@@ -96,7 +96,7 @@ Hand-off views
      - ``fdmd_power_typ.rpt``, ``fdmd_power_slow.rpt``
      - idle and sustained-load power from the bench's activity on the final netlist, standard cells and SRAMs apart, with the idle ratio; SRAM figures are estimates, because the kit's SRAM models give each pin one energy per toggle
 
-Release 2.0's set is the one that ``make views`` wrote in run signoff-28b, from its final database, and every figure below is from that run. It is not signed off (README, Status). The set holds 16 files, with these sizes as built:
+Release 2.0's set is the one that ``make views`` wrote in run signoff-32, from its final database, and every figure below is from that run. It is not signed off (README, Status). The set holds 16 files, with these sizes as built:
 
 .. list-table::
    :header-rows: 1
@@ -104,37 +104,37 @@ Release 2.0's set is the one that ``make views`` wrote in run signoff-28b, from 
    * - File
      - Size (bytes)
    * - ``fdmd.odb``
-     - 153,527,207
+     - 153,922,742
    * - ``fdmd.gds``
-     - 75,239,758
+     - 76,061,760
    * - ``fdmd.v``
-     - 8,112,417
+     - 8,119,591
    * - ``fdmd_pwr.v``
-     - 20,041,062
+     - 20,048,296
    * - ``fdmd_slow.spef``
-     - 61,830,773
+     - 62,936,867
    * - ``fdmd_typ.spef``
-     - 61,830,770
+     - 62,936,864
    * - ``fdmd_fast.spef``
-     - 61,830,773
+     - 62,936,867
    * - ``fdmd_func.sdc``
-     - 129,026
+     - 126,100
    * - ``fdmd_shift.sdc``
-     - 129,435
+     - 126,523
    * - ``fdmd.lef``
-     - 2,079,515
+     - 2,138,005
    * - ``fdmd_slow.lib``
      - 225,423
    * - ``fdmd_fast.lib``
-     - 225,424
+     - 225,425
    * - ``fdmd_rules.rpt``
-     - 1,104,792
+     - 1,109,768
    * - ``fdmd_power_typ.rpt``
      - 915
    * - ``fdmd_power_slow.rpt``
      - 919
    * - ``fdmd_spares.csv``
-     - 153,226
+     - 161,060
 
 Against release 1.4.1 the outline and every pin, with its direction, layer and shapes, are unchanged (``flow/lef_compare.py``, which ``make views`` runs against ``flow/abstract_1.4.1.json``: 285 pins with 352 shapes, 2631.36 by 1655.64 um). Everything else is new: the netlist, the placement, the clock tree, the wires and so the obstructions of the abstract, the timing models and the scan chains. A chip that integrated release 1.4.1 keeps its floorplan and pin routes, takes every view of release 2.0, times its boundary again at 125 MHz, and must make new test patterns.
 
@@ -152,26 +152,26 @@ The clock arrives at the registers and SRAMs as follows, counted from the clock 
      - Latest (ns)
    * - ``core_clk``
      - slow
-     - 2.781
-     - 2.517
-     - 3.101
+     - 2.871
+     - 2.706
+     - 3.237
    * - ``core_clk``
      - fast
-     - 1.149
-     - 0.999
-     - 1.275
+     - 1.190
+     - 1.087
+     - 1.316
    * - ``ctl_clk``
      - slow
-     - 2.828
-     - 2.570
-     - 3.012
+     - 2.812
+     - 2.588
+     - 2.972
    * - ``ctl_clk``
      - fast
-     - 1.150
-     - 1.058
-     - 1.216
+     - 1.153
+     - 1.068
+     - 1.207
 
-The static IR drop was 0.214% (2.57 mV) on VDD and 0.213% (2.55 mV) on VSS. Power from the bench's activity on the final netlist was:
+The static IR drop was 0.233% (2.79 mV) on VDD and 0.198% (2.37 mV) on VSS. Power from the bench's activity on the final netlist was:
 
 .. list-table::
    :header-rows: 1
@@ -182,14 +182,14 @@ The static IR drop was 0.214% (2.57 mV) on VDD and 0.213% (2.55 mV) on VSS. Powe
      - Idle ratio
      - SRAMs, load (mW, estimate)
    * - typical
-     - 1.05
-     - 57.42
-     - 1.83%
+     - 1.01
+     - 57.63
+     - 1.75%
      - 26.92
    * - slow
-     - 0.90
-     - 48.04
-     - 1.87%
+     - 0.86
+     - 48.20
+     - 1.79%
      - 22.66
 
 The timing models count their arcs from the clock ports and include the block's clock insertion delay, while the port budgets in the SDCs count from the mean register arrival. The supply pins appear in the models as plain inputs.

@@ -495,7 +495,7 @@ Line-end window. The window between the last pixel word of a line and the first 
 
 Latency freedom. The specification fixes, in core or control cycles, what is seen at the ports and registers: the effect of a register write at its ``ctl_clk`` edge, the edge rule for ``CTRL.ACQ_EN``, the start and end of a run and ``RUNNING``, the run-end toggle and the edge at which ``RUN_END`` sets, the handshakes, and the bound of 256 core cycles on a table access. It also fixes when each SRAM is selected (Data path), the table's read two edges after a value reaches the carrier stage, the readout's four-cycle read latency and the gate rules (Clock gating), which the testbench checks inside the design. It does not fix the latency from a sample to its tile word, so a stage can be added inside the channelizer, the FFT or the carrier stage after the table read, provided that the four-cycle line-end window and the 64 cycles for which the carrier gate stays open after a run still cover the data path. Each latency that is left free is a fixed number of core cycles, the same for every line and run, and its value is free. The tile write path has no such freedom, because the SRAM select rules fix its write edge.
 
-Area. The start utilization is counted on the synthesized netlist with scan flops and must stay at most 52%, the floorplan check's bound. Of the 4,227,080 um2 core, 52% is 2,198,082 um2, and the macros take 1,243,849 um2, so the standard cells may cover at most 954,233 um2. Release 2.0's netlist covers 949,149 um2 (51.88%), which leaves about 5,080 um2, or 80 scan flops of 63.5 um2. A timing fix that adds registers must recover its area elsewhere in the netlist, and no function or precision is cut for it. ``CHAN_WIDTH`` is already at 14, the least the requirements allow, so a fix that needs more than about 80 flops has to be made by restructuring the logic within its stages.
+Area. The start utilization is counted on the synthesized netlist with scan flops and must stay at most 52%, the floorplan check's bound. Of the 4,227,080 um2 core, 52% is 2,198,082 um2, and the macros take 1,243,849 um2, so the standard cells may cover at most 954,233 um2. Release 2.0's netlist covers 949,987 um2 (51.90%), which leaves about 4,250 um2, or 66 scan flops of 63.5 um2. A timing fix that adds registers must recover its area elsewhere in the netlist, and no function or precision is cut for it. ``CHAN_WIDTH`` is already at 14, the least the requirements allow, so a fix that needs more than about 66 flops has to be made by restructuring the logic within its stages.
 
 Power and IR drop. At the same activity per cycle, dynamic power and current rise by 8.51 / 8.0 = 1.064 on the frozen grid. Release 1.4.1 dropped 0.204% of the supply on VSS (2.4 mV of the 36 mV limit), so about 0.22% is expected. Idle and load dynamic power rise alike and leakage does not, so the idle ratio falls slightly.
 

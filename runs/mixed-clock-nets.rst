@@ -3,7 +3,7 @@ Clock nets that drive a clock stage and clock pins
 
 The manufacturability rule routes every clock trunk, the root, the gates and every buffer level above the leaf nets, on Metal4 and Metal5 only. In release 2.0 (047cc9c), ``clock_tree_nets`` (``flow/stage_procs.tcl``) and the clock walk of ``tests/signoff/check_rules.tcl`` made a net a leaf as soon as it had one register or SRAM clock load, unless it was a root net or a root gate's output. A net that drove clock pins and a further buffer or gate was therefore routed as a signal on Metal2 to Metal5 and never judged for its layers. In signoff-28b the leaf net of the clock pin slew miss, ``clknet_1_0__leaf__041726_``, was such a net: its ``sg13g2_buf_16`` drove three ``u_tile.ram_addr[2]`` registers and ``clkbuf_gap_4``, 810 um away across the tile stacks.
 
-Such nets come from three places. The tree builder counts the inferred clock gates as macro sinks and clusters them with registers, the gap step of the tree stage moved only the loads that a stack blocks and left the others on the net, and an ECO trim that takes out a single-load buffer joins its load to the net above. On signoff-29's tree database before the gap step, 21 nets drove both, most of them an ``sg13g2_buf_8`` with one or two registers and three to six clock gates.
+Such nets come from three places. The tree builder counts the inferred clock gates as macro sinks and clusters them with registers, the gap step of the tree stage moved only the loads that a stack blocks and left the others on the net, and an ECO trim that takes out a single-load buffer joins its load to the net above. On the tree database of a trial build of an earlier version of the registered run end, before the gap step (``4_0_tree.odb``), 21 nets drove both, most of them an ``sg13g2_buf_8`` with one or two registers and three to six clock gates.
 
 Fix (a762497)
 -------------
@@ -27,3 +27,32 @@ Bad input
               check-rules: FAIL 14 violations (trunk 14, padding 0, reserved tracks 0) on routed build/checks/rules/bad_mixed.odb
 
 The first version of the bad input moved an existing buffer's input instead, and the buffer that it picked was an ancestor of the leaf, which cut a subtree off the network. Both versions of the check then failed on the stub left on the buffer's old net, so that input showed nothing about the leaf rule, and it was replaced.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Nets that drive a stage and clock pins
+     - Trunk nets
+     - Trunk wire on Metal4 / Metal5 (um)
+     - Rule violations
+   * - trial build, tree database before the gap step
+     - 21
+     - 
+     - 
+     - not routed
+   * - signoff-32, after the tree stage
+     - 0 (28 leaf buffers)
+     - 744
+     - 
+     - 
+   * - signoff-32, final database
+     - 1
+     - 769
+     - 56,027.0 / 85,498.9
+     - 0 (6,220 pin access shapes)
+
+The one net in the final database of signoff-32 is ``clknet_1_0__leaf__041518_``. The first ECO round's late-branch step, which had no guard, took ``clkbuf_gap_6`` and ``clkbuf_gap_7`` out and joined their registers to it. As a trunk it was routed on Metal4 and Metal5 and passed the rule check, but its clock pin slew is the sign-off miss of signoff-32 (189.82 ps at the typical corner on ``u_tile.ram_addr[2][7]_reg/CLK``). Commit a8e3aeb gives that step the same guard as the trims, and in signoff-33's first ECO round both gap buffers stayed.

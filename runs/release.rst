@@ -1,8 +1,22 @@
 Releases
 ========
 
-Release 2.0 (runs signoff-28 and signoff-28b), not signed off
---------------------------------------------------------------
+Release 2.0 (run signoff-32), not signed off
+--------------------------------------------
+
+The current layout of release 2.0 is signoff-32, ``make signoff THREADS=8`` of e536983 from a fresh clone with an empty ``build/``. It adds three changes to the first layout below: clock nets that drive a further clock stage are trunks (``mixed-clock-nets.rst``), the run end is registered from the flush end (``run-end.rst``), and the route through the tile gap holds back less of Metal2 (``tile-gap-route.rst``). Its checkout was moved to 5c78a56 during the ECO stage, a commit that empties ``tb/pending`` and changes run records and a bad-input script, none of them a build input.
+
+``signoff run signoff/fdmd.toml -j 8 --record`` gave SIGNOFF FAIL with 28 checks passed and ``clocks`` failed, on one register clock pin at the typical corner::
+
+    FAIL  clocks       14 of 16 items passed, 274 s
+            fail slew/func/typ_1p20V_25C: 189.82 ps (at most 150), u_tile.ram_addr[2][7]_reg/CLK; 1 of 7282 pins over
+            fail slew/shift/typ_1p20V_25C: 189.82 ps (at most 150), u_tile.ram_addr[2][7]_reg/CLK; 1 of 7282 pins over
+    SIGNOFF FAIL fdmd (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+The project checks passed (rule check 0 violations, skew 0.531 and 0.229 ns). ``tb/pending`` now lists the slew item with this figure. ``signoff run --release`` was not run. The fix of the first ECO round's late-branch step (a8e3aeb) is run in signoff-33.
+
+Release 2.0, first layout (runs signoff-28 and signoff-28b), not signed off
+---------------------------------------------------------------------------
 
 Release 2.0 is the 125 MHz speed grade. It is not signed off: the sign-off command fails ``clocks`` on one register clock pin at the typical corner (157.59 ps against 150 ps), which ``tb/pending`` lists. Every other check of the command and every project check passes on signoff-28b's database. ``signoff run --release`` was not run, since an item is open, and release 1.4.1 remains the signed-off release.
 

@@ -817,3 +817,13 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      -
      -
      - ``tile-gap-route.rst``
+   * - signoff-32
+     - e536983, ``make signoff`` from a clean checkout (checkout moved to 5c78a56 during the ECO stage; no build input changed)
+     - sign-off, SIGNOFF FAIL on ``clocks`` only (189.82 ps typical on one pin), 28 passed; every project check passing, skew 0.531 ns
+     - +0.230
+     - 0
+     - +0.046 fast
+     - 0
+     - 0
+     - 1,080,608
+     - ``tile-gap-route.rst``, ``mixed-clock-nets.rst``, ``signoff.csv``

@@ -97,6 +97,6 @@ All were run on signoff-29's placement and judged at global route.
      - 0.617 / 0.610
      - Metal4 demand 76,551 down to 49,749, total wire demand 453,873 down to 440,983
 
-The committed flow (e536983) is gap-7: the down-gap rule with a gap buffer per side, the second repair, Metal2 at 0.45 and no blockage. Its clean run is signoff-32.
+The committed flow (e536983) is gap-7: the down-gap rule with a gap buffer per side, the second repair, Metal2 at 0.45 and no blockage. Its clean run, signoff-32, gave the same global route (+0.007 ns, 0.610 ns), then routed the trunks alone with 0 violations and every other net with 0 violations after the optimization rounds, and reached GDS with +0.230 ns setup and +0.046 ns hold at sign-off and a 0.531 ns core spread (own check). Its one sign-off miss is a clock pin slew, which ``mixed-clock-nets.rst`` explains.
 
 Not tried: placing the per-macro registers along the SRAM pin edges by script, which would move the hub out of the gap, and a region-specific adjustment that raises capacity, which the router does not offer.

@@ -4,73 +4,80 @@
 
 ![Routed layout](runs/final.png)
 
-The picture is the final database of run signoff-28b (release 2.0's best routed database, below): the ten SRAMs in their four rows, the channels between them, the filled rows, and the TopMetal1 straps of the grid in red. `runs/spares.png` shows where the spare cells of release 1.3 sat.
+The picture is the final database of run signoff-32 (below): the ten SRAMs in their four rows, the channels between them, the filled rows, and the TopMetal1 straps of the grid in red. `runs/spares.png` shows where the spare cells of release 1.3 sat.
 
 ## Status
 
 **Release 2.0 is not signed off. Release 1.4.1 (build commit ddabd05) remains the signed-off release.**
 
-Release 2.0 meets setup and hold at 8.0 ns at every corner in both modes, and every project check passes on its best routed database, but the sign-off command fails one check: the clock pin slew at the typical corner. One register clock pin, `u_tile.ram_addr[2][5]_reg/CLK`, reads 157.59 ps against the limit of 150 ps, in `func` and in `shift`. Its leaf net runs 810 um from an `sg13g2_buf_16` across the tile stacks. The ECO stage judges clock pin slew at the slow corner against 0.210 ns, on the assumption that the slow corner's slew is at least 1.48 times the typical one; on this long wire the pin read 0.208 ns slow, a ratio of 1.32. A split of that leaf onto a second buffer (signoff-28c) brought the pin under the limit but pushed a neighbouring long leaf of the tile registers from 146 to 161 ps, and was taken out again. The miss is listed in `tb/pending` with its figure, and with that list the command gives SIGNOFF OPEN on signoff-28b's database (29 passed, `clocks` open, `record` 16 of 16; run signoff-28b-open). `runs/speed-grade.rst` gives the runs, and the open items below give what is left.
+The current layout of release 2.0 is signoff-32, `make signoff THREADS=8` from a fresh clone of e536983 with an empty `build/`. It meets setup and hold at 8.0 ns at every corner in both modes, and every project check passes, but the sign-off command fails one check, the clock pin slew at the typical corner: `u_tile.ram_addr[2][7]_reg/CLK` reads 189.82 ps against 150 ps, in `func` and in `shift`. The other register on the same net, `u_tile.ram_addr[2][0]_reg`, sits at the limit (sign-off counts it within 150 ps, and our own typical-corner read of the same SPEF gives 150.3 ps), and every other register clock pin is within 135 ps. The verdict is SIGNOFF FAIL with 28 checks passed. `tb/pending` lists the item with its figure.
 
-Release 2.0 folds the run-end change of release 1.4.1 into `rtl/`, `tb/`, `model/` and `tests/cases/` (the bench and cases equal the locked copies), constrains `core_clk` at 8.0 ns and `ctl_clk` at 16.0 ns with the port budgets of release 1.4.1 in absolute nanoseconds, and keeps release 1.4.1's outline, die, pin positions and macro places. The placed trial at 8.0 ns met setup (+0.061 ns), so the RTL is release 1.4.1's without a change. Synthesis now runs without memory widening, which kept the RTL's register names. Release 1.4.1 is built from its commit with `git checkout ddabd05 && make signoff THREADS=8` (release commit a43e770).
+The cause is the first ECO round's late-branch step. It took two single-load gap buffers out and left their registers, one in CH0 and one in the tile gap, on a net in CH1 that also drives a leaf buffer. That net is a trunk now, so it was routed on Metal4 and Metal5 and judged by the rule check (0 violations), but its pin slew was 0.305 ns at the slow corner, and the strongest buffer of the last round brought it to 0.229 ns. Commit a8e3aeb makes that step keep a buffer whose removal would mix its input net, as the two trims already do. Its clean run, signoff-33, was started but had not finished when this was written.
 
-The figures below come from signoff-28b: `make signoff THREADS=8` from a fresh clone of 4628681 with an empty `build/` (signoff-28), whose last ECO round was run again at e4a70a4 in a copy of its build folder and continued by `make signoff`. The flow scripts of e4a70a4 equal those of main. The power and four-state checks were then run again at 40e2b19, which runs their benches at 8.0 ns, and the views after them. A single uninterrupted clean run of main has not been made.
+This layout also holds three changes asked of release 2.0:
+
+- Clock nets that drive a further clock stage are trunks, routed in the trunk pass and judged by the rule check, and the tree stage gives the clock pins of any net that drives both a leaf buffer of their own (`runs/mixed-clock-nets.rst`). The rule check of 047cc9c passed a bad input with such a net, and the changed check fails it with 14 trunk violations.
+- The run end is registered from the flush end in `fdmd_csr`, so a core reset never sets `RUN_END`, whatever the order of the reset tree (design review G2, `runs/run-end.rst`). The bench, coverage and mutant checks pass on it.
+- The route through the tile gap. The new netlist placed more tile logic in the gap beside the stacked rows, and the first clean run stopped at global route at -3.364 ns. Metal2 is now held back 45% for global routing instead of 65%, clock pins in the gap get gap buffers per side of the stacks, and the route stage repairs once more after its incremental routes (`runs/tile-gap-route.rst`).
+
+The figures below come from signoff-32. Its checkout was moved to 5c78a56 during the ECO stage, so its sign-off step read `tb/pending` of that commit, which was then empty. Between e536983 and 5c78a56 only `tb/pending`, run records and a bad-input script changed, none of them a build input.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | `core_clk` 8.0 ns (goal `period_ns` at most 8.0), `ctl_clk` 16.0 ns, 5% OCV, 0.26 ns setup and 50 ps hold uncertainty | 8.0 ns and 16.0 ns in the constraints; goal met | signoff-28b |
-| Setup, `func` | slack >= 0 | +0.162 ns slow, +1.460 ns typical, +2.200 ns fast; TNS 0 at every corner | signoff-28b |
-| Hold, `func` | slack >= 0 | +0.210 ns slow, +0.123 ns typical, +0.050 ns fast | signoff-28b |
-| Setup / hold, `shift` | slack >= 0 | +1.676 ns slow setup; hold +0.210 ns slow, +0.070 ns fast | signoff-28b |
-| Clock pin slew, typical | at most 150 ps (sign-off) | **157.59 ps** on one pin, `u_tile.ram_addr[2][5]_reg/CLK`; the next worst 146 ps; listed in `tb/pending` | signoff-28b |
-| Throughput | `cycles_per_line` at most 256 | 256, bench at 8.0 ns | signoff-28b |
-| Bench, coverage, mutants | every run passes, 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 16 of 16 items with `test=run_end`; 100% of lines, 99.3% of branches; 96.7% of mutants and 100% of control mutants | signoff-28b |
-| Core-domain skew | 0.6 ns | 0.584 ns slow, 0.276 ns fast (own check on the sign-off parasitics) | signoff-28b |
-| Clock power and insertion delay | `clock_power_mw` at most 18.0, `clock_latency_ns` at most 3.0 | 10.64 mW and 2.83 ns | signoff-28b |
-| IR drop | 3% per rail | 0.214% (2.57 mV), static, fed at the TopMetal1 pins | signoff-28b |
-| Idle and load power, typical | idle at most 15% of load | 1.05 mW idle, 57.42 mW load, 1.83% (standard cells, bench at 8.0 ns; own check and views) | signoff-28b |
-| Outline | 1.6:1, die at most 4,357,000 um2 | core 2600.64 x 1625.40 um, die 2631.36 x 1655.64 um (4,356,585 um2), as release 1.4.1 | signoff-28b |
-| Drop-in | release 1.4.1's outline and pins | equal: 285 pins with 352 shapes and the 2631.36 x 1655.64 um outline of release 1.4.1's abstract (`flow/lef_compare.py` in `make views`) | signoff-28b |
-| Utilization | 52% at the start | 51.90% in the floorplan report | signoff-28b |
-| Cell count | about 32,000 cells planned | 49,392 cells without buffers and ties (the specification's planned size is corrected to 49,500), 68,722 placed, fill aside, 1,475 of them spares in 59 clusters | signoff-28b |
-| Manufacturability rules | zero violations | 0 (trunks 0, padding 0, reserved tracks 0) | signoff-28b |
-| Scan | every flop on a chain | 8 chains shift on their own clocks, 977 977 976 978 976 977 978 442 flops, 7,281 of 7,281 scan flops (own check) | signoff-28b |
-| Electrical, DRC, LVS, antennas, routing | clean | no slew, capacitance or fanout violation; DRC 0; LVS clean (SRAMs as black boxes); 0 antenna nets; 0 router violations | signoff-28b |
+| Clock | `core_clk` 8.0 ns (goal `period_ns` at most 8.0), `ctl_clk` 16.0 ns, 5% OCV, 0.26 ns setup and 50 ps hold uncertainty | 8.0 ns and 16.0 ns in the constraints; goal met | signoff-32 |
+| Setup, `func` | slack >= 0 | +0.230 ns slow, +1.520 ns typical, +2.249 ns fast; TNS 0 at every corner | signoff-32 |
+| Hold, `func` | slack >= 0 | +0.187 ns slow, +0.099 ns typical, +0.046 ns fast | signoff-32 |
+| Setup / hold, `shift` | slack >= 0 | +2.431 ns slow setup; hold +0.187 ns slow, +0.046 ns fast | signoff-32 |
+| Clock pin slew, typical | at most 150 ps (sign-off) | **189.82 ps** on one pin, `u_tile.ram_addr[2][7]_reg/CLK`; listed in `tb/pending` | signoff-32 |
+| Throughput | `cycles_per_line` at most 256 | 256, bench at 8.0 ns | signoff-32 |
+| Bench, coverage, mutants | every run passes, 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 16 of 16 items with `test=run_end`; 100% of lines, 99.3% of branches; 29 of 30 mutants and 20 of 20 control mutants caught | signoff-32 |
+| Core-domain skew | 0.6 ns | 0.531 ns slow, 0.229 ns fast (own check on the sign-off parasitics) | signoff-32 |
+| Clock power and insertion delay | `clock_power_mw` at most 18.0, `clock_latency_ns` at most 3.0 | 10.63 mW and 2.87 ns | signoff-32 |
+| IR drop | 3% per rail | 0.233% (2.79 mV) on VDD, 0.198% on VSS, static, fed at the TopMetal1 pins | signoff-32 |
+| Idle and load power, typical | idle at most 15% of load | 1.01 mW idle, 57.63 mW load, 1.75% (standard cells, bench at 8.0 ns; own check) | signoff-32 |
+| Outline | 1.6:1, die at most 4,357,000 um2 | core 2600.64 x 1625.40 um, die 2631.36 x 1655.64 um (4,356,585 um2), as release 1.4.1 | signoff-32 |
+| Drop-in | release 1.4.1's outline and pins | equal: 285 pins with 352 shapes and the 2631.36 x 1655.64 um outline of release 1.4.1's abstract (`flow/lef_compare.py` in `make views`) | signoff-32 |
+| Utilization | 52% at the start | 51.90% in the floorplan report | signoff-32 |
+| Cell count | about 32,000 cells planned | 49,266 cells without buffers and ties (the specification's planned size is corrected to 49,500), 68,712 placed, fill aside, 1,550 of them spares in 62 clusters | signoff-32 |
+| Manufacturability rules | zero violations | 0 (trunks 0, padding 0, reserved tracks 0) | signoff-32 |
+| Scan | every flop on a chain | 8 chains shift on their own clocks, 977 977 977 976 978 977 978 442 flops, 7,282 of 7,282 scan flops (own check) | signoff-32 |
+| Electrical, DRC, LVS, antennas, routing | clean | no slew, capacitance or fanout violation; DRC 0; LVS clean (SRAMs as black boxes); antennas clean; 0 router violations | signoff-32 |
 
-Before and after, release 1.4.1 (signoff-27, change configuration) against release 2.0 (signoff-28b):
+Before and after, release 2.0's first layout (signoff-28b, 047cc9c) against the current one (signoff-32):
 
-| Figure | Release 1.4.1, 8.51 ns | Release 2.0, 8.0 ns |
+| Figure | signoff-28b | signoff-32 |
 |---|---|---|
-| Setup, `func`, slow / typical / fast | +0.506 / +1.880 / +2.655 ns | +0.162 / +1.460 / +2.200 ns |
-| Hold, `func`, slow / typical / fast | +0.211 / +0.119 / +0.054 ns | +0.210 / +0.123 / +0.050 ns |
-| Worst setup path, slow | `tile_tready` to the readout's clock gate `_092768_/GATE` | `tile_tready` to the readout's clock gate `_092623_/GATE` |
-| Cells without buffers and ties / placed cells | 49,392 (patched copy) / 69,134 | 49,392 / 68,722 |
-| Start utilization / routed utilization | 51.93% / 55.11% | 51.90% / 54.93% |
-| Cell area | 1,085,597 um2 | 1,078,093 um2 |
-| Wire length | 3,301,285 um | 3,284,998 um |
-| `clock_power_mw` / `clock_latency_ns` | 10.64 / 2.79 ns | 10.64 / 2.83 ns |
-| Core skew, slow / fast | 0.509 / 0.219 ns | 0.584 / 0.276 ns |
-| Worst clock pin slew, typical | 122 ps | 157.6 ps |
-| Power, sign-off workload (standard cells and SRAMs) | 67.56 mW | 70.96 mW |
-| Idle and load power, standard cells, typical | 1.04 / 54.94 mW, 1.89% | 1.05 / 57.42 mW, 1.83% |
-| IR drop, worst rail | 0.204% | 0.214% |
-| Spares | 1,400 in 56 clusters (19 taken) | 1,475 in 59 clusters, all free |
+| Setup, `func`, slow / typical / fast | +0.162 / +1.460 / +2.200 ns | +0.230 / +1.520 / +2.249 ns |
+| Hold, `func`, slow / typical / fast | +0.210 / +0.123 / +0.050 ns | +0.187 / +0.099 / +0.046 ns |
+| Worst setup path, slow | `tile_tready` to the readout's clock gate `_092623_/GATE` | `tile_tready` to the readout's clock gate `_092405_/GATE` |
+| Cells without buffers and ties / placed cells | 49,392 / 68,722 | 49,266 / 68,712 |
+| Start utilization / routed utilization | 51.90% / 54.93% | 51.90% / 54.99% |
+| Cell area | 1,078,093 um2 | 1,080,608 um2 |
+| Wire length | 3,284,998 um | 3,266,661 um |
+| `clock_power_mw` / `clock_latency_ns` | 10.64 / 2.83 ns | 10.63 / 2.87 ns |
+| Core skew, slow / fast | 0.584 / 0.276 ns | 0.531 / 0.229 ns |
+| Worst clock pin slew, typical | 157.6 ps | 189.8 ps |
+| Power, sign-off workload (standard cells and SRAMs) | 70.96 mW | 71.12 mW |
+| Idle and load power, standard cells, typical | 1.05 / 57.42 mW, 1.83% | 1.01 / 57.63 mW, 1.75% |
+| IR drop, worst rail | 0.214% | 0.233% |
+| Spares | 1,475 in 59 clusters | 1,550 in 62 clusters, all free |
 
-Worse than release 1.4.1: setup at every corner (a period 0.51 ns shorter), the fast-corner hold (+0.050 against +0.054 ns), the core skew (0.584 against 0.509 ns, within 0.6 ns), the clock pin slew (over the limit on one pin), the insertion delay (2.83 against 2.79 ns), and the power and IR drop, which rise with the clock rate. The spare clusters follow the placement by rule, so there are 59 rather than 56.
+Worse than signoff-28b: the clock pin slew, the hold slack at every corner, the insertion delay (2.87 against 2.83 ns), the power and the IR drop. Better: setup at every corner and the core skew. Synthesis of the changed RTL gives 126 cells fewer.
 
 Open items:
 
-- The clock pin slew at the typical corner, above. The ECO stage judges clock pin slew at the slow corner only; a check at the typical corner, or a tree that drives loads across the tile stacks from the gap buffers as the tree stage intends, is the next step. `tb/pending` lists the two items.
-- Release 2.0's figures come from a run whose last ECO round was repeated; a clean `make signoff` of the build commit is still to be run.
-- The trim of late clock branches in the last ECO round changed nothing in signoff-28b, and its bypass rule, tried in signoff-28, made the spread worse and was removed (`runs/speed-grade.rst`).
-- The metal-only trial `eco/drop-saturate` ran on signoff-28b's database (`runs/metal-eco-2.0.rst`) but was not signed off, and `eco/base.digest` was taken from signoff-28b's GDS.
-- Carried from release 1.4.1: mutant 7 survives the mutant check; the metal-only stage cannot repair an antenna on a changed net; a change names the clock leaf and scan neighbours of each spare flop it takes; reset assertion is untimed (design review G2); the stray congestion report fix rests on one run; `repair_antennas` frees held trunk cells, and the route stage now parts trunk cells that it leaves overlapping.
+- The clock pin slew at the typical corner, above; signoff-33 is the run of the fix.
+- `signoff run --release` was not run, since an item is open.
+- The metal-only trial `eco/drop-saturate` and `eco/base.digest` belong to release 2.0's first layout: they name cells of signoff-28b's netlist and its GDS, and run at 047cc9c, whose `make signoff` rebuilds that layout. They do not apply to signoff-32. `runs/reset_lead.tcl` runs on release 1.4's database (a5be3b1) only.
+- Carried from release 1.4.1: mutant 7 survives the mutant check; the metal-only stage cannot repair an antenna on a changed net; a change names the clock leaf and scan neighbours of each spare flop it takes; the stray congestion report fix rests on one run; `repair_antennas` frees held trunk cells, and the route stage parts trunk cells that it leaves overlapping.
+- The tile assembly's hub logic sits between the six tile SRAMs in the gap beside the stacked rows, and the gap's upright tracks are near full in every placement so far. Placing the per-macro registers along the SRAM pin edges by script, which would take that logic out of the gap, has not been tried.
 
 ## Release
 
 | Version | Built commit | Clean run | Verdict |
 |---|---|---|---|
-| 2.0 | e4a70a4 flow (see Status) | signoff-28 and signoff-28b | **not signed off**: SIGNOFF FAIL on `clocks` (clock pin slew at the typical corner, 1 pin), 28 checks passed; SIGNOFF OPEN with `tb/pending` (29 passed); every project check passing |
+| 2.0 | e536983 (signoff-32) | signoff-32, `make signoff THREADS=8` | **not signed off**: SIGNOFF FAIL on `clocks` (clock pin slew at the typical corner, 1 pin), 28 checks passed; every project check passing |
+| 2.0, first layout | 047cc9c flow (e4a70a4) | signoff-28 and signoff-28b | not signed off: SIGNOFF FAIL on `clocks` (157.59 ps, 1 pin), 28 checks passed |
 | 1.4.1 | ddabd05 | signoff-27, `make signoff THREADS=8` | release 1.3 (`signoff/fdmd.toml`): SIGNOFF PASS (29 passed); release 1.4.1 (`signoff/fdmd_run_end.toml`): SIGNOFF PASS (30 passed); every project check passing on both layouts; `signoff run --release`: SIGNOFF PASS on each (release-6, 30 passed; release-7, 31 passed) |
 | 1.4 | a5be3b1 | signoff-26, `make signoff THREADS=8` | SIGNOFF PASS (30 passed), every project check passing; `signoff run --release`: SIGNOFF PASS (31 passed) |
 | 1.3 | 53a1dcb | signoff-24, `make signoff THREADS=8` | SIGNOFF PASS (29 passed), every project check passing; `signoff run --release`: SIGNOFF PASS (30 passed) |
@@ -78,7 +85,7 @@ Open items:
 | 1.1 | 38f9576 | signoff-14, `make signoff THREADS=8` | SIGNOFF PASS (29 passed), every project check passing; `signoff run --release`: SIGNOFF PASS (30 passed) |
 | 1.0 | ece7527 | signoff-10, `make signoff THREADS=8` | SIGNOFF PASS (29 passed), every project check passing; `signoff run --release`: SIGNOFF PASS (30 passed) |
 
-`signoff run --release` was not run for release 2.0, since an open item stands. `.ci/run` (`make ci`) passed in 5 minutes 45 seconds from a fresh clone of cfbee29 with an empty `HOME`; later commits change only documents.
+`.ci/run` (`make ci`) passed in 7 minutes 2 seconds from a fresh clone of e536983 with an empty `HOME`. Later commits change the ECO stage's late-branch step (a8e3aeb), a bad-input script, `tb/pending`, documents and run records.
 
 ## Tools
 
