@@ -56,3 +56,20 @@ Results
      - 0 (6,220 pin access shapes)
 
 The one net in the final database of signoff-32 is ``clknet_1_0__leaf__041518_``. The first ECO round's late-branch step, which had no guard, took ``clkbuf_gap_6`` and ``clkbuf_gap_7`` out and joined their registers to it. As a trunk it was routed on Metal4 and Metal5 and passed the rule check, but its clock pin slew is the sign-off miss of signoff-32 (189.82 ps at the typical corner on ``u_tile.ram_addr[2][7]_reg/CLK``). Commit a8e3aeb gives that step the same guard as the trims, and in signoff-33's first ECO round both gap buffers stayed.
+
+signoff-33, the clean run of a8e3aeb, kept ``clkbuf_gap_6`` and ``clkbuf_gap_7`` and added 163 buffers in front of early clock clusters instead of 34, since those branches stayed late. We read the register clock pins at the typical corner with our own script (the typical Liberty and the nominal extraction, without sign-off's settings) on the database and extraction after each run's first ECO round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Worst pin
+     - Slew (ps)
+   * - signoff-32
+     - ``u_tile.ram_addr[2][7]_reg/CLK``
+     - 217.2 (175.9 on ``ram_addr[2][0]``)
+   * - signoff-33
+     - ``u_readout.tile_tuser[17]_reg/CLK``
+     - 137.8
+
+signoff-33 was stopped in its ECO stage when the session ended, so these are not sign-off figures, and its skew and timing were not measured.

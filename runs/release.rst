@@ -13,7 +13,7 @@ The current layout of release 2.0 is signoff-32, ``make signoff THREADS=8`` of e
             fail slew/shift/typ_1p20V_25C: 189.82 ps (at most 150), u_tile.ram_addr[2][7]_reg/CLK; 1 of 7282 pins over
     SIGNOFF FAIL fdmd (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
 
-The project checks passed (rule check 0 violations, skew 0.531 and 0.229 ns). ``tb/pending`` now lists the slew item with this figure. ``signoff run --release`` was not run. The fix of the first ECO round's late-branch step (a8e3aeb) is run in signoff-33.
+The project checks passed (rule check 0 violations, skew 0.531 and 0.229 ns). ``tb/pending`` now lists the slew item with this figure. ``signoff run --release`` was not run. The fix of the first ECO round's late-branch step (a8e3aeb) was run in signoff-33, which was stopped in its ECO stage at the end of the session (``mixed-clock-nets.rst``).
 
 Release 2.0, first layout (runs signoff-28 and signoff-28b), not signed off
 ---------------------------------------------------------------------------

@@ -827,3 +827,13 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      - 0
      - 1,080,608
      - ``tile-gap-route.rst``, ``mixed-clock-nets.rst``, ``signoff.csv``
+   * - signoff-33
+     - a8e3aeb (first ECO round keeps buffers whose removal would mix their net), ``make signoff`` from a clean checkout
+     - ECO stage, stopped at the end of the session; after round 1, worst typical clock pin slew 137.8 ps by our own read
+     - +0.150 (flow, round 2)
+     -
+     - +0.042 (flow, round 2)
+     - 0
+     -
+     -
+     - ``mixed-clock-nets.rst``

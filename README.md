@@ -12,7 +12,7 @@ The picture is the final database of run signoff-32 (below): the ten SRAMs in th
 
 The current layout of release 2.0 is signoff-32, `make signoff THREADS=8` from a fresh clone of e536983 with an empty `build/`. It meets setup and hold at 8.0 ns at every corner in both modes, and every project check passes, but the sign-off command fails one check, the clock pin slew at the typical corner: `u_tile.ram_addr[2][7]_reg/CLK` reads 189.82 ps against 150 ps, in `func` and in `shift`. The other register on the same net, `u_tile.ram_addr[2][0]_reg`, sits at the limit (sign-off counts it within 150 ps, and our own typical-corner read of the same SPEF gives 150.3 ps), and every other register clock pin is within 135 ps. The verdict is SIGNOFF FAIL with 28 checks passed. `tb/pending` lists the item with its figure.
 
-The cause is the first ECO round's late-branch step. It took two single-load gap buffers out and left their registers, one in CH0 and one in the tile gap, on a net in CH1 that also drives a leaf buffer. That net is a trunk now, so it was routed on Metal4 and Metal5 and judged by the rule check (0 violations), but its pin slew was 0.305 ns at the slow corner, and the strongest buffer of the last round brought it to 0.229 ns. Commit a8e3aeb makes that step keep a buffer whose removal would mix its input net, as the two trims already do. Its clean run, signoff-33, was started but had not finished when this was written.
+The cause is the first ECO round's late-branch step. It took two single-load gap buffers out and left their registers, one in CH0 and one in the tile gap, on a net in CH1 that also drives a leaf buffer. That net is a trunk now, so it was routed on Metal4 and Metal5 and judged by the rule check (0 violations), but its pin slew was 0.305 ns at the slow corner, and the strongest buffer of the last round brought it to 0.229 ns. Commit a8e3aeb makes that step keep a buffer whose removal would mix its input net, as the two trims already do. Its clean run, signoff-33, kept both gap buffers, and on the extraction after its first ECO round our own typical-corner read of the register clock pins gave at most 137.8 ps, where signoff-32 read 217.2 ps at the same stage. That run was stopped in its ECO stage when this session had to end, so it gives no sign-off figure.
 
 This layout also holds three changes asked of release 2.0:
 
@@ -66,7 +66,7 @@ Worse than signoff-28b: the clock pin slew, the hold slack at every corner, the 
 
 Open items:
 
-- The clock pin slew at the typical corner, above; signoff-33 is the run of the fix.
+- The clock pin slew at the typical corner, above. The fix (a8e3aeb) needs a clean run to the end and a sign-off; signoff-33 was stopped in its ECO stage.
 - `signoff run --release` was not run, since an item is open.
 - The metal-only trial `eco/drop-saturate` and `eco/base.digest` belong to release 2.0's first layout: they name cells of signoff-28b's netlist and its GDS, and run at 047cc9c, whose `make signoff` rebuilds that layout. They do not apply to signoff-32. `runs/reset_lead.tcl` runs on release 1.4's database (a5be3b1) only.
 - Carried from release 1.4.1: mutant 7 survives the mutant check; the metal-only stage cannot repair an antenna on a changed net; a change names the clock leaf and scan neighbours of each spare flop it takes; the stray congestion report fix rests on one run; `repair_antennas` frees held trunk cells, and the route stage parts trunk cells that it leaves overlapping.
