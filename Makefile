@@ -240,7 +240,9 @@ $(PNR)/5_route.odb: $(DIGEST)/route
 # the nets that they changed. The third round exists because the second one judges its own new nets
 # on their estimate, which the route can miss by a few tens of picoseconds at an SRAM pin. A last
 # step gives any driver that the third round's route left over a slew or capacitance limit a stronger
-# cell, judged on the extraction, and routes its two nets again.
+# cell, judged on the extraction, and does the same for a clock driver whose register clock pins
+# exceed 140 ps at the typical corner, buffering the pins where its strongest cell is not enough. It
+# routes the nets of every changed cell again.
 $(PNR)/5_eco.odb: $(DIGEST)/eco
 	ECO_IN=$(PNR)/5_route.odb ECO_STAGE=5_3_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR)/logs/5_eco.log
 	TRUNKS_IN=$(PNR)/5_3_eco_global.odb TRUNKS_OUT=$(PNR)/5_3_eco_trunks.odb TRUNKS_REPORT=$(PNR)/reports/5_3_eco_trunks_drc.rpt \

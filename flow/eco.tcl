@@ -27,10 +27,8 @@ report_stage ${stage}_before
 # The buffers in the tile gap make a few branches under the tile stacks later than the tree's
 # estimate showed. Where every clock pin below a single-fanout delay buffer arrives later than the
 # spread allows, and would still be no earlier than the earliest pin without it, that buffer is
-# taken out, unless its input net would then drive both a clock stage and clock pins. In signoff-32
-# this step took two gap buffers out and left their registers, in CH0 and in the gap, on the net
-# above them in CH1, which also drove a leaf buffer, and their pin slew was 0.305 ns at the slow
-# corner.
+# taken out, unless its input net would then drive both a clock stage and clock pins, since such a
+# net is a trunk and its clock pins would hang from a long wire on the trunk layers.
 # Earliest and latest arrival of every register and SRAM clock pin below a clock net. Every clock
 # stage on the way is recorded in ::sink_range with its own range.
 proc sink_range {net arrivals} {
@@ -229,6 +227,11 @@ foreach leaf $early_leaves {
     incr added
   }
 }
+
+# No step of this round may leave a clock net that drives both a stage and clock pins. Any such net
+# gets a leaf buffer for its clock pins here, before the trunk pass routes it.
+set mixed [split_mixed_nets $block $flow(cts_leaf_buffer) clkbuf_${stage}_split]
+puts "eco: $mixed clock nets drove both a stage and clock pins"
 hold_trunk_cells $trunk_cells 1
 detailed_placement
 hold_trunk_cells $trunk_cells 0

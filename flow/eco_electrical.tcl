@@ -5,6 +5,9 @@ source flow/stage_procs.tcl
 source flow/route_procs.tcl
 set_thread_count $::env(THREADS)
 
+# The typical corner is loaded beside the two timing corners for the clock pin slew below.
+dict set flow(corners) typ {typ_1p20V_25C typ_1p20V_25C}
+dict set flow(spef_c_scale) typ 1.0
 source flow/corners.tcl
 set stage $::env(ECO_STAGE)
 read_db $::env(ECO_IN)
@@ -130,20 +133,29 @@ dict for {driver ratio} [limit_ratios] {
 puts "eco: [llength $resized] drivers over a limit resized"
 
 # CLOCK PIN SLEW
-# Sign-off holds every register clock pin to 150 ps at the typical corner, which this session does
-# not load. Over the clock pins of signoff-23 the slow corner's slew was at least 1.48 times the
-# typical one, but on a long leaf wire the ratio falls: a pin that read 0.208 ns at the slow corner in
-# signoff-28b read 157.6 ps at the typical one, a ratio of 1.32. A net with a clock pin over 195 ps at
-# the slow corner, 148 ps at that ratio, has its driver resized to the next stronger buffer until its
-# pins are within that. In signoff-23 the leaf net clknet_3_4__leaf_core_clk_regs ran 1.1 mm from its
-# sg13g2_buf_8 to two registers, which read 172 ps at the typical corner, and an sg13g2_buf_16 there
-# gave 136 ps.
-set flow(clock_pin_slew) 0.195
+# Sign-off holds every register clock pin to 150 ps at the typical corner, and the pins are judged
+# there. A net with a clock pin over 140 ps, which leaves room for the route of the resized cell's
+# nets, has its driver given the next stronger buffer until its pins are within that. Where the
+# strongest buffer is not enough, the clock pins of the net get a buffer of their own at their
+# centre. Its nets have no extraction in this round, so it is first judged on the final one. The
+# pins are judged before and again after the late branches are trimmed, since a buffer taken out
+# there leaves its loads on the net above it.
+set flow(clock_pin_slew) 0.140            ;# ns, typical corner
+set flow(clock_pin_corner) typ
 
+# Worst typical slew over the register clock pins of each driver. Any report line that this does not
+# read is an error.
 proc clock_pin_slews {} {
+  global flow
   set worst [dict create]
   foreach pin [all_registers -clock_pins] {
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    sta::redirect_string_begin
+    report_slews -scenes $flow(clock_pin_corner) -digits 4 $pin
+    set report [string trim [sta::redirect_string_end]]
+    if {![regexp {^\S+ \^ ([0-9.]+):([0-9.]+) v ([0-9.]+):([0-9.]+)$} $report -> rise_early rise_late fall_early fall_late]} {
+      error "clock_pin_slews: unread slew report '$report'"
+    }
+    set slew [expr {max($rise_late, $fall_late)}]
     set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
     if {$driver eq ""} {
       continue
@@ -153,52 +165,90 @@ proc clock_pin_slews {} {
       dict set worst $driver $slew
     }
   }
+  if {[dict size $worst] == 0} {
+    error "clock_pin_slews: no register clock pin has a driver"
+  }
   return $worst
 }
 
-set clock_resized 0
-dict for {driver slew} [clock_pin_slews] {
-  if {$slew <= $flow(clock_pin_slew)} {
-    continue
-  }
-  set inst [$block findInst [get_name [get_cells -of_objects [get_pins $driver]]]]
-  set old [[$inst getMaster] getName]
-  if {![regexp {^(.*_)([0-9]+)$} $old -> family drive]} {
-    error "eco: clock driver $driver ($old) cannot be resized"
-  }
-  set stronger {}
-  foreach cell [get_lib_cells */${family}*] {
-    if {[regexp "^${family}(\[0-9\]+)\$" [get_name $cell] -> size] && $size > $drive} {
-      lappend stronger [list $size [get_name $cell]]
+# Drivers resized and nets buffered for their clock pin slew, judged again after each change.
+proc repair_clock_pin_slew {pass} {
+  global flow block
+  set changed {}
+  set buffered 0
+  dict for {driver slew} [clock_pin_slews] {
+    if {$slew <= $flow(clock_pin_slew)} {
+      continue
     }
-  }
-  set after $slew
-  foreach candidate [lsort -unique -integer -index 0 $stronger] {
-    replace_cell [$inst getName] [lindex $candidate 1]
-    set after [dict get [clock_pin_slews] $driver]
+    set inst [$block findInst [get_name [get_cells -of_objects [get_pins $driver]]]]
+    set old [[$inst getMaster] getName]
+    if {![regexp {^(.*_)([0-9]+)$} $old -> family drive]} {
+      error "eco: clock driver $driver ($old) cannot be resized"
+    }
+    set stronger {}
+    foreach cell [get_lib_cells */${family}*] {
+      if {[regexp "^${family}(\[0-9\]+)\$" [get_name $cell] -> size] && $size > $drive} {
+        lappend stronger [list $size [get_name $cell]]
+      }
+    }
+    set after $slew
+    foreach candidate [lsort -unique -integer -index 0 $stronger] {
+      replace_cell [$inst getName] [lindex $candidate 1]
+      set after [dict get [clock_pin_slews] $driver]
+      if {$after <= $flow(clock_pin_slew)} {
+        break
+      }
+    }
+    puts [format "eco: clock driver %s resized from %s to %s, clock pin slew %.1f ps before and %.1f ps after at the typical corner" \
+      [$inst getName] $old [[$inst getMaster] getName] [expr {$slew * 1e3}] [expr {$after * 1e3}]]
+    lappend changed $inst
     if {$after <= $flow(clock_pin_slew)} {
-      break
+      continue
     }
-  }
-  puts [format "eco: clock driver %s resized from %s to %s, clock pin slew %.3f ns before and %.3f ns after at the slow corner" \
-    [$inst getName] $old [[$inst getMaster] getName] $slew $after]
-  if {$after > $flow(clock_pin_slew)} {
-    puts "eco: clock driver [$inst getName] is still over [format %.3f $flow(clock_pin_slew)] ns with its strongest cell"
-  }
-  if {$inst ni $resized} {
-    lappend resized $inst
-  }
-  incr clock_resized
-}
-puts "eco: $clock_resized clock drivers resized for their clock pin slew"
 
+    set net [clock_stage_output $inst]
+    set sinks [clock_sinks $net]
+    if {$net eq "" || [llength $sinks] == 0} {
+      error "eco: clock driver [$inst getName] has no clock pins to buffer"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set location [list [um [expr {$sum_x / [llength $sinks]}]] [um [expr {$sum_y / [llength $sinks]}]]]
+    set buffer [buffer_loads $net $sinks $flow(gate_driver) clkbuf_eco_slew_${pass}_$buffered $location]
+    lappend changed $buffer
+    puts [format "eco: %d clock pins of %s get %s at (%.1f %.1f), since its strongest cell leaves %.1f ps" \
+      [llength $sinks] [$net getName] [$buffer getName] {*}$location [expr {$after * 1e3}]]
+    incr buffered
+  }
+  puts "eco: [expr {[llength $changed] - $buffered}] clock drivers resized and $buffered clock nets buffered for their clock pin slew"
+  return $changed
+}
+
+set clock_changed [repair_clock_pin_slew 0]
 source flow/eco_skew_trim.tcl
-foreach inst $trim_resized {
+lappend clock_changed {*}$trim_resized
+lappend clock_changed {*}[repair_clock_pin_slew 1]
+foreach inst $clock_changed {
   if {$inst ni $resized} {
     lappend resized $inst
   }
-  incr clock_resized
 }
+set clock_resized [llength $clock_changed]
+
+# MIXED CLOCK NETS
+# A clock net that drives both a stage and clock pins is a trunk. Any that a step above left gets a
+# leaf buffer for its clock pins, as in the tree stage.
+set mixed [split_mixed_nets $block $flow(cts_leaf_buffer) clkbuf_${stage}_split]
+for {set index 0} {$index < $mixed} {incr index} {
+  lappend resized [$block findInst clkbuf_${stage}_split_$index]
+}
+incr clock_resized $mixed
+puts "eco: $mixed clock nets drove both a stage and clock pins"
 report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical_after.rpt
 set_case_analysis 0 $scan_enable
 

@@ -219,6 +219,22 @@ foreach inst $held {
 }
 check_placement -verbose
 
+# CLOCK NETS
+# This round builds no clock stage, and it has no trunk pass. A net that became a trunk here, or a
+# trunk that now also drives clock pins, would be routed off the trunk layers or hang clock pins from
+# a trunk wire, so either stops the flow.
+dict for {net kind} [clock_tree_nets $block] {
+  if {$kind ne "trunk"} {
+    continue
+  }
+  if {$net ni $trunk_nets} {
+    error "eco: [$net getName] became a clock trunk in this round"
+  }
+  if {[llength [clock_sinks $net]]} {
+    error "eco: clock trunk [$net getName] also drives clock pins"
+  }
+}
+
 # CHANGED NETS
 set changed 0
 foreach net [$block getNets] {
