@@ -245,8 +245,8 @@ These faults were found in the routed database and its sign-off. Each is fixed i
    * - C15
      - No stage judged clock pin slew at the typical corner, where sign-off holds it to 150 ps. In signoff-23 a leaf net of the free core clock ran 1.1 mm from an ``sg13g2_buf_8`` to two registers, which read 172 ps.
      - high
-     - The electrical step gives every clock driver with a register clock pin over 210 ps at the slow corner a stronger buffer (1.48 times the typical slew at least, over the pins of signoff-23).
-     - Trial t2 (125 ps); signoff-24 clocks check (122 ps)
+     - The last ECO round judges every register clock pin at the typical corner. A clock driver with a pin over 140 ps gets a stronger buffer, and where its strongest cell is not enough, the pins get a buffer of their own at their centre.
+     - Trial slew-1 on signoff-32's database (134.5 ps by our own read, ``runs/clock-pin-slew.rst``); signoff-34 clocks check (136.75 ps)
 
 Clock tree rebuild
 ------------------
@@ -405,7 +405,7 @@ In release 1.4.1 ``test=run_end``, the changed cases and the check bench's RUN_E
      - The reset term masks a fall of ``RUNNING`` caused by a core reset only if ``core_rst_n_sync`` reaches its gate before the reset of ``running`` acts, and reset assertion is not timed. An assertion in the setup window of E+1 can leave ``run_toggle`` metastable, and it reaches ``IRQ_STATUS`` bit 3, ``ctl_irq`` and ``run_seen`` with no register between.
      - medium
      - Since release 2.0 the toggle no longer reads ``RUNNING`` and the reset. It flips on ``run_done``, a flop that registers the flush end and is cleared by ``core_rst_n_sync``. A reset assertion only clears flops, so the flush end rises only by a clock edge. A value that the flop might catch from the flush-end logic at the edge after an assertion is cleared by the same reset before ``run_toggle`` samples it, because the reset tree reaches every core flop within a core period (the recovery checks of sign-off). The guarantee therefore holds by construction, whatever the order of the reset tree. The metastability at an assertion close to a genuine run end is that of every flop at a reset assertion and is not fixed. The specification leaves the outcome of a run end within one core cycle of a core reset assertion free.
-     - Check bench RUN_END rule in ``test=core_reset`` and ``test=run_end``, which run the RTL without reset tree delays, and the recovery slack of sign-off on the release 2.0 layout (signoff-32: +2.895 ns from ``u_core_rst.stage2_reg`` at the slow corner, so the reset tree settles well within a period)
+     - Check bench RUN_END rule in ``test=core_reset`` and ``test=run_end``, which run the RTL without reset tree delays, and the recovery slack of sign-off on the release 2.0 layout (signoff-34: +2.976 ns from ``u_core_rst.stage2_reg`` at the slow corner, so the reset tree settles well within a period)
    * - G3
      - A ``STATUS`` read in the first one or two core cycles after ``core_rst_n`` asserts can show ``RUNNING`` 0 with ``CORE_RESET`` 0, because the copy of ``RUNNING`` falls one core edge after the assertion and ``core_clr_n`` two, and no ``RUN_END`` follows. ``STATUS`` behaves so in release 1.3 too.
      - low

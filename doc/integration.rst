@@ -96,7 +96,7 @@ Hand-off views
      - ``fdmd_power_typ.rpt``, ``fdmd_power_slow.rpt``
      - idle and sustained-load power from the bench's activity on the final netlist, standard cells and SRAMs apart, with the idle ratio; SRAM figures are estimates, because the kit's SRAM models give each pin one energy per toggle
 
-Release 2.0's set is the one that ``make views`` wrote in run signoff-32, from its final database, and every figure below is from that run. It is not signed off (README, Status). The set holds 16 files, with these sizes as built:
+Release 2.0's set is the one that ``make views`` wrote in run signoff-34, from the final database of build commit c58161f, and every figure below is from that run. The set holds 16 files, with these sizes as built:
 
 .. list-table::
    :header-rows: 1
@@ -104,31 +104,31 @@ Release 2.0's set is the one that ``make views`` wrote in run signoff-32, from i
    * - File
      - Size (bytes)
    * - ``fdmd.odb``
-     - 153,922,742
+     - 155,424,062
    * - ``fdmd.gds``
-     - 76,061,760
+     - 76,243,314
    * - ``fdmd.v``
-     - 8,119,591
+     - 8,140,444
    * - ``fdmd_pwr.v``
-     - 20,048,296
+     - 20,069,114
    * - ``fdmd_slow.spef``
-     - 62,936,867
+     - 63,001,490
    * - ``fdmd_typ.spef``
-     - 62,936,864
+     - 63,001,487
    * - ``fdmd_fast.spef``
-     - 62,936,867
+     - 63,001,490
    * - ``fdmd_func.sdc``
-     - 126,100
+     - 125,638
    * - ``fdmd_shift.sdc``
-     - 126,523
+     - 126,059
    * - ``fdmd.lef``
-     - 2,138,005
+     - 2,182,807
    * - ``fdmd_slow.lib``
      - 225,423
    * - ``fdmd_fast.lib``
      - 225,425
    * - ``fdmd_rules.rpt``
-     - 1,109,768
+     - 1,109,758
    * - ``fdmd_power_typ.rpt``
      - 915
    * - ``fdmd_power_slow.rpt``
@@ -140,7 +140,7 @@ Against release 1.4.1 the outline and every pin, with its direction, layer and s
 
 The standalone SDCs reproduced the mode SDCs' worst setup and hold slack in both modes at both corners, and the abstract passed its reserved-track read-back.
 
-The clock arrives at the registers and SRAMs as follows, counted from the clock port on the sign-off parasitics (SPEF). The mean is the sign-off timing's mean over the clock's registers. Earliest and latest come from our skew check over every register and SRAM clock pin of the clock. The chip's clock tree must balance its two clock ports against these figures. Against release 1.4.1 the mean of ``core_clk`` is 10 ps earlier at the slow corner and that of ``ctl_clk`` 54 ps later (2.791 and 2.774 ns in release 1.4.1).
+The clock arrives at the registers and SRAMs as follows, counted from the clock port on the sign-off parasitics (SPEF). The mean is the sign-off timing's mean over the clock's registers. Earliest and latest come from our skew check over every register and SRAM clock pin of the clock. The chip's clock tree must balance its two clock ports against these figures. Against release 1.4.1 the mean of ``core_clk`` is 78 ps later at the slow corner and that of ``ctl_clk`` 40 ps later (2.791 and 2.774 ns in release 1.4.1).
 
 .. list-table::
    :header-rows: 1
@@ -152,26 +152,26 @@ The clock arrives at the registers and SRAMs as follows, counted from the clock 
      - Latest (ns)
    * - ``core_clk``
      - slow
-     - 2.871
+     - 2.869
      - 2.706
-     - 3.237
+     - 3.242
    * - ``core_clk``
      - fast
-     - 1.190
-     - 1.087
-     - 1.316
+     - 1.187
+     - 1.122
+     - 1.304
    * - ``ctl_clk``
      - slow
-     - 2.812
-     - 2.588
-     - 2.972
+     - 2.814
+     - 2.590
+     - 2.974
    * - ``ctl_clk``
      - fast
      - 1.153
-     - 1.068
-     - 1.207
+     - 1.069
+     - 1.208
 
-The static IR drop was 0.233% (2.79 mV) on VDD and 0.198% (2.37 mV) on VSS. Power from the bench's activity on the final netlist was:
+The static IR drop was 0.233% (2.79 mV) on VDD and 0.201% (2.41 mV) on VSS. Power from the bench's activity on the final netlist was:
 
 .. list-table::
    :header-rows: 1
@@ -183,13 +183,13 @@ The static IR drop was 0.233% (2.79 mV) on VDD and 0.198% (2.37 mV) on VSS. Powe
      - SRAMs, load (mW, estimate)
    * - typical
      - 1.01
-     - 57.63
-     - 1.75%
+     - 58.14
+     - 1.73%
      - 26.92
    * - slow
      - 0.86
-     - 48.20
-     - 1.79%
+     - 48.61
+     - 1.78%
      - 22.66
 
 The timing models count their arcs from the clock ports and include the block's clock insertion delay, while the port budgets in the SDCs count from the mean register arrival. The supply pins appear in the models as plain inputs.

@@ -570,7 +570,7 @@ Balance is reached by construction, with delay added low in the tree:
 
 Metal4, the only upright trunk layer, is blocked over the SRAMs, and the tree builder's wire estimate knows nothing of them. The tile address, enable and read registers of rows 0 and 1 sit in CH0 under the stacks, and a branch that the builder joins to them straight across a stack is routed round it, up to four times its estimated length. After the tree is built we therefore drive every clock load that its driver can reach only across a stack from a buffer in the gap between the T_A and T_B columns, at the height of the loads, so that the estimate follows the route. A clock pin in the gap itself whose driver sits above or below a stack gets a gap buffer too, since its leaf wire would otherwise run along the channel and down the gap. The branch balance above follows the gap buffers.
 
-A net that drives a further clock stage is a trunk. Where the tree builder or the gap step leaves a net that drives both a stage and clock pins, those pins get a leaf buffer of their own at their centre, so every clock pin hangs from a leaf net and every trunk is routed and checked on Metal4 and Metal5. The ECO rounds keep a single-load clock buffer whose removal would make such a net.
+A net that drives a further clock stage is a trunk. Where the tree builder or the gap step leaves a net that drives both a stage and clock pins, those pins get a leaf buffer of their own at their centre, so every clock pin hangs from a leaf net and every trunk is routed and checked on Metal4 and Metal5. The ECO rounds keep a single-load clock buffer whose removal would make such a net, the first and last rounds give any such net that is left a leaf buffer for its clock pins, and the rounds between, which have no trunk pass, stop on one. The last round judges every register clock pin at the typical corner, where sign-off holds it to 150 ps. A driver with a pin over 140 ps gets a stronger buffer, and where its strongest cell is not enough, its clock pins get an ``sg13g2_buf_16`` of their own at their centre.
 
 Scan shift uses the same tree, with every gate opened by ``scan_en``, so shift sees the functional skew at a 50 ns period.
 

@@ -72,4 +72,6 @@ signoff-33, the clean run of a8e3aeb, kept ``clkbuf_gap_6`` and ``clkbuf_gap_7``
      - ``u_readout.tile_tuser[17]_reg/CLK``
      - 137.8
 
-signoff-33 was stopped in its ECO stage when the session ended, so these are not sign-off figures, and its skew and timing were not measured.
+signoff-33 was stopped in its ECO stage, so these are not sign-off figures, and its skew and timing were not measured.
+
+The clean run of fa8e375's flow, signoff-34, had no net that drives both, and its sign-off passed (``clock-pin-slew.rst``).

@@ -1,10 +1,30 @@
 Releases
 ========
 
-Release 2.0 (run signoff-32), not signed off
---------------------------------------------
+Release 2.0 (runs signoff-34 and release-8)
+-------------------------------------------
 
-The current layout of release 2.0 is signoff-32, ``make signoff THREADS=8`` of e536983 from a fresh clone with an empty ``build/``. It adds three changes to the first layout below: clock nets that drive a further clock stage are trunks (``mixed-clock-nets.rst``), the run end is registered from the flush end (``run-end.rst``), and the route through the tile gap holds back less of Metal2 (``tile-gap-route.rst``). Its checkout was moved to 5c78a56 during the ECO stage, a commit that empties ``tb/pending`` and changes run records and a bad-input script, none of them a build input.
+Release 2.0 is the build of commit c58161f, which signoff-34 signed off: ``make signoff THREADS=8`` from a fresh clone with an empty ``build/``, 2 hours 37 minutes to the end of the views. c58161f is the flow of fa8e375, whose last ECO round judges the register clock pins at the typical corner (``clock-pin-slew.rst``), with an empty ``tb/pending``. ``signoff run signoff/fdmd.toml -j 8 --record`` gave::
+
+    PASS  clocks       16 of 16 items passed, 252 s
+    PASS  drc          3 of 3 items passed, 2323 s
+    figures: bench_cycles_per_line=256 synth_cells=58233 die_area_um2=4.3566e+06 core_area_um2=4.2271e+06 cell_area_um2=1.0827e+06 wire_length_um=3.2745e+06 power_mw=71.578 period_ns=8 setup_slack_ns=0.27086 hold_slack_ns=0.058103 timed_endpoints=38944 exceptions=7 excepted_endpoints=1778 max_delays_ns=8
+    SIGNOFF PASS fdmd: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The clone had no locked limits beside it, so ``lock`` had nothing to compare in that run. The worst register clock pin read 136.75 ps at the typical corner (``u_readout.tile_tuser[17]_reg/CLK``), and the project checks passed (rule check 0 violations with 898 trunk nets, skew 0.536 and 0.182 ns, idle 1.73% of load, scan 7,282 of 7,282, four-state pass, the views and the drop-in comparison).
+
+``signoff run signoff/fdmd.toml -j 8 --release --out build/signoff/release-8`` then ran on signoff-34's results, in a clone of 8f4e5fb (the build commit with the ``runs/signoff.csv`` that signoff-34 recorded) with the locked limits beside it, in about 17 minutes::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS fdmd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+As in earlier releases, the DRC ran without the kit's extra rules and without the density check, since the release has over 10,000 cells, and the SRAMs are black boxes to DRC and LVS. At a release the mutant check counts the design's own bench alone, and mutants 6, 7 and 23 (of 30) and 90 and 99 (of 20 control mutants) survive it, 90% in each group against limits of 85% and 70%. The check bench catches all of them but mutant 7 (``mutants.rst``).
+
+Release 2.0, second layout (run signoff-32), not signed off
+-----------------------------------------------------------
+
+Layout signoff-32 is ``make signoff THREADS=8`` of e536983 from a fresh clone with an empty ``build/``. It adds three changes to the first layout below: clock nets that drive a further clock stage are trunks (``mixed-clock-nets.rst``), the run end is registered from the flush end (``run-end.rst``), and the route through the tile gap holds back less of Metal2 (``tile-gap-route.rst``). Its checkout was moved to 5c78a56 during the ECO stage, a commit that empties ``tb/pending`` and changes run records and a bad-input script, none of them a build input.
 
 ``signoff run signoff/fdmd.toml -j 8 --record`` gave SIGNOFF FAIL with 28 checks passed and ``clocks`` failed, on one register clock pin at the typical corner::
 
@@ -13,7 +33,7 @@ The current layout of release 2.0 is signoff-32, ``make signoff THREADS=8`` of e
             fail slew/shift/typ_1p20V_25C: 189.82 ps (at most 150), u_tile.ram_addr[2][7]_reg/CLK; 1 of 7282 pins over
     SIGNOFF FAIL fdmd (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
 
-The project checks passed (rule check 0 violations, skew 0.531 and 0.229 ns). ``tb/pending`` now lists the slew item with this figure. ``signoff run --release`` was not run. The fix of the first ECO round's late-branch step (a8e3aeb) was run in signoff-33, which was stopped in its ECO stage at the end of the session (``mixed-clock-nets.rst``).
+The project checks passed (rule check 0 violations, skew 0.531 and 0.229 ns). ``signoff run --release`` was not run. The fix of the first ECO round's late-branch step (a8e3aeb) was run in signoff-33, which was stopped in its ECO stage, and the repair of the clock pin slew in signoff-34.
 
 Release 2.0, first layout (runs signoff-28 and signoff-28b), not signed off
 ---------------------------------------------------------------------------

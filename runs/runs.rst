@@ -837,3 +837,23 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      -
      -
      - ``mixed-clock-nets.rst``
+   * - slew-1
+     - fa8e375's last ECO round on signoff-32's database before that round (4 threads), then its route and our extraction
+     - ECO last round, routed; worst typical clock pin slew 134.5 ps by our own read (189.82 ps at sign-off in signoff-32); rule check 0 violations
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+     - ``clock-pin-slew.rst``
+   * - signoff-34
+     - c58161f (flow of fa8e375, empty ``tb/pending``), ``make signoff`` from a clean checkout
+     - sign-off, SIGNOFF PASS (28 passed); every project check passing, skew 0.536 ns, worst typical clock pin slew 136.75 ps
+     - +0.271
+     - 0
+     - +0.058 fast
+     - 0
+     - 0
+     - 1,082,720
+     - ``clock-pin-slew.rst``, ``release.rst``, ``signoff.csv``
