@@ -96,10 +96,11 @@ check-base-layers-bad:
 	@echo "check-base-layers: passes on the copy and fails on every bad input, as it must"
 
 # BASE DIGEST
-# A metal-only change must be made on the release's own layout, which the base stages build again.
-# The committed digest holds the flat shape count and a content hash of every layer that the
-# base-layer check compares, taken from the GDS of a clean build of the release, and a rebuilt GDS
-# must match it before a change is made.
+# A metal-only change must be made on the layout that it was written for, which the base stages build
+# again. The digest holds the flat shape count and a content hash of every layer that the base-layer
+# check compares, and a rebuilt GDS must match it before a change is made. The committed digest is
+# that of release 2.0's first layout (signoff-28b), which make builds at 047cc9c. No digest of the
+# released layout is committed.
 # make base-digest BASE_DIGEST_GDS=... BASE_DIGEST_RUN=... writes the digest again.
 BASE_DIGEST := eco/base.digest
 BASE_DIGEST_GDS ?= $(PNR)/6_final.gds

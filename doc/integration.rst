@@ -199,7 +199,7 @@ Metal-only changes
 
 A small functional fix can be made after release in the metal and via layers alone, so that the chip keeps the released base layers. The fix takes free cells from the spare clusters (specification, Spare cells) and rewires them on the routed database. ``make metal-eco ECO=eco/NAME`` makes the change that ``eco/NAME/change.txt`` describes on ``build/pnr/6_final.odb`` (``ECO_ODB`` and ``ECO_GDS`` name another routed database and its GDS) and writes the database, DEF, netlist, parasitics, timing reports and GDS to ``build/eco/NAME`` with the final stage's own scripts. The change carries the RTL patch that it implements as ``eco/NAME/rtl.patch``.
 
-Release 1.4.1 was such a change, ``eco/run-end``, made on release 1.3. Release 2.0 has its function in ``rtl/`` and was laid out anew, so a chip moving to release 2.0 takes all of its layers. A later change to release 2.0 is made on release 2.0's own routed database, which make builds again from the release commit. ``eco/base.digest`` holds the shape count and content hash of each base layer of release 2.0's GDS, and ``make check-base-digest`` compares a rebuilt GDS with it and fails on any difference, so a change is made only on the released base. ``make metal-eco-synth ECO=eco/NAME`` synthesizes a copy of ``rtl/`` with ``eco/NAME/rtl.patch`` applied, which gives the netlist that the changed layout must be equivalent to. ``eco/drop-saturate`` is a trial change on release 2.0, which is not released (``runs/metal-eco-2.0.rst``).
+Release 1.4.1 was such a change, ``eco/run-end``, made on release 1.3. Release 2.0 has its function in ``rtl/`` and was laid out anew, so a chip moving to release 2.0 takes all of its layers. A later change to release 2.0 is made on release 2.0's own routed database, which make builds again from the release commit. ``eco/base.digest`` holds the shape count and content hash of each base layer of the GDS of release 2.0's first layout (signoff-28b), which make builds at 047cc9c, and ``make check-base-digest`` compares a rebuilt GDS with it and fails on any difference. No digest of the released layout is committed. ``make metal-eco-synth ECO=eco/NAME`` synthesizes a copy of ``rtl/`` with ``eco/NAME/rtl.patch`` applied, which gives the netlist that the changed layout must be equivalent to. ``eco/drop-saturate`` is a trial change on that first layout (``runs/metal-eco-2.0.rst``).
 
 The description is plain text with one statement a line. A ``#`` starts a comment.
 

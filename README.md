@@ -102,7 +102,7 @@ The build needs the installed `signoff` command, which is the project's sign-off
 | `make signoff` | The whole build to GDS, then `signoff run signoff/fdmd.toml --record`, the project's checks and the hand-off views. Every part runs and any failure fails the target |
 | `make checks` | The project's own checks: manufacturability rules, skew, idle power ratio, scan shift, four-state simulation (`tests/signoff/README.rst`) |
 | `make metal-eco ECO=eco/NAME` | A metal-only change in the spare cells on `build/pnr/6_final.odb` (`ECO_ODB` names another), written to `build/eco/NAME` (integration notes, Metal-only changes), with its timing, rule check, the base-layer comparison of its GDS against the input's and the mask record of the layers that differ; `make metal-eco-synth ECO=eco/NAME` synthesizes the RTL with the change's patch |
-| `make check-base-digest` | Compares the base layers of `build/pnr/6_final.gds` with the committed digest of release 2.0 (`eco/base.digest`) and fails on any difference; `make check-base-digest-bad` shows it failing on bad inputs, and `make base-digest` writes the digest |
+| `make check-base-digest` | Compares the base layers of `build/pnr/6_final.gds` with the committed digest `eco/base.digest`, which is that of release 2.0's first layout (signoff-28b, built at 047cc9c), and fails on any difference; `make check-base-digest-bad` shows it failing on bad inputs, and `make base-digest` writes the digest |
 | `make check-base-layers BASE_REF=... BASE_NEW=...` | Compares every layer below Metal1 and the contact layer of two GDS files; `make check-base-layers-bad` shows it, and the mask record, failing on bad inputs |
 | `make check-lef-dropin-bad` | Shows the drop-in comparison of the abstract failing on an abstract one row taller, a moved pin and a missing pin |
 | `python3 model/gen_cases.py` | Regenerates the bench cases in `tests/cases/` from the reference model; `make check-cases` runs it in a scratch folder and compares |
@@ -119,7 +119,7 @@ The build needs the installed `signoff` command, which is the project's sign-off
 | `tests/cases/` | Bench inputs and expected outputs written by `model/gen_cases.py` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `abstract_1.4.1.json`, the outline and pins of release 1.4.1's abstract that `flow/lef_compare.py` wrote |
-| `eco/` | Metal-only changes, each a change description and the RTL patch that it implements, and `base.digest`, the base layers of release 2.0 |
+| `eco/` | Metal-only changes, each a change description and the RTL patch that it implements, and `base.digest`, the base layers of release 2.0's first layout (signoff-28b) |
 | `signoff/` | The sign-off configuration `fdmd.toml`, which includes the locked limits `fdmd.limits.toml` |
 | `doc/` | Specification, interface, integration notes and design review |
 | `runs/` | The table of runs and a record of each run that decided something |
