@@ -415,14 +415,17 @@ ci-early: $(PNR)/3_place.odb
 
 # SIGN-OFF
 # The whole build to GDS, then every check of the sign-off command, the project's own checks and the
-# hand-off views. Each of the three runs whatever the others give, and any failure fails the target.
+# hand-off views. Each runs whatever the others give, and any failure fails the target. The antenna
+# check on the GDS takes about as long as the command's own rule check, so it runs beside it.
 .PHONY: signoff
 
 signoff: gds
-	signoff run signoff/fdmd.toml -j $(THREADS) --record --out $(BUILD)/signoff/fdmd; verdict=$$?; \
-		$(MAKE) -k checks; checks=$$?; \
+	$(MAKE) check-antenna & antenna=$$!; \
+		signoff run signoff/fdmd.toml -j $(THREADS) --record --out $(BUILD)/signoff/fdmd; verdict=$$?; \
+		$(MAKE) -k checks-database; checks=$$?; \
+		wait $$antenna; antenna=$$?; \
 		$(MAKE) views; views=$$?; \
-		exit $$(( verdict || checks || views ))
+		exit $$(( verdict || checks || antenna || views ))
 
 # PROJECT CHECKS
 # Rule check, skew, idle power ratio, scan shift and four-state checks, which signoff does not make.

@@ -96,6 +96,20 @@ if {$worst < -$flow(global_setup_limit)} {
   error [format "route: worst setup slack %.3f ns at global route, see %s" $worst $reports/5_1_global_timing.rpt]
 }
 
+# SRAM INPUT DIODES
+global_route -start_incremental
+set open [unprotected_macro_pins $block $flow(sram_diode_reach)]
+add_macro_diodes $block $open $flow(antenna_diode) $flow(sram_diode_prefix)
+hold_trunk_cells $trunk_cells 1
+set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) -right $rule(padding_sites)
+detailed_placement
+hold_trunk_cells $trunk_cells 0
+set diode_congestion $reports/5_1_congestion_diodes.rpt
+global_route -end_incremental -congestion_report_file $diode_congestion
+set far [llength [unprotected_macro_pins $block $flow(sram_diode_reach)]]
+puts "route: [llength $open] diodes beside SRAM inputs, $far inputs left without one within $flow(sram_diode_reach) um"
+report_macro_diodes $block $reports/5_1_sram_diodes.rpt
+
 # ANTENNAS
 hold_trunk_cells $trunk_cells 1
 repair_antennas $flow(antenna_diode) -iterations 5 -ratio_margin $flow(antenna_margin)

@@ -43,15 +43,29 @@ if {[llength $unwired]} {
 
 # ANTENNAS
 # The checker reads the detailed wires, which can break a rule that the global route kept. Diodes go
-# where they do, and the block is routed again, for up to the given number of rounds.
+# where they do, and the block is routed again, for up to the given number of rounds. An SRAM input
+# that a change of the netlist left without a diode on its net gets one in the same round. One whose
+# diode the legalization put out of reach keeps it, and the diode report lists it.
 set broken 0
 for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
   check_antennas -report_file $reports/${stage}_antenna_$round.rpt
   set fh [open $reports/${stage}_antenna_$round.rpt]
   set broken [regexp -all -line {^Net:} [read $fh]]
   close $fh
-  puts "route: antenna round $round, $broken nets break a rule"
-  if {$broken == 0} {
+  set open {}
+  foreach iterm [unprotected_macro_pins $block $flow(sram_diode_reach)] {
+    set named 0
+    foreach other [[$iterm getNet] getITerms] {
+      if {[string match $flow(sram_diode_prefix)* [[$other getInst] getName]]} {
+        set named 1
+      }
+    }
+    if {!$named} {
+      lappend open $iterm
+    }
+  }
+  puts "route: antenna round $round, $broken nets break a rule, [llength $open] SRAM inputs need a diode"
+  if {$broken == 0 && [llength $open] == 0} {
     break
   }
   set before [dict create]
@@ -59,7 +73,10 @@ for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
     dict set before $inst [list {*}[$inst getLocation] [$inst getOrient]]
   }
   hold_trunk_cells $trunk_cells 1
-  repair_antennas $flow(antenna_diode) -iterations 1 -ratio_margin $flow(antenna_margin)
+  add_macro_diodes $block $open $flow(antenna_diode) $flow(sram_diode_prefix)
+  if {$broken} {
+    repair_antennas $flow(antenna_diode) -iterations 1 -ratio_margin $flow(antenna_margin)
+  }
   set_placement_padding -masters $rule(padded_masters) -left $rule(padding_sites) -right $rule(padding_sites)
   detailed_placement
   hold_trunk_cells $trunk_cells 0

@@ -81,6 +81,9 @@ filler_placement $flow(fill_cells)
 global_connect
 check_placement -verbose
 check_supplies $block
+set far [llength [unprotected_macro_pins $block $flow(sram_diode_reach)]]
+puts "route: $far SRAM inputs without a diode within $flow(sram_diode_reach) um"
+report_macro_diodes $block $reports/${stage}_sram_diodes.rpt
 set violations [reserved_track_violations $block]
 puts "route: [llength $violations] grid shapes on reserved Metal5 tracks"
 

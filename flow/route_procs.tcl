@@ -478,3 +478,93 @@ proc capacitance_near_limit {margin sram_margin count} {
   }
   return $pins
 }
+
+# SRAM INPUT DIODES
+# By its LEF an SRAM's own wire behind an input takes up to 85 of the kit's ratio of 200. A route
+# that climbs above the pin before it meets its driver adds its lower layers to that, and
+# check_antennas does not see the sum. So every SRAM input gets a diode beside it, joined on the
+# lowest layers. A tie cell beside the pin serves as well, since its output is a diffusion too.
+proc macro_input_pins {block} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc pin_distance {a b} {
+  lassign [$a getAvgXY] found ax ay
+  lassign [$b getAvgXY] found bx by
+  return [um [expr {abs($ax - $bx) + abs($ay - $by)}]]
+}
+
+# The nearest diode or tie cell on the pin's net, as its distance in um, or -1 without one.
+proc pin_protection {iterm} {
+  set nearest -1
+  foreach other [[$iterm getNet] getITerms] {
+    set master [[$other getInst] getMaster]
+    if {[$master getType] ne "CORE_ANTENNACELL" && ![string match sg13g2_tie* [$master getName]]} {
+      continue
+    }
+    set distance [pin_distance $iterm $other]
+    if {$nearest < 0 || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return $nearest
+}
+
+proc unprotected_macro_pins {block reach} {
+  set open {}
+  foreach iterm [macro_input_pins $block] {
+    set distance [pin_protection $iterm]
+    if {$distance < 0 || $distance > $reach} {
+      lappend open $iterm
+    }
+  }
+  return $open
+}
+
+# Each diode starts on its pin, inside the macro halo, and the next legalization puts it on the
+# nearest free site of the pin's channel.
+proc add_macro_diodes {block iterms master prefix} {
+  set master [[ord::get_db] findMaster $master]
+  set index 0
+  set added {}
+  foreach iterm $iterms {
+    while {[$block findInst $prefix$index] ne "NULL"} {
+      incr index
+    }
+    set diode [odb::dbInst_create $block $master $prefix$index]
+    foreach pin [$diode getITerms] {
+      if {[$pin getIoType] eq "INPUT"} {
+        $pin connect [$iterm getNet]
+      }
+    }
+    lassign [$iterm getAvgXY] found x y
+    $diode setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $diode setPlacementStatus PLACED
+    lappend added $diode
+  }
+  return $added
+}
+
+# One line for each SRAM input with the distance to its nearest diode or tie cell.
+proc report_macro_diodes {block file} {
+  set fh [open $file w]
+  foreach iterm [macro_input_pins $block] {
+    set distance [pin_protection $iterm]
+    puts $fh [format "%-40s %-18s %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [expr {$distance < 0 ? "none" : [format %.2f $distance]}]]
+  }
+  close $fh
+}

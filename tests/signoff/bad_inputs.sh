@@ -75,4 +75,15 @@ else
   echo "check-xprop: FAIL no bad input made from $xprop_source"
   status=1
 fi
+# ANTENNAS
+# One gate whose poly joins a Metal1 plate of 400 um2, with no diode.
+mkdir -p build/checks/antenna_bad
+if klayout -b -r tests/signoff/antenna_bad_input.py -rd topcell=fdmd -rd gds=build/checks/antenna_bad/plate.gds \
+     > build/checks/antenna_bad/bad_input.log 2>&1; then
+  ANTENNA_GDS=build/checks/antenna_bad/plate.gds ANTENNA_OUT=build/checks/antenna_bad \
+    $run --bad metal-plate check-antenna 600 tests/signoff/check_antenna.sh || status=1
+else
+  echo "check-antenna: FAIL no bad input made, see build/checks/antenna_bad/bad_input.log"
+  status=1
+fi
 exit $status
