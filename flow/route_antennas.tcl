@@ -73,7 +73,10 @@ for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
     dict set before $inst [list {*}[$inst getLocation] [$inst getOrient]]
   }
   hold_trunk_cells $trunk_cells 1
-  add_macro_diodes $block $open $flow(antenna_diode) $flow(sram_diode_prefix)
+  set diodes [dict create]
+  foreach diode [add_macro_diodes $block $open $flow(antenna_diode) $flow(sram_diode_prefix)] {
+    dict set diodes $diode 1
+  }
   if {$broken} {
     repair_antennas $flow(antenna_diode) -iterations 1 -ratio_margin $flow(antenna_margin)
   }
@@ -87,14 +90,19 @@ for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
   check_placement -verbose
 
   # The incremental route does not mend the wire of a routed cell that the legalization moved, so
-  # every net on such a cell loses its wire and is routed again. The new diodes are routed to anyway.
+  # every net on such a cell loses its wire and is routed again. The router routes to the diodes of
+  # the repair anyway, but it leaves a routed net that an SRAM diode joined as it was (131 opens in
+  # signoff-35), so those nets lose their wires too.
   set moved 0
   set torn {}
   foreach inst [$block getInsts] {
-    if {![dict exists $before $inst] || [dict get $before $inst] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
+    set joined [dict exists $diodes $inst]
+    if {!$joined && (![dict exists $before $inst] || [dict get $before $inst] eq [list {*}[$inst getLocation] [$inst getOrient]])} {
       continue
     }
-    incr moved
+    if {!$joined} {
+      incr moved
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
@@ -104,7 +112,7 @@ for {set round 0} {$round < $::env(ANTENNA_ROUNDS)} {incr round} {
       lappend torn [$net getName]
     }
   }
-  puts "route: $moved cells moved by the legalization, [llength $torn] nets routed again: [join $torn { }]"
+  puts "route: $moved cells moved by the legalization, [dict size $diodes] SRAM diodes, [llength $torn] nets routed again: [join $torn { }]"
   detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
   set markers [drc_markers $reports/${stage}_drc.rpt]
   if {$markers} {
