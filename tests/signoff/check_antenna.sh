@@ -4,6 +4,7 @@ gds=${ANTENNA_GDS:-build/pnr/6_final.gds}
 out=${ANTENNA_OUT:-${CHECKS_OUT:-build/checks}/antenna}
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 mkdir -p $out
+out=$(realpath $out)
 rm -f $out/antenna.lyrdb
 
 if [ ! -f "$gds" ]; then
@@ -28,7 +29,8 @@ if [ "$edits" -ne 4 ] || ! grep -q "put('has_diode', 0)" $out/strict.drc || ! gr
   exit 1
 fi
 
-klayout -b -r $out/strict.drc -rd input=$gds -rd topcell=${ANTENNA_TOP:-fdmd} -rd report=$out/antenna.lyrdb \
+# The deck takes a relative report path from the GDS's folder, so every path is absolute.
+klayout -b -r $out/strict.drc -rd input=$(realpath $gds) -rd topcell=${ANTENNA_TOP:-fdmd} -rd report=$out/antenna.lyrdb \
   -rd log=$out/deck.log -rd threads=${ANTENNA_THREADS:-4}
 status=$?
 if [ $status -ne 0 ] || [ ! -f $out/antenna.lyrdb ]; then
