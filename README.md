@@ -8,6 +8,8 @@ The picture is the final database of run signoff-34 (below): the ten SRAMs in th
 
 ## Status
 
+**Open: antennas at the SRAM inputs.** The project's GDS antenna check (`make check-antenna`, the kit's KLayout antenna deck made stricter so that a diffusion counts only from the layer whose metal joins it to the gate) shows that release 2.0's layout, as 3ef471f builds it, has a gate over the kit's ratio of 200 inside an SRAM: `u_carrier.u_tbl.u_macro/A_ADDR[5]`, 252 on Metal4. The sign-off command's antenna check passes it, since it sees an SRAM only through its LEF. The flow now puts a diode beside every SRAM input (Specification, Physical plan; `runs/sram-antennas.rst`). Its first clean run, signoff-35 of 025a1e1, failed `routing`, `lvs` and `parasitics` on 131 nets whose diodes an ECO antenna round had added and the router left unjoined, and its GDS has two gates of one flop input (`u_chan.history_3[1]_reg`) at 200.3 by the stricter deck. 759ee93 routes those nets again, and trial diode-1, the same step on signoff-35's database, passes `routing` and `parasitics`. No clean run of the current flow has finished, so it is not signed off, and `tb/pending` lists the misses of signoff-35. Release 2.0 below stays as signed off by the command, with the antenna fault above.
+
 **Release 2.0 is signed off at build commit c58161f.** Run signoff-34, `make signoff THREADS=8` from a fresh clone with an empty `build/`, gave SIGNOFF PASS with 28 checks passed, and every project check passes. `signoff run --release` on its results (run release-8, with the figures that signoff-34 recorded in `runs/signoff.csv`) gave SIGNOFF PASS with 30 checks passed, the locked limits compared and 16 of 16 recorded figures matched. signoff-34's clone had no locked limits beside it, so its own `lock` check had nothing to compare. Release 1.4.1 (build commit ddabd05) stays signed off at 117.5 MHz.
 
 Release 2.0 holds these changes against its first layout (signoff-28b, 047cc9c):
@@ -38,7 +40,8 @@ The build commit c58161f is the flow of fa8e375 with an empty `tb/pending`. Ever
 | Cell count | about 32,000 cells planned | 49,266 cells without buffers and ties (the specification's planned size is corrected to 49,500), 68,860 placed, fill aside, 1,550 of them spares in 62 clusters | signoff-34 |
 | Manufacturability rules | zero violations | 0 (trunks 0, padding 0, reserved tracks 0); 898 trunk nets, none with clock pins | signoff-34 |
 | Scan | every flop on a chain | 8 chains shift on their own clocks, 977 977 977 976 978 977 978 442 flops, 7,282 of 7,282 scan flops (own check) | signoff-34 |
-| Electrical, DRC, LVS, antennas, routing | clean | no slew, capacitance or fanout violation; DRC 0; LVS clean (SRAMs as black boxes); antennas clean; 0 router violations | signoff-34 |
+| Electrical, DRC, LVS, antennas, routing | clean | no slew, capacitance or fanout violation; DRC 0; LVS clean (SRAMs as black boxes); antennas clean by `check_antennas`; 0 router violations | signoff-34 |
+| Antennas in the GDS, with the SRAMs' own wires (own check) | no gate over the kit's ratio of 200 | release 2.0's layout: 1 gate, 252 on Metal4 at `u_carrier.u_tbl.u_macro/A_ADDR[5]`; signoff-35: 2 gates of one flop input at 200.3 on Metal2, none at an SRAM | 3ef471f rebuilt, signoff-35 |
 
 Before and after, the layout that the sign-off failed before the clock pin slew repair (signoff-32, e536983) against the signed-off one (signoff-34):
 
@@ -66,6 +69,7 @@ The two runs share the netlist and the placement. In signoff-34 the first ECO ro
 
 Open items:
 
+- Antennas at the SRAM inputs, as under Status. A diode that the legalization puts more than 25 um from its pin is kept and listed in the route's diode report (86 in signoff-35, the farthest at 50.0 um), and only the GDS check judges whether it protects the pin.
 - The metal-only trial `eco/drop-saturate` and `eco/base.digest` belong to release 2.0's first layout: they name cells of signoff-28b's netlist and its GDS, and run at 047cc9c, whose `make signoff` rebuilds that layout. They do not apply to signoff-34. `runs/reset_lead.tcl` runs on release 1.4's database (a5be3b1) only. None of the three is part of `make signoff` or CI.
 - Carried from release 1.4.1: mutant 7 survives the mutant check, and at a release, where the check counts the design's own bench alone, mutants 6, 23, 90 and 99 survive too (the check bench catches them, `runs/mutants.rst`); the metal-only stage cannot repair an antenna on a changed net; a change names the clock leaf and scan neighbours of each spare flop it takes; the stray congestion report fix rests on one run; `repair_antennas` frees held trunk cells, and the route stage parts trunk cells that it leaves overlapping.
 - A clock pin buffer that the last ECO round adds is first judged by the final extraction, since its nets have no extraction in that round. signoff-34 needed none.
@@ -99,8 +103,8 @@ The build needs the installed `signoff` command, which is the project's sign-off
 | `make place` | Floorplan, power grid, scan replacement, placement, spare cells and scan stitching to `build/pnr/3_place.odb` |
 | `make cts`, `make route`, `make eco` | Clock tree to `build/pnr/4_cts.odb`; global route and repair (stops when setup at global route is worse than -0.3 ns), then the trunk nets alone on Metal4 and Metal5, then every other net with the trunk wires fixed, then the antenna rounds, then fill; the ECO stage on the routed database in four rounds: the first (late clock branches, the `ctl_clk` root chain against `core_clk`, slew and capacitance, setup, hold, antennas, buffers in front of early clock clusters, port pins) routes the block again, the second and third each repair what the extraction of the route before them shows and route only the nets that they changed, and the last gives drivers over a limit a stronger cell, takes late clock branches back (`flow/eco_skew_trim.tcl`) and gives a clock driver whose register clock pins exceed 140 ps at the typical corner a stronger cell, or its pins a buffer of their own |
 | `make gds`, `make views` | The final database, DEF, netlist and SPEF, the GDS, and the hand-off set in `build/pnr/views` (database, GDS, netlists, SPEF per corner, standalone mode SDCs, abstract LEF with the reserved Metal5 tracks open, Liberty per corner, rule-check and power reports, spare table; `doc/integration.rst`), which fails unless the abstract has release 1.4.1's outline and pins |
-| `make signoff` | The whole build to GDS, then `signoff run signoff/fdmd.toml --record`, the project's checks and the hand-off views. Every part runs and any failure fails the target |
-| `make checks` | The project's own checks: manufacturability rules, skew, idle power ratio, scan shift, four-state simulation (`tests/signoff/README.rst`) |
+| `make signoff` | The whole build to GDS, then `signoff run signoff/fdmd.toml --record` with the GDS antenna check beside it, the project's other checks and the hand-off views. Every part runs and any failure fails the target |
+| `make checks` | The project's own checks: manufacturability rules, skew, idle power ratio, scan shift, four-state simulation, and the antenna ratios of the GDS (`tests/signoff/README.rst`); `make check-antenna` runs the last one alone, in about 40 minutes |
 | `make metal-eco ECO=eco/NAME` | A metal-only change in the spare cells on `build/pnr/6_final.odb` (`ECO_ODB` names another), written to `build/eco/NAME` (integration notes, Metal-only changes), with its timing, rule check, the base-layer comparison of its GDS against the input's and the mask record of the layers that differ; `make metal-eco-synth ECO=eco/NAME` synthesizes the RTL with the change's patch |
 | `make check-base-digest` | Compares the base layers of `build/pnr/6_final.gds` with the committed digest `eco/base.digest`, which is that of release 2.0's first layout (signoff-28b, built at 047cc9c), and fails on any difference; `make check-base-digest-bad` shows it failing on bad inputs, and `make base-digest` writes the digest |
 | `make check-base-layers BASE_REF=... BASE_NEW=...` | Compares every layer below Metal1 and the contact layer of two GDS files; `make check-base-layers-bad` shows it, and the mask record, failing on bad inputs |
