@@ -859,7 +859,7 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      - ``clock-pin-slew.rst``, ``release.rst``, ``signoff.csv``
    * - antenna-ref
      - 3ef471f, ``make gds`` from a clean checkout (the GDS of signoff-34, 76,243,314 bytes)
-     - GDS, then the stricter antenna deck on it
+     - GDS, then the stricter antenna deck on it: 8 gates over 200, 6 of them in SRAMs, worst 250.8 on Metal4
      -
      -
      -
@@ -869,7 +869,7 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      - ``sram-antennas.rst``
    * - signoff-35
      - 025a1e1, ``make signoff`` from a clean checkout
-     - sign-off, SIGNOFF FAIL: 131 open nets of SRAM diodes added by the ECO antenna rounds (routing, lvs, parasitics); GDS antenna check 2 gates at 200.3
+     - sign-off, SIGNOFF FAIL (26 passed; failed routing, lvs, parasitics): 131 open nets of SRAM diodes added by the ECO antenna rounds; DRC 0; GDS antenna check 2 gates of one flop input at 200.3
      - +0.090 (flow)
      - 0
      - +0.050 fast (flow)
@@ -879,7 +879,7 @@ One row per run that reached a stage. Slack is at the slow corner (slow_1p08V_12
      - ``sram-antennas.rst``
    * - diode-1
      - 759ee93's antenna-round step as ``runs/diode_reroute.tcl`` on signoff-35's final ECO database (6 threads), then the final stage and GDS
-     - sign-off layout and timing checks: routing and parasitics pass
+     - sign-off layout and timing checks: routing, parasitics and lvs pass; GDS antenna check the same 2 gates at 200.3
      - +0.090 (flow)
      - 0
      - +0.050 fast (flow)

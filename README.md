@@ -8,7 +8,7 @@ The picture is the final database of run signoff-34 (below): the ten SRAMs in th
 
 ## Status
 
-**Open: antennas at the SRAM inputs.** The project's GDS antenna check (`make check-antenna`, the kit's KLayout antenna deck made stricter so that a diffusion counts only from the layer whose metal joins it to the gate) shows that release 2.0's layout, as 3ef471f builds it, has a gate over the kit's ratio of 200 inside an SRAM: `u_carrier.u_tbl.u_macro/A_ADDR[5]`, 252 on Metal4. The sign-off command's antenna check passes it, since it sees an SRAM only through its LEF. The flow now puts a diode beside every SRAM input (Specification, Physical plan; `runs/sram-antennas.rst`). Its first clean run, signoff-35 of 025a1e1, failed `routing`, `lvs` and `parasitics` on 131 nets whose diodes an ECO antenna round had added and the router left unjoined, and its GDS has two gates of one flop input (`u_chan.history_3[1]_reg`) at 200.3 by the stricter deck. 759ee93 routes those nets again, and trial diode-1, the same step on signoff-35's database, passes `routing` and `parasitics`. No clean run of the current flow has finished, so it is not signed off, and `tb/pending` lists the misses of signoff-35. Release 2.0 below stays as signed off by the command, with the antenna fault above.
+**Open: antennas at the SRAM inputs.** The project's GDS antenna check (`make check-antenna`, the kit's KLayout antenna deck made stricter so that a diffusion counts only from the layer whose metal joins it to the gate) finds 8 gates over the kit's ratio of 200 in release 2.0's layout as 3ef471f builds it (run antenna-ref): 6 inside the SRAMs, the worst at 250.8 on Metal4 in TBL, at the `A_ADDR[5]` input of `u_carrier.u_tbl.u_macro`, and 2 of one flop input at 200.3. The sign-off command's antenna check passes it, since it sees an SRAM only through its LEF. The flow now puts a diode beside every SRAM input (Specification, Physical plan; `runs/sram-antennas.rst`). Its first clean run, signoff-35 of 025a1e1, failed `routing`, `lvs` and `parasitics` on 131 nets whose diodes an ECO antenna round had added and the router left unjoined, and its GDS has two gates of one flop input (`u_chan.history_3[1]_reg`) at 200.3 by the stricter deck. Every other check of the command passed, DRC and timing included. 759ee93 routes those nets again, and trial diode-1, the same step on signoff-35's database, passes `routing`, `parasitics` and `lvs`, with the same two gates at 200.3. No clean run of the current flow has finished, so it is not signed off, and `tb/pending` lists the misses of signoff-35. Release 2.0 below stays as signed off by the command, with the antenna fault above.
 
 **Release 2.0 is signed off at build commit c58161f.** Run signoff-34, `make signoff THREADS=8` from a fresh clone with an empty `build/`, gave SIGNOFF PASS with 28 checks passed, and every project check passes. `signoff run --release` on its results (run release-8, with the figures that signoff-34 recorded in `runs/signoff.csv`) gave SIGNOFF PASS with 30 checks passed, the locked limits compared and 16 of 16 recorded figures matched. signoff-34's clone had no locked limits beside it, so its own `lock` check had nothing to compare. Release 1.4.1 (build commit ddabd05) stays signed off at 117.5 MHz.
 
@@ -41,7 +41,7 @@ The build commit c58161f is the flow of fa8e375 with an empty `tb/pending`. Ever
 | Manufacturability rules | zero violations | 0 (trunks 0, padding 0, reserved tracks 0); 898 trunk nets, none with clock pins | signoff-34 |
 | Scan | every flop on a chain | 8 chains shift on their own clocks, 977 977 977 976 978 977 978 442 flops, 7,282 of 7,282 scan flops (own check) | signoff-34 |
 | Electrical, DRC, LVS, antennas, routing | clean | no slew, capacitance or fanout violation; DRC 0; LVS clean (SRAMs as black boxes); antennas clean by `check_antennas`; 0 router violations | signoff-34 |
-| Antennas in the GDS, with the SRAMs' own wires (own check) | no gate over the kit's ratio of 200 | release 2.0's layout: 1 gate, 252 on Metal4 at `u_carrier.u_tbl.u_macro/A_ADDR[5]`; signoff-35: 2 gates of one flop input at 200.3 on Metal2, none at an SRAM | 3ef471f rebuilt, signoff-35 |
+| Antennas in the GDS, with the SRAMs' own wires (own check) | no gate over the kit's ratio of 200 | release 2.0's layout: 8 gates, 6 of them in SRAMs (worst 250.8 on Metal4 in TBL); signoff-35: 2 gates of one flop input at 200.3 on Metal2, none in an SRAM | antenna-ref, signoff-35 |
 
 Before and after, the layout that the sign-off failed before the clock pin slew repair (signoff-32, e536983) against the signed-off one (signoff-34):
 
@@ -88,7 +88,7 @@ Open items:
 | 1.1 | 38f9576 | signoff-14, `make signoff THREADS=8` | SIGNOFF PASS (29 passed), every project check passing; `signoff run --release`: SIGNOFF PASS (30 passed) |
 | 1.0 | ece7527 | signoff-10, `make signoff THREADS=8` | SIGNOFF PASS (29 passed), every project check passing; `signoff run --release`: SIGNOFF PASS (30 passed) |
 
-`.ci/run` (`make ci`) passed in 5 minutes 19 seconds from a fresh clone of 8f4e5fb with an empty `HOME`. Later commits change only documents and run records.
+`.ci/run` (`make ci`) passed in 18 minutes from a fresh clone of 6ecbd91 with an empty `HOME`, on a machine busy with two layout runs. Later commits change only documents and run records.
 
 ## Tools
 
