@@ -9,7 +9,7 @@ The sign-off command's antenna check runs ``check_antennas``, which knows an SRA
     (834.495,198.585;834.495,199.57;834.625,199.57;834.625,198.585): Ant.b_Metal3 201.1, Ant.b_Metal4 201.4, ...
     check-antenna: FAIL 8 gates break a rule, worst Ant.b_Metal4 at 250.8
 
-The 8 gates are pairs on four inputs. Three pairs lie inside SRAMs: two in TBL, the worst behind ``u_carrier.u_tbl.u_macro/A_ADDR[5]`` (net10233), and one in T_A0. The fourth pair is one input of the flop ``u_chan.history_3[1]_reg`` at 200.3.
+The 8 gates are pairs on four inputs. Three pairs lie inside SRAMs: two in TBL (``u_carrier.u_tbl.u_macro``), the worst of them at 250.8, and one in T_A0 (``u_tile.u_ta0.u_macro``). The report gives each gate's place only, so the SRAM inputs behind them were not traced. The fourth pair is one input of the flop ``u_chan.history_3[1]_reg`` at 200.3.
 
 By its LEF the SRAM's own wire behind an input takes up to 85 of the 200 (``A_ADDR[3]`` of the two-port macros, 13.08 um2 on Metal2 and 3.95 um2 on Metal3 over a gate of 0.20 um2). A route that climbs to Metal3 or Metal4 before it meets its driver adds those layers to the sum, and ``check_antennas`` does not add the SRAM's part. Of the 2,782 connected SRAM inputs, 2,112 are tied, each by a tie cell of its own that placement puts beside it, and 670 are driven by logic.
 

@@ -8,7 +8,7 @@ The picture is the final database of run signoff-34 (below): the ten SRAMs in th
 
 ## Status
 
-**Open: antennas at the SRAM inputs.** The project's GDS antenna check (`make check-antenna`, the kit's KLayout antenna deck made stricter so that a diffusion counts only from the layer whose metal joins it to the gate) finds 8 gates over the kit's ratio of 200 in release 2.0's layout as 3ef471f builds it (run antenna-ref): 6 inside the SRAMs, the worst at 250.8 on Metal4 in TBL, at the `A_ADDR[5]` input of `u_carrier.u_tbl.u_macro`, and 2 of one flop input at 200.3. The sign-off command's antenna check passes it, since it sees an SRAM only through its LEF. The flow now puts a diode beside every SRAM input (Specification, Physical plan; `runs/sram-antennas.rst`). Its first clean run, signoff-35 of 025a1e1, failed `routing`, `lvs` and `parasitics` on 131 nets whose diodes an ECO antenna round had added and the router left unjoined, and its GDS has two gates of one flop input (`u_chan.history_3[1]_reg`) at 200.3 by the stricter deck. Every other check of the command passed, DRC and timing included. 759ee93 routes those nets again, and trial diode-1, the same step on signoff-35's database, passes `routing`, `parasitics` and `lvs`, with the same two gates at 200.3. No clean run of the current flow has finished, so it is not signed off, and `tb/pending` lists the misses of signoff-35. Release 2.0 below stays as signed off by the command, with the antenna fault above.
+**Open: antennas at the SRAM inputs.** The project's GDS antenna check (`make check-antenna`, the kit's KLayout antenna deck made stricter so that a diffusion counts only from the layer whose metal joins it to the gate) finds 8 gates over the kit's ratio of 200 in release 2.0's layout as 3ef471f builds it (run antenna-ref): 6 inside the SRAMs, the worst at 250.8 on Metal4 inside TBL (`u_carrier.u_tbl.u_macro`), and 2 of one flop input at 200.3. The sign-off command's antenna check passes it, since it sees an SRAM only through its LEF. The flow now puts a diode beside every SRAM input (Specification, Physical plan; `runs/sram-antennas.rst`). Its first clean run, signoff-35 of 025a1e1, failed `routing`, `lvs` and `parasitics` on 131 nets whose diodes an ECO antenna round had added and the router left unjoined, and its GDS has two gates of one flop input (`u_chan.history_3[1]_reg`) at 200.3 by the stricter deck. Every other check of the command passed, DRC and timing included. 759ee93 routes those nets again, and trial diode-1, the same step on signoff-35's database, passes `routing`, `parasitics` and `lvs`, with the same two gates at 200.3. No clean run of the current flow has finished, so it is not signed off, and `tb/pending` lists the misses of signoff-35. Release 2.0 below stays as signed off by the command, with the antenna fault above.
 
 **Release 2.0 is signed off at build commit c58161f.** Run signoff-34, `make signoff THREADS=8` from a fresh clone with an empty `build/`, gave SIGNOFF PASS with 28 checks passed, and every project check passes. `signoff run --release` on its results (run release-8, with the figures that signoff-34 recorded in `runs/signoff.csv`) gave SIGNOFF PASS with 30 checks passed, the locked limits compared and 16 of 16 recorded figures matched. signoff-34's clone had no locked limits beside it, so its own `lock` check had nothing to compare. Release 1.4.1 (build commit ddabd05) stays signed off at 117.5 MHz.
 
